@@ -48,9 +48,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # RAM's width, so each M8 strap meets an M9 strap of its own net.
 define_pdn_grid -name ram -macro -cells {fakeregfile_32x46} -voltage_domains CORE -halo 1.0
 
-add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.88 -pitch 2.0 -offset 0.5
+add_pdn_stripe -grid ram -layer M5 -width 0.312 -spacing 0.688 -pitch 2.0 -offset 0.5
 add_pdn_stripe -grid ram -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
 
+# Each RAM draws about 8.6 mA through these stacks. The M5 straps are
+# 0.312 um wide for four columns of cuts, and seven rows keep the M6
+# landing at 0.522 um, under the deck's 0.64 um limit on M6 height.
 add_pdn_connect -grid ram -layers {M4 M5}
-add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid ram -layers {M8 M9} -cut_pitch 0.114
