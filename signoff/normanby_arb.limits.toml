@@ -87,3 +87,13 @@ min    = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 12
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# A 1.4:1 rectangle at 52% utilization of the frozen netlist, with its
+# scan flops, taps and supply ring: 166.4 x 118.8 um
+[[goal]]
+figure = "die_area_um2"
+max    = 19800
