@@ -72,6 +72,21 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
             SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
 
 # ----------------------------------------------------------------------
+# Routed delays
+# ----------------------------------------------------------------------
+
+# SDF of both corners from the final database, which OpenROAD cannot read.
+# $(call WRITE_SDF,LOG) runs flow/scripts/write_sdf.tcl with the SDF_
+# variables that the caller sets.
+#
+# Without -compute_unused_arcs the arcs that the timer leaves out are
+# written as zero delays: the select inputs of each switch under the
+# capture mode's case analysis, and the set and reset arcs of the select
+# flops. The testbench shifts and changes mode through all of them.
+WRITE_SDF = SDF_OPTIONS=-compute_unused_arcs \
+            $(LAYPNR) -threads $(TOOL_THREADS) -exit flow/scripts/write_sdf.tcl > $(1) 2>&1
+
+# ----------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------
 
