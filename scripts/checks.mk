@@ -33,7 +33,8 @@ EXPECT_MISS = scripts/expect_miss.sh
 SIM_ENV     = SIMULATE_TIME_LIMIT=$(CHECK_TIME_LIMIT) SIMULATE_BUILD_THREADS=2 taskset -c $(CHECK_CPUS)
 
 .PHONY: checks checks-bad pulse-test pulse-test-bad xprop xprop-bad scan-shift scan-shift-bad \
-        slvt-share slvt-share-bad utilization utilization-routed utilization-bad
+        slvt-share slvt-share-bad utilization utilization-routed utilization-bad \
+        pulse-test-sdf pulse-test-sdf-bad
 
 checks: pulse-test xprop scan-shift slvt-share utilization
 
@@ -61,6 +62,78 @@ pulse-test-bad:
 	$(SIM_ENV) $(EXPECT_MISS) $(CHECKS_WORK)/pulse_bad/gate.txt 'clk_dfi .*pulsed' \
 	  bash scripts/pulse_test.sh --netlist $(CHECKS_WORK)/pulse_bad/netlist.v \
 	  --work $(CHECKS_WORK)/pulse_bad/gate
+
+# ----------------------------------------------------------------------
+# Pulse test with the layout's delays
+# ----------------------------------------------------------------------
+
+# The final database, parasitics and netlist come from the layout's results
+# unless ATSPEED_RESULTS names a copy.
+ATSPEED_WORK     := build/atspeed
+ATSPEED_RESULTS  ?= $(FLOW_RESULTS)
+ATSPEED_SDC      ?= constraints/capture.sdc
+ATSPEED_SDF_DIR   = $(ATSPEED_WORK)/sdf
+ATSPEED_SINKS     = $(ATSPEED_SDF_DIR)/sinks.tsv
+ATSPEED_STAMP     = $(ATSPEED_SDF_DIR)/inputs.sha256
+ATSPEED_INPUTS    = $(ATSPEED_RESULTS)/6_final.odb $(ATSPEED_RESULTS)/6_final.spef \
+                    flow/scripts/write_sdf.tcl $(wildcard constraints/*.sdc)
+
+# The kit's NLDM views of all three Vts at one corner, and the RAM's
+# typical view
+atspeed_libs = $(foreach vt,RVT LVT SLVT, \
+                 $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                 $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                 $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+               $(ASAP7_LIB)/fakeregfile_32x46.lib
+
+# The SDF is written again when the content of its inputs changes
+$(ATSPEED_STAMP): FORCE
+	mkdir -p $(@D)
+	sha256sum $(ATSPEED_INPUTS) > $@.new
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# Both SDF files, then the sink list, which marks the step as done
+$(ATSPEED_SINKS): $(ATSPEED_STAMP)
+	rm -f $@
+	SDF_DB=$(ATSPEED_RESULTS)/6_final.odb SDF_SPEF=$(ATSPEED_RESULTS)/6_final.spef \
+	  SDF_SDC=$(ATSPEED_SDC) SDF_ROOT=$(CURDIR) SDF_DIR=$(ATSPEED_SDF_DIR) SDF_SINKS=$@ \
+	  SDF_SLOW_LIBS="$(strip $(call atspeed_libs,SS))" SDF_FAST_LIBS="$(strip $(call atspeed_libs,FF))" \
+	  $(call WRITE_SDF,$(ATSPEED_SDF_DIR)/write_sdf.log) \
+	  || { tail -n 20 $(ATSPEED_SDF_DIR)/write_sdf.log; exit 1; }
+	test -s $@
+
+# SS runs on the maximum values of its file and FF on the minimum ones
+pulse-test-sdf: $(ATSPEED_SINKS)
+	$(SIM_ENV) bash scripts/pulse_test.sh --netlist $(ATSPEED_RESULTS)/6_final.v \
+	  --sdf $(ATSPEED_SDF_DIR)/normanby_arb_slow.sdf --delays max --sinks $(ATSPEED_SINKS) \
+	  --work $(ATSPEED_WORK)/pulse/slow
+	$(SIM_ENV) bash scripts/pulse_test.sh --netlist $(ATSPEED_RESULTS)/6_final.v \
+	  --sdf $(ATSPEED_SDF_DIR)/normanby_arb_fast.sdf --delays min --sinks $(ATSPEED_SINKS) \
+	  --work $(ATSPEED_WORK)/pulse/fast
+
+# The first bad SDF gives the clk_dfi PLL select flop a clock-to-output
+# delay longer than the PLL low phase, so the switch cuts a high phase at
+# each changeover. The second raises the clk_dfi gate's enable setup to
+# 800 ps, which every enable change in a capture window violates.
+pulse-test-sdf-bad: $(ATSPEED_SINKS)
+	mkdir -p $(ATSPEED_WORK)/pulse_bad
+	sed -f $(CHECKS_CASES)/pulse_test_bad/slow_pll_select.sed $(ATSPEED_SDF_DIR)/normanby_arb_slow.sdf \
+	  > $(ATSPEED_WORK)/pulse_bad/select.sdf
+	! cmp -s $(ATSPEED_SDF_DIR)/normanby_arb_slow.sdf $(ATSPEED_WORK)/pulse_bad/select.sdf
+	$(SIM_ENV) $(EXPECT_MISS) $(ATSPEED_WORK)/pulse_bad/select.txt 'dfi_switch high phase of 0\.[0-4]' \
+	  bash scripts/pulse_test.sh --netlist $(ATSPEED_RESULTS)/6_final.v \
+	  --sdf $(ATSPEED_WORK)/pulse_bad/select.sdf --delays max --sinks $(ATSPEED_SINKS) \
+	  --work $(ATSPEED_WORK)/pulse_bad/select
+	sed -f $(CHECKS_CASES)/pulse_test_bad/gate_setup.sed $(ATSPEED_SDF_DIR)/normanby_arb_slow.sdf \
+	  > $(ATSPEED_WORK)/pulse_bad/gate_setup.sdf
+	! cmp -s $(ATSPEED_SDF_DIR)/normanby_arb_slow.sdf $(ATSPEED_WORK)/pulse_bad/gate_setup.sdf
+	$(SIM_ENV) $(EXPECT_MISS) $(ATSPEED_WORK)/pulse_bad/gate_setup.txt \
+	  'setup violation at .*u_clock_controller_dfi\.u_pulse_gate' \
+	  bash scripts/pulse_test.sh --netlist $(ATSPEED_RESULTS)/6_final.v \
+	  --sdf $(ATSPEED_WORK)/pulse_bad/gate_setup.sdf --delays max --sinks $(ATSPEED_SINKS) \
+	  --work $(ATSPEED_WORK)/pulse_bad/gate_setup
 
 # ----------------------------------------------------------------------
 # Four-state reset simulation

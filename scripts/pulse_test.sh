@@ -11,6 +11,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/checks/pulse
 netlist=""
 controller=$root/rtl/arb_clock_controller.sv
+sdf=""
+delays=max
+sinks=""
 
 error() {
   echo "pulse test: $*" >&2
@@ -23,11 +26,21 @@ while [ $# -gt 0 ]; do
     --netlist)    netlist=$2; shift 2 ;;
     --controller) controller=$2; shift 2 ;;
     --work)       work=$2; shift 2 ;;
+    --sdf)        sdf=$2; shift 2 ;;
+    --delays)     delays=$2; shift 2 ;;
+    --sinks)      sinks=$2; shift 2 ;;
     *)            error "unknown argument $1" ;;
   esac
 done
 
-rm -rf "$work/src" "$work/files.f" "$work/pulse.log"
+if [ -n "$sdf" ]; then
+  [ -n "$netlist" ] || error "--sdf needs --netlist"
+  [ -f "$sdf" ] || error "no SDF $sdf"
+  [ -s "$sinks" ] || error "no sink list ${sinks:-given}"
+  case $delays in min|max) ;; *) error "--delays takes min or max, not $delays" ;; esac
+fi
+
+rm -rf "$work/src" "$work/files.f" "$work/pulse.log" "$work/timing_checks.tsv" "$work/timing_checks.tsv.raw"
 mkdir -p "$work/src" || error "cannot create $work"
 
 # ----------------------------------------------------------------------
@@ -126,25 +139,113 @@ if [ -n "$netlist" ]; then
 fi
 
 # ----------------------------------------------------------------------
+# Delays and sinks
+# ----------------------------------------------------------------------
+
+# The SDF copy names the RVT twins, as the netlist copy does. Sink names
+# lose the database's escapes and become escaped Verilog names.
+if [ -n "$sdf" ]; then
+  sed -E 's/^(  \(CELLTYPE "[A-Za-z0-9_]+_ASAP7_75t_)(L|SL)"\)/\1R")/' "$sdf" > "$work/src/delays.sdf" \
+    || error "cannot copy $sdf"
+  awk -F '\t' '
+    $1 != "dfi" && $1 != "noc" { bad = 1; exit }
+    {
+      name = $2
+      gsub(/\\/, "", name)
+      index_of = count[$1]++
+      line[$1, index_of] = sprintf("assign %s_sink[%d] = dut.\\%s .%s;", $1, index_of, name, $3)
+    }
+    END {
+      if (bad || !count["dfi"] || !count["noc"]) exit 1
+      printf "// Sink clock pins, written by scripts/pulse_test.sh from %s\n", FILENAME
+      printf "localparam int DFI_SINKS = %d;\nlocalparam int NOC_SINKS = %d;\n", count["dfi"], count["noc"]
+      printf "wire [DFI_SINKS-1:0] dfi_sink;\nwire [NOC_SINKS-1:0] noc_sink;\n"
+      for (i = 0; i < count["dfi"]; i++) print line["dfi", i]
+      for (i = 0; i < count["noc"]; i++) print line["noc", i]
+    }' "$sinks" > "$work/src/pulse_sinks.svh" || error "cannot read the sinks of both trees from $sinks"
+fi
+
+# ----------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------
 
-printf '%s\n' $sources "$root/tests/pulse/pulse_tb.sv" $defines > "$work/files.f"
 log=$work/pulse.log
-"$root/tools/simulate.sh" --zero-delay "$work/files.f" pulse_tb "$log"
-status=$?
+if [ -n "$sdf" ]; then
+  printf '%s\n' $sources "$root/tests/pulse/pulse_sdf_tb.sv" $defines > "$work/files.f"
+  "$root/tools/simulate.sh" --sdf "$delays" pulse_sdf_tb.dut "$work/src/delays.sdf" \
+    --checks-report "$work/timing_checks.tsv" "$work/files.f" pulse_sdf_tb "$log"
+  status=$?
+else
+  printf '%s\n' $sources "$root/tests/pulse/pulse_tb.sv" $defines > "$work/files.f"
+  "$root/tools/simulate.sh" --zero-delay "$work/files.f" pulse_tb "$log"
+  status=$?
+fi
+
+# ----------------------------------------------------------------------
+# Timing checks
+# ----------------------------------------------------------------------
+
+# Setup and hold violations are expected at the synchronizers, at flops
+# whose clock runs while the tester moves scan_en, and at the pulse gates
+# when test_mode changes, and are only counted. A width or period violation
+# anywhere fails, and so does any violation at a pulse gate inside a capture
+# window. The bench prints the windows in ps, as the report gives times.
+timing_failed=0
+if [ -n "$sdf" ] && [ "$status" -eq 0 ]; then
+  [ -f "$work/timing_checks.tsv" ] || error "no timing check report, log $log"
+  awk -F '\t' '
+    BEGIN { windows = 0 }
+    FNR == NR {
+      if ($0 ~ /^PULSE SDF capture window /) {
+        split($0, field, " ")
+        start[windows] = field[5]
+        end[windows++] = field[6]
+      }
+      next
+    }
+    FNR == 1 { for (i = 1; i <= NF; i++) column[$i] = i; next }
+    {
+      kind = $column["check"]
+      seen[kind]++
+      captured = 0
+      if ($column["instance"] ~ /u_pulse_gate/)
+        for (i = 0; i < windows; i++)
+          if ($column["time_ps"] + 0 >= start[i] && $column["time_ps"] + 0 <= end[i]) captured = 1
+      if (kind ~ /width|period/ || captured) {
+        failed++
+        if (failed <= 10) printf "pulse test: %s violation at %s, %s ps\n", kind, $column["instance"], $column["time_ps"]
+      }
+    }
+    END {
+      if (!windows || !column["check"] || !column["instance"] || !column["time_ps"]) exit 2
+      for (kind in seen) printf "pulse test: %d %s violations\n", seen[kind], kind
+      exit (failed > 0)
+    }' "$log" "$work/timing_checks.tsv"
+  case $? in
+    0) ;;
+    1) timing_failed=1 ;;
+    *) error "cannot read the capture windows in $log or the report $work/timing_checks.tsv" ;;
+  esac
+fi
 
 summary=$(grep -oE 'PULSE RESULT (pass|fail).*' "$log" | tail -n 1)
-case "$status:$summary" in
-  0:"PULSE RESULT pass"*)
+grep -E '^PULSE SDF ' "$log" | grep -v 'capture window' | sed 's/^PULSE SDF /pulse test: /'
+case "$timing_failed:$status:$summary" in
+  1:0:"PULSE RESULT pass"*)
+    echo "pulse test: ${summary#PULSE RESULT }, but timing checks failed, report $work/timing_checks.tsv"
+    echo "pulse test: FAIL"
+    exit 1 ;;
+  0:0:"PULSE RESULT pass"*)
     echo "pulse test: ${summary#PULSE RESULT }, log $log"
     echo "pulse test: PASS"
     exit 0 ;;
-  1:"PULSE RESULT fail errors="*)
+  *:1:"PULSE RESULT fail errors="*)
     grep -iE '^error|assert' "$log" | head -n 20
     echo "pulse test: ${summary#PULSE RESULT }, log $log"
     echo "pulse test: FAIL"
     exit 1 ;;
+  *:3:*)
+    error "the SDF did not annotate the whole netlist, log $log" ;;
   *)
     tail -n 20 "$log" >&2
     error "simulation did not complete (exit $status), log $log" ;;
