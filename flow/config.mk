@@ -139,12 +139,20 @@ export ROUTE_SETUP_FLOOR    = -20
 export ROUTE_HOLD_FLOOR     = -5
 
 # ----------------------------------------------------------------------
+# Repair after routing
+# ----------------------------------------------------------------------
+
+# Every mode at both corners, on extracted wires, ahead of the fillers
+export PRE_FILLCELL_TCL  = $(FLOW_DIR)/scripts/eco_route.tcl
+export ECO_SETUP_MARGIN  = 50
+export ECO_HOLD_MARGIN   = 10
+
+# ----------------------------------------------------------------------
 # Fill and final views
 # ----------------------------------------------------------------------
 
-# Fillers only, because decaps placed after routing can break the spacing
-# to routed wires.
-export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# FILL_CELLS is given on make's command line in flow.mk, because the
+# platform appends its decap cells of every further Vt to this file's list.
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl

@@ -14,8 +14,14 @@ FLOW_THREADS ?= 8
 FLOW_NETLIST     = $(FLOW_RESULTS)/1_2_yosys.v
 FLOW_CONSTRAINTS = $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# Fillers only, because decaps placed after routing can break the spacing
+# to routed wires. On the command line, so that the platform cannot add
+# the decap cells of the other Vts to the list.
+FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
 LAYOUT_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-              NUM_CORES=$(FLOW_THREADS) -o $(FLOW_NETLIST) -o $(FLOW_CONSTRAINTS)
+              NUM_CORES=$(FLOW_THREADS) FILL_CELLS="$(FILL_CELLS)" \
+              -o $(FLOW_NETLIST) -o $(FLOW_CONSTRAINTS)
 
 .PHONY: floorplan place cts route final place-checks check-floorplan-case layout-image \
         routed-image clock-report check-clock-case
@@ -31,10 +37,12 @@ LAYOUT_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 EARLY_INPUTS = $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk \
                $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
                  scan_swap.tcl scan_stitch.tcl place_views.tcl)
-LATE_INPUTS  = $(filter-out $(EARLY_INPUTS),$(wildcard flow/scripts/*.tcl))
+ECO_INPUTS   = $(addprefix flow/scripts/,mode_sdc.tcl eco_route.tcl)
+LATE_INPUTS  = $(filter-out $(EARLY_INPUTS) $(ECO_INPUTS),$(wildcard flow/scripts/*.tcl))
 
 EARLY_STAMP = $(FLOW_WORK)/early_inputs.sha256
 LATE_STAMP  = $(FLOW_WORK)/late_inputs.sha256
+ECO_STAMP   = $(FLOW_WORK)/eco_inputs.sha256
 
 # $(call content_stamp,INPUTS,RESULT PATTERNS)
 define content_stamp
@@ -51,6 +59,10 @@ $(EARLY_STAMP): $(SYNTH_NETLIST) FORCE
 
 $(LATE_STAMP): $(EARLY_STAMP) FORCE
 	$(call content_stamp,$(LATE_INPUTS) $(EARLY_STAMP),[4-6]_*)
+
+# The repair after routing and what follows it
+$(ECO_STAMP): $(LATE_STAMP) FORCE
+	$(call content_stamp,$(ECO_INPUTS) $(LATE_STAMP),5_2_*.sdc 5_3_* 5_route* 6_*)
 
 .PHONY: FORCE
 FORCE:
@@ -76,12 +88,24 @@ place: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS)
 cts: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(LATE_STAMP)
 	$(LAYOUT_MAKE) cts
 
-route: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(LATE_STAMP)
+# Detailed routing, each mode's constraints resolved on the routed layout,
+# then the repair in every mode ahead of the fillers (eco_route.tcl)
+ROUTED_ODB = $(FLOW_RESULTS)/5_2_route.odb
+MODE_SDCS  = $(foreach mode,func shift capture,$(FLOW_RESULTS)/5_2_$(mode).sdc)
+
+route: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(ECO_STAMP)
+	$(LAYOUT_MAKE) $(ROUTED_ODB)
+	$(MAKE) -j3 $(MODE_SDCS)
 	$(LAYOUT_MAKE) route
+
+$(FLOW_RESULTS)/5_2_%.sdc: $(ROUTED_ODB) $(ECO_STAMP)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/mode_sdc.tcl) \
+	  RUN_LOG_NAME_STEM=5_2_$*_sdc SDC_MODE=$* NUM_CORES=2
+	test -s $@
 
 # Fill, final DEF, netlist, database, parasitics and the merged GDS, then
 # the clock measurement on the routed layout
-final: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(LATE_STAMP)
+final: route
 	$(LAYOUT_MAKE) finish
 	$(MAKE) -j3 clock-report
 

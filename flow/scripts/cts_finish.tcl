@@ -197,10 +197,6 @@ set ::clock_tree_built 1
 unset_path_exceptions -from [get_ports scan_in*]
 read_mode_sdc $::env(CTS_SHIFT_SDC)
 
-# Hold at the scan inputs reads about 15 ps kinder here than in extracted
-# timing after routing (1.4 ps left at sign-off), so these few paths are
-# repaired against an input delay 20 ps earlier than the tester's.
-set_input_delay {*}[at_mean_arrival scan_clk] -min -20 [get_ports scan_in*]
 report_worst_slack -min
 
 set before [dict create]
