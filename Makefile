@@ -15,6 +15,8 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
+include tools/views.mk
 
 # ----------------------------------------------------------------------
 # Function
@@ -53,7 +55,7 @@ FINAL_DEF     = $(FLOW_RESULTS)/6_final.def
 
 final-checks: final
 	$(MAKE) checks utilization-routed CHECK_NETLIST=$(FINAL_NETLIST) CHECK_ROUTED_DEF=$(FINAL_DEF)
-	$(MAKE) clock-report routed-image
+	$(MAKE) clock-report routed-image pulse-test-sdf
 
 signoff: final-checks
 	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full

@@ -108,6 +108,11 @@ floorplan and scan check, the netlist checks, and the bad case of each own
 check. `make signoff` builds the layout to GDS, runs the own checks on the
 final netlist and layout, and then the whole sign-off.
 
+`make views` writes the hand-off views of the routed block (abstract,
+timing models, constraints, scan chains and manifest) into views/, and
+`make views-check` compares them with the routed layout. Both are
+described in [views/README.rst](views/README.rst).
+
 The project needs, on the path or at their usual places:
 
 - the sign-off command `signoff`, which judges every result; only
@@ -132,3 +137,4 @@ The project needs, on the path or at their usual places:
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | records of the runs that decided something |
 | doc/ | specification, interface, review table |
+| views/ | hand-off views of the routed block and their manifest |
