@@ -56,9 +56,16 @@ FINAL_DEF     = $(FLOW_RESULTS)/6_final.def
 final-checks: final
 	$(MAKE) checks utilization-routed CHECK_NETLIST=$(FINAL_NETLIST) CHECK_ROUTED_DEF=$(FINAL_DEF)
 	$(MAKE) clock-report routed-image pulse-test-sdf
+	$(MAKE) -j4 views VIEWS_DIR=$(REBUILT_VIEWS)
+	$(MAKE) views-check VIEWS_DIR=$(REBUILT_VIEWS)
+
+# The views are built again beside the committed ones, which the sign-off
+# compares with them. SIGNOFF_FLAGS takes --release or --record.
+REBUILT_VIEWS = $(BUILD)/views/rebuilt
+SIGNOFF_FLAGS ?=
 
 signoff: final-checks
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BUILD)/*

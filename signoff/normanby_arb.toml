@@ -193,3 +193,29 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 what   = "unread_input"
 names  = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[14]", "apb_wdata[15]"]
 reason = "the byte offset within a word is ignored, and bits 15:14 are unassigned in every register"
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# make signoff writes the views again from the final database into
+# build/views/rebuilt, beside the committed ones
+[[rebuilt]]
+committed = "views/normanby_arb.lef"
+built     = "build/views/rebuilt/normanby_arb.lef"
+
+[[rebuilt]]
+committed = "views/normanby_arb_*.lib"
+built     = "build/views/rebuilt/normanby_arb_*.lib"
+
+[[rebuilt]]
+committed = "views/normanby_arb_*.sdc"
+built     = "build/views/rebuilt/normanby_arb_*.sdc"
+
+[[rebuilt]]
+committed = "views/normanby_arb_scan.*"
+built     = "build/views/rebuilt/normanby_arb_scan.*"
+
+[[rebuilt]]
+committed = "views/manifest.txt"
+built     = "build/views/rebuilt/manifest.txt"
