@@ -607,6 +607,13 @@ Derate                         5% early and late on cells and nets, 10% on the
 SLVT share                     at most 25% of cells
 =============================  ===============================================
 
+The layout repairs hold 10 ps past the uncertainty in every mode at both
+corners, on extracted wires after routing. The margin covers the
+difference between the layout's extraction and the sign-off's, a few ps,
+and the chip's flat timing, which reads hold inside a block about 5 ps worse
+than the block alone. Setup is repaired there to 50 ps where routing has
+cost it.
+
 14.2 Ports
 ----------
 
@@ -688,7 +695,8 @@ The frozen netlist at a depth of 16 has 52,238 cells. Placed with scan
 flops and taps, its cells and RAMs cover 9,395 um2, so the core is
 17,965 um2 (159.948 by 112.320 um) and the die 166.428 by 118.800 um
 (1.401:1, 19,772 um2), with placed utilization of 52.3%. The clock trees,
-hold buffers and repair bring the routed layout to 53.3%.
+hold buffers and repair, the repair after routing included, bring the routed
+layout to 53.5%.
 
 15.2 Placement and pins
 -----------------------
@@ -713,10 +721,27 @@ West   APB, irq, test, pclk, scan_clk, presetn     104   117
 15.3 Power
 ----------
 
-Signals route on M1 to M7. The grid is a mesh on M8 and M9, joined to the
+Signals route on M2 to M7. The grid is a mesh on M8 and M9, joined to the
 rails through stacked vias, with the block's supply pins on M9. The static
-drop is at most 3% per rail, with each RAM at 1.0 mW and the logic at the
-activity of the testbench's workload run.
+drop is at most 3% per rail, with each RAM at its Liberty power for the
+activity of the testbench's workload run plus 1.0 mW.
+
+The RAMs set the drop. Each draws about 6 mW (8.6 mA on VDD), which enters
+through its M4 supply bars from M5 straps, and these reach the M8 straps
+through stacked vias. The table below gives the RAM grid and the current
+through each part of it.
+
+=================================  ======================  ===========
+Part                               Size                    Current
+=================================  ======================  ===========
+M5 straps over a RAM               0.312 um, pitch 2.0 um  4.3 mA each
+M5 to M8 stacks, per crossing      7 rows by 4 cuts        1.4 mA
+M4 to M5 vias, per bar crossing    5 cuts                  0.4 mA
+=================================  ======================  ===========
+
+Four rows of single cuts, as in the first layouts, left 7 ohm in each stack
+and a drop of 2.83% on VDD. The M6 landing of a stack is 0.522 um high at
+seven rows, under the rule deck's limit of 0.64 um.
 
 =======
 16 Test
@@ -725,7 +750,7 @@ activity of the testbench's workload run.
 Every flop but the switch's select flops is a scan flop. SDFHx1 is swapped in
 after the floorplan, and its QN output inverts the chain data. The flops are
 stitched by location after global placement into 8 chains, scan_in[7:0] to
-scan_out[7:0], of about 950 flops each. A chain stays on one clock tree, or
+scan_out[7:0], of 1,286 or 1,287 flops each (10,294 in all). A chain stays on one clock tree, or
 takes a lockup latch where it changes trees. scan_en is buffered as a tree.
 
 The project's own scripts cover test as follows:
@@ -739,6 +764,9 @@ The project's own scripts cover test as follows:
   exactly the programmed one or two pulses with full-width phases, the return
   to scan_clk without a glitch, no pulse from values left by a shift, and a
   clean power-up with the select flops unknown and scan_clk held low.
+* The same capture sequences run on the final netlist with the routed
+  delays at SS and FF, and count the pulses and their phases at every
+  clock pin below each pulse gate.
 
 ===============
 17 Verification
