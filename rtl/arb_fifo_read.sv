@@ -174,28 +174,42 @@ module arb_fifo_read (
   // Assertions
   // ------------------------------------------------------------------
 
-  port_closed_in_flush: assert property (@(posedge clk)
+`ifndef SYNTHESIS
+  // From a random start neither the flops nor what crosses from clk_noc
+  // mean anything until the first reset has settled the flush handshake.
+  // Every check therefore waits until rst has been high at eight clk_dfi
+  // edges in a row, as at power-up.
+  int reset_edges;
+
+  initial reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (reset_edges < 8) reset_edges <= rst ? reset_edges + 1 : 0;
+  end
+
+  port_closed_in_flush: assert property (@(posedge clk) disable iff (reset_edges < 8)
     out_valid |-> !read_flush);
 
-  one_word_in_output: assert property (@(posedge clk)
+  one_word_in_output: assert property (@(posedge clk) disable iff (reset_edges < 8)
     out_valid |-> !out_bad);
 
-  flush_left_after_ack: assert property (@(posedge clk)
+  flush_left_after_ack: assert property (@(posedge clk) disable iff (reset_edges < 8)
     $past(read_flush) && !read_flush |-> $past(write_flush_ack_seen && flush_age[1] && !rst));
 
-  flush_entered_on_ack_low: assert property (@(posedge clk)
+  flush_entered_on_ack_low: assert property (@(posedge clk) disable iff (reset_edges < 8)
     !$past(read_flush) && read_flush |-> !$past(write_flush_ack_seen) || $past(long_reset));
 
-  pointers_clear_in_flush: assert property (@(posedge clk)
+  pointers_clear_in_flush: assert property (@(posedge clk) disable iff (reset_edges < 8)
     read_flush && flush_age[0] |-> read_addr == '0 && fetch_addr == '0 && read_gray == '0);
 
-  gray_single_step: assert property (@(posedge clk)
+  gray_single_step: assert property (@(posedge clk) disable iff (reset_edges < 8)
     !$past(read_flush) |-> $countones(read_gray ^ $past(read_gray)) <= 1);
 
-  fetch_within_written: assert property (@(posedge clk)
+  fetch_within_written: assert property (@(posedge clk) disable iff (reset_edges < 8)
     active |-> 6'(gray_to_binary(write_gray_seen) - fetch_addr) <= 6'd32);
 
-  fetch_after_commit: assert property (@(posedge clk)
+  fetch_after_commit: assert property (@(posedge clk) disable iff (reset_edges < 8)
     active |-> 6'(fetch_addr - read_addr) <= 6'd2);
+`endif
 
 endmodule

@@ -138,25 +138,39 @@ module arb_fifo_write (
   // Assertions
   // ------------------------------------------------------------------
 
-  port_closed_in_flush: assert property (@(posedge clk)
+`ifndef SYNTHESIS
+  // From a random start neither the flops nor what crosses from clk_dfi
+  // mean anything until the first reset has settled the flush handshake.
+  // Every check therefore waits until rst has been high at eight clk_noc
+  // edges in a row, as at power-up.
+  int reset_edges;
+
+  initial reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (reset_edges < 8) reset_edges <= rst ? reset_edges + 1 : 0;
+  end
+
+  port_closed_in_flush: assert property (@(posedge clk) disable iff (reset_edges < 8)
     ig_ready |-> !read_flush_seen && !write_flush);
 
-  no_write_in_flush: assert property (@(posedge clk)
+  no_write_in_flush: assert property (@(posedge clk) disable iff (reset_edges < 8)
     write_flush |-> !ram_wen && write_addr == '0 && write_gray == '0);
 
-  flush_left_after_ack: assert property (@(posedge clk)
+  flush_left_after_ack: assert property (@(posedge clk) disable iff (reset_edges < 8)
     write_flush && !read_flush_seen |-> write_flush_ack);
 
-  request_rises_on_echo_low: assert property (@(posedge clk)
+  request_rises_on_echo_low: assert property (@(posedge clk) disable iff (reset_edges < 8)
     !$past(write_request) && write_request |-> !$past(read_echo_seen));
 
-  request_falls_on_echo_high: assert property (@(posedge clk)
+  request_falls_on_echo_high: assert property (@(posedge clk) disable iff (reset_edges < 8)
     $past(write_request) && !write_request |-> $past(read_echo_seen || read_flush_seen));
 
-  gray_single_step: assert property (@(posedge clk)
+  gray_single_step: assert property (@(posedge clk) disable iff (reset_edges < 8)
     !$past(read_flush_seen) && !write_flush |-> $countones(write_gray ^ $past(write_gray)) <= 1);
 
-  no_overflow: assert property (@(posedge clk)
+  no_overflow: assert property (@(posedge clk) disable iff (reset_edges < 8)
     ig_ready |-> pending <= 6'd31);
+`endif
 
 endmodule
