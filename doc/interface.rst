@@ -294,7 +294,8 @@ rst_dfi_n   egN_valid can rise once the registers have been copied again,
             within 12 pclk cycles after the later of rst_dfi_n and presetn
             rises.
 rst_noc_n   igL_ready rises within 20 clk_noc cycles after rst_noc_n rises,
-            with clk_dfi running and no flush in progress.
+            with clk_dfi running and no flush in progress. Section 6.3
+            gives the bound after a flush.
 presetn     apb_ready rises at the third or fourth pclk edge after presetn
             rises.
 ==========  ================================================================
@@ -337,6 +338,33 @@ igL_ready rises only after both resets and the flush have ended. A
 descriptor accepted after igL_ready rises again is never flushed, no
 descriptor leaves twice and no stale word is read, whatever the overlap.
 presetn is independent of the other two.
+
+With both clocks running, igL_ready rises within 32 clk_noc cycles after
+the later of rst_dfi_n and rst_noc_n rises, unless the lane kept its FIFO
+and the FIFO is full. The slowest case is a flush decided in the last
+clk_dfi cycle of reset, with rst_dfi_n rising last. Its steps through the
+flush handshake of the Normanby-ARB Block Specification, section 11.2, are
+listed below. Each crossing counts two synchronizer stages and the register
+that acts on them, with a full cycle for the first stage.
+
+=================================================================  =======  =======
+Step                                                               clk_dfi  clk_noc
+=================================================================  =======  =======
+Reset end reaches the clk_dfi side, which decides the flush        2
+Flush reaches the clk_noc side, which acknowledges it                       4
+Acknowledgement reaches the clk_dfi side, which ends the flush     3
+End of the flush reaches the clk_noc side, which requests                   3
+Request reaches the clk_dfi side and is echoed                     3
+Echo reaches the clk_noc side, which ends the request                       3
+End of the request reaches the clk_dfi side, which drops the echo  3
+End of the echo reaches the clk_noc side, which raises igL_ready            3
+Total                                                              11       13
+=================================================================  =======  =======
+
+The total is 11 x 1.111 ns + 13 x 1.0 ns = 25.2 ns, or 26 clk_noc cycles.
+A flush already acknowledged when the clk_dfi reset ends takes 9 cycles of
+each clock, or 19 clk_noc cycles. The bound leaves 6 cycles above the
+slowest case.
 
 ============
 7 Test modes

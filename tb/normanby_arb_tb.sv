@@ -19,6 +19,13 @@ module normanby_arb_tb;
   localparam int  PC_RATE_MIN  = 500;
   localparam int  LANE_RATE_MIN = 1000;
 
+  // igL_ready after overlapping resets, in clk_noc edges from the later
+  // rise of rst_dfi_n and rst_noc_n (Interface Specification, section 6.3).
+  // The bound is judged only on lanes with fewer than REOPEN_ROOM
+  // descriptors left in them, so that a kept FIFO cannot be full.
+  localparam int  REOPEN_BOUND = 32;
+  localparam int  REOPEN_ROOM  = 24;
+
   localparam logic [31:0] DEFAULT_TURNAROUND_WORD =
     {2'b0, DEFAULT_T_SID, 2'b0, DEFAULT_T_WTR_L, 2'b0, DEFAULT_T_WTR_S, 2'b0, DEFAULT_T_RTW};
 
@@ -266,6 +273,14 @@ module normanby_arb_tb;
   realtime       noc_fall_time;
   realtime       episode_dfi_fall;
   realtime       overlap_end_time;
+  int            episode_loss_base;
+
+  // igL_ready after overlapping resets
+  bit            reopen_armed;
+  int            reopen_edges;
+  bit            reopen_waiting [4];
+  int            reopen_latest;
+  int            reopen_episodes;
 
   // ----------------------------------------------------------------------
   // Clock edges
@@ -594,6 +609,24 @@ module normanby_arb_tb;
       endcase
     end
 
+    // igL_ready after overlapping resets
+    if (reopen_armed && !frozen) begin
+      reopen_edges++;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!reopen_waiting[lane]) continue;
+        if (ig_ready[lane] === 1'b1) begin
+          reopen_waiting[lane] = 1'b0;
+          if (reopen_edges - 1 > reopen_latest) reopen_latest = reopen_edges - 1;
+        end
+        else if (reopen_edges > REOPEN_BOUND) begin
+          fail($sformatf("ig%0d_ready did not rise within %0d clk_noc edges after the later of rst_dfi_n and rst_noc_n rose",
+                         lane, REOPEN_BOUND));
+          reopen_waiting[lane] = 1'b0;
+        end
+      end
+      if (reopen_waiting.or() == 1'b0) reopen_armed = 1'b0;
+    end
+
     // Reset pin at this edge
     if (rst_noc_n === 1'b1) begin
       noc_high_edges++;
@@ -802,10 +835,12 @@ module normanby_arb_tb;
     end
 
     if (!episode_open && (rst_dfi_n === 1'b0 || rst_noc_n === 1'b0)) begin
-      episode_open     = 1'b1;
-      episode_overlap  = 1'b0;
-      episode_dfi_fall = -1.0;
+      episode_open      = 1'b1;
+      episode_overlap   = 1'b0;
+      episode_dfi_fall  = -1.0;
+      episode_loss_base = scoreboard.loss_events;
     end
+    if (!value) reopen_armed = 1'b0;
     if (which == 0 && !value) begin
       dfi_fall_time = moment;
       if (episode_dfi_fall < 0.0) episode_dfi_fall = moment;
@@ -830,8 +865,27 @@ module normanby_arb_tb;
     // Overlap: a FIFO flush may start up to two synchronizer delays each
     // way after the overlap ends, and takes whatever was accepted before.
     if (episode_open && rst_dfi_n === 1'b1 && rst_noc_n === 1'b1) begin
-      if (episode_overlap) scoreboard.lose_overlap(episode_dfi_fall + 4.0 * dfi_period, overlap_end_time + 10.0 * dfi_period);
+      if (episode_overlap) begin
+        arm_reopen();
+        scoreboard.lose_overlap(episode_dfi_fall + 4.0 * dfi_period, overlap_end_time + 10.0 * dfi_period);
+      end
       episode_open = 1'b0;
+    end
+  endfunction
+
+  // Descriptors lost in an earlier episode may still count when this one
+  // kept its FIFO, so only those lost since it began are left out.
+  function automatic void arm_reopen();
+    reopen_armed = 1'b1;
+    reopen_edges = 0;
+    reopen_episodes++;
+    for (int lane = 0; lane < 4; lane++) begin
+      int held = 0;
+      foreach (scoreboard.lane_log[lane][entry]) begin
+        arb_request request = scoreboard.lane_log[lane][entry];
+        if (!request.departed && (request.first_loss_event < 0 || request.first_loss_event >= episode_loss_base)) held++;
+      end
+      reopen_waiting[lane] = held < REOPEN_ROOM;
     end
   endfunction
 
@@ -1073,6 +1127,9 @@ module normanby_arb_tb;
                scoreboard.ports[port].writes, scoreboard.ports[port].refresh_transfers);
     for (int lane = 0; lane < 4; lane++)
       $display("lane %0d: %0d descriptors accepted", lane, scoreboard.lane_seq[lane]);
+    if (reopen_episodes > 0)
+      $display("igL_ready rose at most %0d clk_noc edges after %0d overlapping resets (bound %0d)",
+               reopen_latest, reopen_episodes, REOPEN_BOUND);
     if (scoreboard.errors > 0) begin
       $display("BENCH FAIL: %0d errors in test %s, seed %0d", scoreboard.errors, test_name, seed);
     end
@@ -1320,11 +1377,14 @@ module normanby_arb_tb;
   endtask
 
   // The probes of each PC must include a read followed by a write at exactly
-  // t_rtw and reads of two stack IDs at exactly t_sid, so that the spacing
-  // timers, not the traffic, set the distances that the scoreboard checks.
+  // t_rtw, so that the spacing timers, not the traffic, set the distances
+  // that the scoreboard checks. Reads of other stack IDs are judged by the
+  // rule alone, from the egress transfer cycles: each read that follows a
+  // read of another stack ID leaves at least t_sid cycles after it.
   function automatic void probe_distances(arb_settings s);
     for (int port = 0; port < 8; port++) begin
       arb_request left [$];
+      arb_request last_read;
       int         rtw = 1000;
       int         sid = 1000;
       foreach (probes[entry]) begin
@@ -1334,13 +1394,27 @@ module normanby_arb_tb;
       for (int entry = 1; entry < left.size(); entry++) begin
         int gap = left[entry].depart_cycle - left[entry - 1].depart_cycle;
         if (!left[entry - 1].is_write() && left[entry].is_write() && gap < rtw) rtw = gap;
-        if (!left[entry - 1].is_write() && !left[entry].is_write()
-            && left[entry - 1].desc[3:2] != left[entry].desc[3:2] && gap < sid) sid = gap;
       end
-      $display("PC %0d probes: read to write %0d cycles, stack ID change %0d cycles", port, rtw, sid);
-      if (rtw != s.t_rtw || sid != s.t_sid)
-        fail($sformatf("PC %0d probes not spaced by their timers: read to write %0d (t_rtw %0d), stack ID change %0d (t_sid %0d)",
-                       port, rtw, s.t_rtw, sid, s.t_sid));
+
+      // Stack ID changes between consecutive reads
+      last_read = null;
+      foreach (left[entry]) begin
+        if (left[entry].is_write()) continue;
+        if (last_read != null && last_read.desc[3:2] != left[entry].desc[3:2]) begin
+          int gap = left[entry].depart_cycle - last_read.depart_cycle;
+          if (gap < sid) sid = gap;
+          if (gap < s.t_sid)
+            fail($sformatf("PC %0d probe read of stack ID %0d left %0d cycles after a read of stack ID %0d, below t_sid %0d (%s)",
+                           port, left[entry].desc[3:2], gap, last_read.desc[3:2], s.t_sid, left[entry].text()));
+        end
+        last_read = left[entry];
+      end
+
+      $display("PC %0d probes: read to write %0d cycles, stack ID change at least %0d cycles (t_sid %0d)", port, rtw, sid, s.t_sid);
+      if (rtw != s.t_rtw)
+        fail($sformatf("PC %0d probes not spaced by their timers: read to write %0d (t_rtw %0d)", port, rtw, s.t_rtw));
+      if (sid == 1000)
+        fail($sformatf("PC %0d probes gave no two consecutive reads of different stack IDs", port));
     end
   endfunction
 
@@ -1541,6 +1615,28 @@ module normanby_arb_tb;
     wait_dfi(300);
   endtask
 
+  // rst_dfi_n falls again one to six cycles after the end of an overlap,
+  // while rst_noc_n is still low, for fewer than eight clk_dfi cycles. A
+  // second flush starts only if the clk_dfi side sees the acknowledgement
+  // of the first one fall before its reset ends, and igL_ready must meet
+  // its bound either way.
+  task automatic dfi_reset_after_flush();
+    for (int gap = 1; gap <= 6; gap++) begin
+      set_reset(1, 1'b0);
+      wait_noc(2);
+      set_reset(0, 1'b0);
+      wait_dfi(20);
+      set_reset(0, 1'b1);
+      wait_dfi(gap);
+      set_reset(0, 1'b0);
+      wait_dfi(1);
+      set_reset(1, 1'b1);
+      wait_dfi(4);
+      set_reset(0, 1'b1);
+      wait_dfi(80);
+    end
+  endtask
+
   task automatic test_resets();
     arb_settings s = new();
     int          order [8];
@@ -1598,6 +1694,9 @@ module normanby_arb_tb;
 
     // A flush decided just before the clk_dfi reset ends
     flush_race();
+
+    // A short clk_dfi reset right after a flush
+    dfi_reset_after_flush();
 
     // Overlapping resets in a random order
     traffic(700, 600, PC_RANDOM);
@@ -2569,6 +2668,12 @@ module normanby_arb_tb;
     noc_fall_time       = 0.0;
     episode_dfi_fall    = 0.0;
     overlap_end_time    = 0.0;
+    episode_loss_base   = 0;
+    reopen_armed        = 1'b0;
+    reopen_edges        = 0;
+    reopen_latest       = 0;
+    reopen_episodes     = 0;
+    for (int lane = 0; lane < 4; lane++) reopen_waiting[lane] = 1'b0;
     apb_state           = APB_IDLE;
     apb_issued          = 0;
     apb_completed       = 0;
