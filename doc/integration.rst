@@ -1,0 +1,677 @@
+.. ----------------------------------------------------------------------
+.. integration.rst: top-level integration notes of normanby_arb
+.. ----------------------------------------------------------------------
+
+##############################
+Normanby-ARB Integration Notes
+##############################
+
+========
+1 Design
+========
+
+normanby_arb is the HBM3 pseudo-channel bus-direction arbiter, delivered as
+a flat hard block in ASAP7. The chip places 24 instances beside the HBM3
+PHYs and the fabric routers. The ingress lanes are on the north edge,
+toward the fabric, and the egress ports on the south edge, toward the PHY
+whose PLL gives clk_dfi. APB and test are on the west edge. Function, ports
+and registers are given in the Normanby-ARB Block Specification and the
+Normanby-ARB Interface Specification.
+
+Figures in these notes come from run R06, the layout of commit 57a908f,
+unless a table or sentence names another run. Each figure is kept in a
+table with its run. The main figures of the block are listed below.
+
+==========================  ==========================================  =====
+Item                        Value                                       Run
+==========================  ==========================================  =====
+Die                         166.428 x 118.800 um (19,772 um2)           R06
+Cells                       58,643 routed (52,238 synthesized)          R06
+Utilization                 52.3% placed, 53.5% routed                  R06
+SLVT share                  1.46% (854 of 58,643 cells)                 R06
+RAMs                        12 x fakeregfile_32x46
+clk_dfi, clk_noc            1.111 ns (900 MHz), 1.0 ns (1.0 GHz)
+pclk, scan_clk              10 ns (100 MHz) each
+Worst setup slack           +62.6 ps (func and capture, SS)             R06
+Worst hold slack            +15.3 ps (every mode, FF)                   R06
+Power                       91.7 mW on the workload at TT               R06
+Static IR drop              1.24% on VDD, 1.23% on VSS                  R06
+Signal layers               M2 to M7
+Supply layers               M8 and M9 (M5 over the RAMs), pins on M9
+==========================  ==========================================  =====
+
+The 24 instances cover 0.475 mm2 of the chip and would draw about 2.2 W if
+all of them ran the workload.
+
+The hand-off views of the block are kept in views/ and described in
+Normanby-ARB views. They hold the abstract, a timing model for each mode
+and corner, the constraints of each mode and the scan chains. The sections
+below refer to them where the top needs them.
+
+=========================
+2 Outline and orientation
+=========================
+
+2.1 Outline
+-----------
+
+The core is 159.948 by 112.320 um, inset by 3.24 um from each die edge.
+That margin holds the M8 and M9 supply ring. The core has 416 rows of
+0.270 um on a site of 0.054 um. Inside the block M2 to M7 carry signals and
+M8 and M9 the supply grid, so the top should route around the block rather
+than across it.
+
+The core is cut into four vertical slices of 39.987 um, lane 0 on the west.
+Each slice holds its lane's FIFO RAM against the north edge and the queue
+RAMs of its two PCs against the south edge (Block Specification, section
+15.2).
+
+2.2 Orientation
+---------------
+
+The pin edges are fixed by the Block Specification, section 15.2, with the
+fabric to the north and the PHY to the south. Only orientations that keep
+those two edges are allowed. The orientations are listed below.
+
+======================  ========  ===================================================
+Orientation             Allowed   Reason
+======================  ========  ===================================================
+R0                      yes       the signed-off layout
+MY                      yes       north and south edges kept, at the costs listed
+                                  below
+MX, R180                no        ingress moves to the south edge and egress to the
+                                  north, and the RAMs would take MX and R180, which no
+                                  signed-off layout uses
+R90, R270, MX90, MY90   no        the standard cells allow no rotation (symmetry X
+                                  and Y only), and the rows would run across the
+                                  chip's rows
+======================  ========  ===================================================
+
+Inside the block each RAM is placed R0 or MY with its pins facing its
+slice's logic. A mirrored block turns each RAM into the other of the two,
+and each standard cell into an orientation already used in the rows, so MY
+brings in no new cell or RAM orientation. Every check of runs R05 and R06
+ran on R0, and MY was not checked.
+
+An MY instance costs the top the following:
+
+* Lane 0 and PCs 0 and 1 lie at the east end, so the lanes and PCs of R0
+  and MY instances run in opposite directions.
+* The APB, test, pclk and scan_clk pins move to the east edge, at the same
+  heights.
+* A pin or strap at x um in R0 lies at 166.428 - x um in MY. The M5 pins
+  then sit at 0 nm modulo the 48 nm track pitch from the instance origin,
+  not at 12 nm, and the first M9 straps move from 4.240 um (VSS) and
+  6.940 um (VDD) to 5.588 um and 8.288 um.
+* Realigning the M5 pins takes an origin shift of 12 nm modulo 48 nm, and
+  realigning the straps one of -1.348 um modulo 5.4 um. No shift meets
+  both, so the top must either give MY instances a separate strap phase or
+  reach their M5 pins off its track grid.
+
+======
+3 Pins
+======
+
+3.1 Pin shapes
+--------------
+
+The block has 692 signal pins, of which 194 are on the north edge, 394 on
+the south edge and 104 on the west edge. Each is a rectangle 24 nm wide
+and 84 nm deep that touches the die edge, on M5 on the north and south
+edges and on M4 on the west edge. All pins lie on the tracks of the block,
+12 nm plus a multiple of 48 nm from the origin. The positions in the tables are pin
+centres in um from the lower-left die corner in R0, read from the routed
+layout of run R06. The pin placement is derived from the outline, so the
+positions change only if the outline does.
+
+3.2 North edge
+--------------
+
+The ingress pins of each lane are placed over its slice, as listed below.
+Descriptor bits rise from west to east at a pitch of 0.72 to 0.77 um, and
+igL_ready and igL_valid follow bit 45.
+
+====  ============  =============  ==========  ==========  ===
+Lane  igL_desc[0]   igL_desc[45]   igL_ready   igL_valid   Run
+====  ============  =============  ==========  ==========  ===
+0     5.628         39.372         40.092      40.860      R06
+1     45.612        79.356         80.076      80.844      R06
+2     85.596        119.340        120.060     120.828     R06
+3     125.580       159.324        160.044     160.812     R06
+====  ============  =============  ==========  ==========  ===
+
+3.3 South edge
+--------------
+
+The egress pins of PC 2L and PC 2L+1 are placed between the two queue RAMs
+of slice L, so that no pin lies over a RAM. Their positions are listed
+below. Descriptor bits rise from west to east at a pitch of 0.24 to
+0.29 um, followed by egN_ready, egN_refresh and egN_valid.
+
+==  ============  =============  ==========  ============  ==========  ===
+PC  egN_desc[0]   egN_desc[45]   egN_ready   egN_refresh   egN_valid   Run
+==  ============  =============  ==========  ============  ==========  ===
+0   10.428        21.852         22.092      22.332        22.620      R06
+1   23.868        35.244         35.532      35.772        36.012      R06
+2   50.412        61.836         62.076      62.364        62.604      R06
+3   63.852        75.228         75.516      75.756        75.996      R06
+4   90.444        101.820        102.060     102.348       102.588     R06
+5   103.836       115.212        115.500     115.740       115.980     R06
+6   130.428       141.804        142.044     142.332       142.572     R06
+7   143.820       155.244        155.484     155.724       155.964     R06
+==  ============  =============  ==========  ============  ==========  ===
+
+3.4 West edge
+-------------
+
+The west edge holds the test pins below and the APB pins above, at a pitch
+of 0.82 to 0.86 um. The positions are listed below from south to north.
+Within each bus the highest bit is the southernmost.
+
+=========================  =====  ==========  ==========  ===
+Pins                       Count  From y      To y        Run
+=========================  =====  ==========  ==========  ===
+scan_out[7] to [0]         8      23.628      29.388      R06
+scan_in[7] to [0]          8      30.204      35.916      R06
+scan_en                    1      36.732                  R06
+test_trigger               1      37.548                  R06
+test_mode                  1      38.364                  R06
+scan_clk                   1      39.180                  R06
+irq                        1      42.060                  R06
+apb_write                  1      42.876                  R06
+apb_wdata[31] to [0]       32     43.740      70.284      R06
+apb_slverr                 1      71.148                  R06
+apb_sel                    1      72.012                  R06
+apb_ready                  1      72.876                  R06
+apb_rdata[31] to [0]       32     73.740      100.284     R06
+apb_enable                 1      101.148                 R06
+apb_addr[11] to [0]        12     102.012     111.420     R06
+presetn                    1      112.284                 R06
+pclk                       1      113.148                 R06
+=========================  =====  ==========  ==========  ===
+
+3.5 Clocks and resets
+---------------------
+
+The clock and reset pins are collected below. clk_dfi and clk_noc enter at
+the centre of their edges.
+
+==========  =====  =====  ==============  ===
+Pin         Edge   Layer  Position (um)   Run
+==========  =====  =====  ==============  ===
+clk_noc     north  M5     x = 82.716      R06
+rst_noc_n   north  M5     x = 83.724      R06
+clk_dfi     south  M5     x = 82.716      R06
+rst_dfi_n   south  M5     x = 83.724      R06
+scan_clk    west   M4     y = 39.180      R06
+presetn     west   M4     y = 112.284     R06
+pclk        west   M4     y = 113.148     R06
+==========  =====  =====  ==============  ===
+
+========
+4 Clocks
+========
+
+4.1 Trees
+---------
+
+clk_dfi and clk_noc each pass through a clock controller, which
+switches between the PLL clock and scan_clk and gates the capture pulses.
+pclk passes a static mux that takes scan_clk while test_mode is high. Each
+controller is placed at the centre of its sinks. The trees use SLVT
+buffers, with trunks on M5 to M7 at double width and spacing. The three
+functional clocks are asynchronous to each other (Block Specification,
+section 10.1).
+
+All inputs, the clock pins included, are timed as driven by a
+BUFx4_ASAP7_75t_R, and all outputs as loaded with 4 fF. The top must drive
+each pin at least as hard and load each output no more, or time the block
+again with the real drivers and loads.
+
+4.2 Insertion delay and skew
+----------------------------
+
+Insertion delay is limited to 350 ps at SS, from each fast clock pin
+through its controller to every flop and RAM clock pin in every mode, and
+skew to 80 ps (Block Specification, section 14.3). The project's clock
+report measured the routed layout of run R06 with extracted parasitics, and
+its figures are listed below in ps. Capture mode gives the same figures as
+functional mode, and the report covers SS and FF only.
+
+=====  ======  ====  ========  =====  ==========  ==========  ==========  =========  =====  ===
+Mode   Corner  Tree  Clock     Sinks  Pin to      In          Controller  Insertion  Skew   Run
+                                      controller  controller  to sinks
+=====  ======  ====  ========  =====  ==========  ==========  ==========  =========  =====  ===
+func   SS      dfi   clk_dfi   9,677  45.0        55.6        167.4       268.1      35.7   R06
+func   SS      noc   clk_noc   351    26.2        60.5        83.7        170.5      16.7   R06
+func   FF      dfi   clk_dfi   9,677  25.6        33.8        104.4       163.8      22.6   R06
+func   FF      noc   clk_noc   351    16.1        36.8        56.9        109.9      14.7   R06
+shift  SS      dfi   scan_clk  9,677  69.4        59.9        167.4       296.7      35.7   R06
+shift  SS      noc   scan_clk  351    145.8       61.6        83.7        291.2      16.7   R06
+shift  FF      dfi   scan_clk  9,677  40.2        36.0        104.4       180.5      22.6   R06
+shift  FF      noc   scan_clk  351    88.6        36.6        56.9        182.1      14.7   R06
+=====  ======  ====  ========  =====  ==========  ==========  ==========  =========  =====  ===
+
+The largest insertion delay is 296.7 ps, in shift through the clk_dfi
+controller at SS, because scan_clk enters on the west edge, far from both
+controllers. The largest skew is 35.7 ps. The clock slew at the register
+pins is at most 42.6 ps at TT against a limit of 60 ps (run R06).
+
+4.3 Arrival at the port registers
+---------------------------------
+
+The port budgets of section 5 count from the mean arrival of each clock at
+the registers behind the ports. The sign-off of run R06 gives the mean
+arrivals below, in ps after the edge at the clock pin, with the largest
+offset of any port register from that mean.
+
+========  ==============  ==============  ======  ======  ======  =======  ===
+Clock     Modes           Port registers  SS      TT      FF      Offset   Run
+========  ==============  ==============  ======  ======  ======  =======  ===
+clk_dfi   func, capture   912             232.7   173.9   142.9   5.6      R06
+clk_noc   func, capture   192             152.5   116.2   96.6    4.9      R06
+pclk      func            117             135.3   101.8   83.7    2.1      R06
+scan_clk  shift           1,235           258.9   193.0   158.7   12.5     R06
+scan_clk  capture         117             258.0   192.4   157.8   2.2      R06
+========  ==============  ==============  ======  ======  ======  =======  ===
+
+The top should treat each clock pin as a sink with this insertion delay,
+so that the interface registers of the top are clocked together with the
+port registers of the block. The timing models in the views folder carry
+the delay from each clock pin to the registers as min_clock_tree_path and
+max_clock_tree_path arcs, which the top can read as the block's internal
+latency (Normanby-ARB views, section 4).
+
+=============
+5 Port timing
+=============
+
+5.1 Reference
+-------------
+
+Each input and output delay counts from the mean arrival of its clock at
+the port registers, not from the clock pin. Before the tree is built the
+constraints name the clock alone, and once the tree exists they add a
+reference pin at the mean arrival. For example, at SS an ingress input
+must arrive at its pin within 550 ps after clk_noc reaches the port
+registers, which is 152.5 + 550 = 702.5 ps after the edge at the clk_noc
+pin (run R06).
+
+The views folder holds the constraints of each mode as one SDC file,
+written out whole (Normanby-ARB views, section 5). There each budget
+counts from a named reference register, the one nearest the mean arrival
+at both corners.
+
+All minimum delays are 0 ps. Hold at the ports therefore
+assumes that no input changes before the clock edge at its port registers,
+and the hold slack below is all the margin that is left.
+
+5.2 Functional budgets
+----------------------
+
+The budgets of the Block Specification, section 14.2, apply in func mode
+and, for the ingress and egress ports, in capture mode as well. They are
+listed below with the worst port-path slack of run R06 (setup at SS, hold
+at FF, func mode).
+
+=====================================  ========  ===========  ===========  ==========  ===
+Ports                                  Clock     Outside max  Setup slack  Hold slack  Run
+                                                 (ps)         (ps)         (ps)
+=====================================  ========  ===========  ===========  ==========  ===
+igL_valid, igL_desc                    clk_noc   550          +127.0       +44.1       R06
+igL_ready                              clk_noc   500          +298.7       +54.0       R06
+egN_ready                              clk_dfi   450          +137.9       +18.6       R06
+egN_valid, egN_desc, egN_refresh       clk_dfi   400          +396.0       +58.8       R06
+APB inputs                             pclk      4,500        +4,451.0     +37.5       R06
+apb_rdata, apb_ready, apb_slverr, irq  pclk      4,500        +5,205.0     +53.0       R06
+=====================================  ========  ===========  ===========  ==========  ===
+
+5.3 Test-mode budgets
+---------------------
+
+In the test modes the tester, through the top, drives and samples the
+ports with the budgets below. The minimum delay is 0 ps throughout.
+
+=============  ==================================  ========  ===========
+Mode           Ports                               Clock     Outside max
+                                                             (ps)
+=============  ==================================  ========  ===========
+shift          every functional input and output   scan_clk  4,500
+shift          scan_in, scan_out                   scan_clk  4,500
+capture        igL and egN ports                   clk_noc,  as func
+                                                   clk_dfi
+capture        APB ports, irq                      scan_clk  4,500
+func, capture  scan_out                            scan_clk  4,500
+=============  ==================================  ========  ===========
+
+The worst port-path hold slack of run R06 in the test modes at FF is
+listed below in ps. In capture mode the register file runs on scan_clk
+through the pclk mux. scan_in is then bounded as an asynchronous input
+(section 5.4), and scan_out is held low by scan_en, so neither has a hold
+path.
+
+=====================================  ==========  ==========  ===
+Ports                                  Shift       Capture     Run
+=====================================  ==========  ==========  ===
+igL_valid, igL_desc                    +28.9       +44.1       R06
+igL_ready                              +61.5       +54.0       R06
+egN_ready                              +17.1       +18.6       R06
+egN_valid, egN_desc, egN_refresh       +58.5       +58.8       R06
+APB inputs                             +28.9       +29.8       R06
+apb_rdata, apb_ready, apb_slverr, irq  +53.9       +52.9       R06
+scan_in                                +25.9                   R06
+scan_out                               +103.3                  R06
+=====================================  ==========  ==========  ===
+
+After routing, the layout repairs hold on extracted wires in func, shift
+and capture together at SS and FF, each mode with its own constraints
+(Block Specification, section 14.1). The test modes therefore keep the
+same floor as func, and the worst hold of the whole block is +15.3 ps in
+every mode at FF, on a path inside the clk_dfi controller.
+
+5.4 Asynchronous inputs
+-----------------------
+
+The inputs below have no port budget. Each is bounded inside the block by a
+maximum delay from the pin to its first synchronizer stage, with clock
+latency ignored and no hold check. The top needs only to meet the pulse
+widths and overlaps of section 6 and section 7.
+
+===================================  ===========  ================================
+Pin                                  Bound (ps)   Reaches
+===================================  ===========  ================================
+rst_noc_n                            1,000        clk_noc reset synchronizer
+rst_dfi_n                            1,111        clk_dfi reset synchronizer
+presetn                              1,111        pclk reset synchronizer
+test_trigger                         1,000        both trigger synchronizers and
+                                                  pulse gates
+scan_in, outside shift               1,000        chain inputs, held still
+===================================  ===========  ================================
+
+These bounds are met by the block's own sign-off. The timing models leave
+them out, because a model's arcs count from the clock pin (Normanby-ARB
+views, section 4).
+
+========
+6 Resets
+========
+
+Each reset port is synchronized by two stages of its clock, which must
+run while the reset is low, and each reset must be held low for at least
+four cycles of its clock (Interface Specification, section 6.1). At
+power-up the top must apply the resets as follows:
+
+1. Start clk_dfi, clk_noc and pclk, with scan_clk held low and test_mode,
+   scan_en and test_trigger low.
+2. Hold rst_dfi_n, rst_noc_n and presetn low.
+3. Keep rst_dfi_n and rst_noc_n low together for at least 16 clk_dfi cycles
+   (17.8 ns), so that every FIFO is flushed.
+4. Keep presetn low together with rst_dfi_n for at least three pclk cycles
+   (30 ns). Without this overlap the register snapshot may never be sent,
+   and no request leaves.
+5. Release the resets. The interface sets no order for their release.
+
+The ports reopen after the release as listed below.
+
+==========  ==============================================================
+Reset       Ports reopen
+==========  ==============================================================
+rst_dfi_n   egN_valid can rise within 12 pclk cycles after the later of
+            rst_dfi_n and presetn rises
+rst_noc_n   igL_ready rises within 20 clk_noc cycles, with clk_dfi running
+            and no flush in progress. After a flush it rises within 32
+            clk_noc cycles of the later of rst_dfi_n and rst_noc_n
+            (Interface Specification, section 6.3)
+presetn     apb_ready rises at the third or fourth pclk edge
+==========  ==============================================================
+
+A reset of one domain alone at run time loses the requests held in that
+domain's part of the block, as given in the Interface Specification,
+sections 6.2 and 6.3.
+
+======
+7 Test
+======
+
+7.1 Modes and capture
+---------------------
+
+The test pins select three modes, as listed below. scan_en must be low
+whenever test_mode is low.
+
+=======  =========  =======  ==============================================
+Mode     test_mode  scan_en  Clocks at the flops
+=======  =========  =======  ==============================================
+func     0          0        clk_dfi, clk_noc and pclk
+shift    1          1        scan_clk on every chain flop
+capture  1          0        one or two pulses of clk_dfi and of clk_noc,
+                             and scan_clk on the pclk domain
+=======  =========  =======  ==============================================
+
+Each controller gives one pulse if its double_pulse control flop holds 0
+and two if it holds 1. The two control flops are the last two flops of
+chain 7, the clk_dfi controller's next to scan_out[7] and the clk_noc
+controller's before it. A capture follows the Interface Specification,
+section 7.2, in short:
+
+1. Shift the chains with scan_en high and test_trigger low.
+2. Stop scan_clk low, then lower scan_en. Both PLL clocks must run.
+3. After at least 20 ns raise test_trigger, hold it for at least 20 ns,
+   then lower it. The pulses start at the third or fourth edge of each PLL
+   clock after the trigger.
+4. Optionally give one scan_clk pulse to capture the pclk domain.
+5. With scan_clk low, wait at least 20 ns, raise scan_en, wait at least
+   20 ns more and resume scan_clk to unload.
+
+scan_en and test_mode are set by case analysis in each mode and are not
+timed as data. The 20 ns waits must therefore cover the delay of the
+scan_en tree (512 BUFx4 leaves under 72 BUFx8 in run R06), which is not
+reported.
+
+test_mode must be raised either with clk_dfi and clk_noc stopped, or
+followed by a full shift before the first capture. test_mode reaches the
+enable of the clk_noc pulse gate asynchronously to the PLL clock, and the
+capture pulse test with routed delays found the gate's setup 10 ps short
+at SS when test_mode rose with clk_noc running. One clk_noc pulse can then
+be clipped, which can corrupt the state of that domain until the chains
+are loaded again. The sequence of the Interface Specification, section 7.2,
+begins with a shift, so it is not affected.
+
+7.2 Scan chains
+---------------
+
+The layout stitches all flops but the select flops of the clock switches
+into 8 chains, from scan_in[k] to scan_out[k]. Each scan flop (SDFHx1)
+passes the chain data inverted, so a chain of an odd number of flops
+inverts from scan_in to scan_out. The chains are listed below.
+
+=====  =====  =======  ============  ==========================================  ===
+Chain  Flops  Lockup   Polarity      Clock trees in order                        Run
+              latches
+=====  =====  =======  ============  ==========================================  ===
+0      1,287  0        inverted      clk_dfi                                     R06
+1      1,287  0        inverted      clk_dfi                                     R06
+2      1,287  0        inverted      clk_dfi                                     R06
+3      1,287  0        inverted      clk_dfi                                     R06
+4      1,287  0        inverted      clk_dfi                                     R06
+5      1,287  0        inverted      clk_dfi                                     R06
+6      1,286  0        not inverted  clk_dfi                                     R06
+7      1,286  5        not inverted  clk_dfi, clk_noc, pclk mux, clk_dfi         R06
+                                     controller, clk_noc controller, scan_clk
+=====  =====  =======  ============  ==========================================  ===
+
+The chains hold 10,294 flops, and a full load takes 1,287 scan_clk cycles.
+scan_out passes an AND with scan_en, so it is low outside shift. The views
+folder gives the chains as a table and as a DEF SCANCHAINS section
+(Normanby-ARB views, section 6).
+
+7.3 Tester timing
+-----------------
+
+The constraints assume the tester timing below at the pins.
+
+==============================  ============================================
+Item                            Assumed
+==============================  ============================================
+scan_clk                        10 ns period (100 MHz), in shift and for
+                                the pclk domain in capture
+Shift inputs and outputs        4,500 ps maximum, 0 ps minimum, from the
+                                mean scan_clk arrival (section 5.3)
+scan_in outside shift           held still
+test_trigger                    asynchronous, raised and lowered only as in
+                                section 7.1
+Waits around each switch-over   at least 20 ns with scan_clk stopped low
+==============================  ============================================
+
+Hold on the scan inputs in shift is repaired after routing on extracted
+wires, against the tester's own minimum delay of 0 ps. The worst is
++25.9 ps, from scan_in[1] into the first flop of chain 1 (run R06).
+
+=====================
+8 Supplies and power
+=====================
+
+8.1 Supply pins
+---------------
+
+The grid is a mesh of M9 straps over the whole block and M8 in the ring and
+over the RAMs, joined to the M1 and M2 rails by stacked vias. Over each RAM,
+M5 straps cross the RAM's M4 supply bars and reach the M8 straps through
+stacked vias (section 8.2). The block's
+supply pins are its M9 shapes, 31 for VDD and 32 for VSS. The top joins the
+block on M9, and its straps must meet these pins at their pitch and
+positions. The straps are listed below with their centres in R0.
+
+==========  =====  ==========  ===========  ===========  ==========  ==============  ===
+Shapes      Net    Width (um)  First x      Last x       Pitch (um)  y (um)          Run
+                               (um)         (um)
+==========  =====  ==========  ===========  ===========  ==========  ==============  ===
+29 straps   VDD    0.8         6.940        158.140      5.4         0.44 to 118.36  R06
+30 straps   VSS    0.8         4.240        160.840      5.4         0.44 to 118.36  R06
+Ring        VDD    0.8         0.840        165.588                  0.44 to 118.36  R06
+Ring        VSS    0.8         2.140        164.288                  1.74 to 117.06  R06
+==========  =====  ==========  ===========  ===========  ==========  ==============  ===
+
+For the ring the two x values are its west and east sides. VDD lies
+2.7 um east of each VSS strap, with 1.9 um between the two. The ring is
+0.8 um wide at 0.5 um spacing and 0.7 um outside the core.
+
+8.2 IR drop and power
+---------------------
+
+The static drop is analysed at the workload's power at TT, with ideal
+supplies at the M9 pins. The figures of run R06 are listed below.
+
+==========================  ============================================  ===
+Figure                      Value                                         Run
+==========================  ============================================  ===
+Drop on VDD                 1.24% (8.70 mV), worst at the queue RAM of    R06
+                            PC 3 (80.152, 11.808)
+Drop on VSS                 1.23% (8.63 mV), worst at the queue RAM of    R06
+                            PC 1 (40.138, 11.040)
+Limit                       3% on each net
+Power, total                91.7 mW on the workload (5,752 ns) at TT      R06
+RAMs                        73.0 mW                                       R06
+Registers                   11.4 mW                                       R06
+Clock trees                 4.5 mW                                        R06
+Other logic                 2.8 mW                                        R06
+Leakage, included above     1.6 mW                                        R06
+==========================  ============================================  ===
+
+The drop peaks at the RAMs, each of which draws about 8.6 mA on VDD
+through the RAM grid given below (Block Specification, section 15.3). The
+other supply pins see 0.26 mV on VDD on average.
+
+=================================  ======================  ===
+Part                               Size                    Run
+=================================  ======================  ===
+M5 straps over a RAM               0.312 um, pitch 2.0 um  R06
+M5 to M8 stacks, per crossing      7 rows by 4 cuts        R06
+M4 to M5 vias, per bar crossing    5 cuts                  R06
+=================================  ======================  ===
+
+The block's limit of 3% (Block Specification, section 15.3) counts from
+its pins. In the chip the drop in the top grid up to those pins adds
+to it, so the two levels share the chip's budget. This release uses 1.24
+points of it on VDD, and the top must keep its part within the rest.
+
+The fill step places fillers only (280,856 in run R06) and no decap cell,
+because decaps placed after routing can break the spacing to routed wires.
+The top should provide the decoupling it needs outside the block.
+
+===========
+9 Memories
+===========
+
+All twelve RAMs are the kit's fakeregfile_32x46, of which the kit gives a
+LEF, a typical Liberty view (0.7 V, 25 C) and a behavioural model, but no
+layout and no slow or fast view. The RAMs and their orientations are listed
+below, with positions of the lower-left corner in um.
+
+=================================  =========  ========  ========  ===========
+Instance                           Clocks     x         y         Orientation
+=================================  =========  ========  ========  ===========
+g_lane[0].u_lane.u_ram.u_ram       noc, dfi   17.118    98.736    MY
+g_lane[1].u_lane.u_ram.u_ram       noc, dfi   57.132    98.736    MY
+g_lane[2].u_lane.u_ram.u_ram       noc, dfi   97.092    98.736    MY
+g_lane[3].u_lane.u_ram.u_ram       noc, dfi   137.106   98.736    MY
+g_pc[0].u_pc.u_queue_ram.u_ram     dfi        3.240     3.264     MY
+g_pc[1].u_pc.u_queue_ram.u_ram     dfi        37.098    3.264     R0
+g_pc[2].u_pc.u_queue_ram.u_ram     dfi        43.254    3.264     MY
+g_pc[3].u_pc.u_queue_ram.u_ram     dfi        77.112    3.264     R0
+g_pc[4].u_pc.u_queue_ram.u_ram     dfi        83.214    3.264     MY
+g_pc[5].u_pc.u_queue_ram.u_ram     dfi        117.072   3.264     R0
+g_pc[6].u_pc.u_queue_ram.u_ram     dfi        123.228   3.264     MY
+g_pc[7].u_pc.u_queue_ram.u_ram     dfi        157.086   3.264     R0
+=================================  =========  ========  ========  ===========
+
+The missing views are covered as follows:
+
+* Timing. The slow and the fast analysis both read the typical view, and the
+  RAM instances take a derate of 10% early and late, twice that of the
+  other cells. Paths that touch a RAM are estimates at all corners.
+* Hold. Every RAM input needs a hold buffer at FF, because a flop's
+  clock-to-output time there is shorter than the RAM's hold time with its
+  derate and uncertainty (Block Specification, section 15.1). That hold
+  rests on the typical view's 50 ps.
+* Layout. The block's GDS holds no layout for the RAMs. It places
+  fakeregfile_32x46 as an empty cell, as the kit gives it (Normanby-ARB
+  views, section 1). Rule checks and LVS took the RAMs as their LEF pins.
+  The top must merge a real RAM layout, which must fit the LEF's pins and
+  blockages.
+* Power. Both power and drop take the RAM power from the typical view,
+  with the 1.0 mW a RAM of the Block Specification, section 13, added, so
+  both are estimates.
+* Simulation. The kit's model ORs a write into the old word. Simulations at
+  the top must use the project's model, models/fakeregfile_32x46.sv,
+  which stores the written data.
+
+A real RAM with slow and fast views will move the RAM paths, so the block
+must be timed again when it replaces the kit's.
+
+================
+10 Known limits
+================
+
+The limits known in this release are listed below:
+
+* Mutant 107 (long_reset stuck at 1) survives. Its second flush takes no
+  longer than a legitimate one, so igL_ready still rises within the bound
+  of the Interface Specification, section 6.3, and the testbench passes
+  with it.
+* The DRC deck runs on a sample of 10 um windows, not on the whole die.
+  Markers outside the windows drawn are not known (see runs/ for the
+  windows run so far).
+* The kit has no device-level LVS deck, so LVS traced metal and vias to
+  the cells' pins and extracted no device.
+* The RAM views are typical only and have no layout, so paths that touch
+  a RAM are estimates at every corner (section 9).
+* The timing models in the views folder leave out exceptions with -to or
+  -through, and the set_max_delay bounds of the asynchronous inputs
+  (section 5.4 and Normanby-ARB views, section 4). Where the top depends on
+  those paths, it must time them flat with the netlist, parasitics and SDC
+  of the views folder.
+* test_mode rising with clk_noc running can clip one clk_noc pulse. The
+  tester must follow the rule of section 7.1.
+* The IR drop and power figures rest on the RAM's typical Liberty power
+  plus 1.0 mW a RAM, so both are estimates (sections 8.2 and 9).
