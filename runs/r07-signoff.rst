@@ -43,9 +43,11 @@ Die area (goal 19,800)     19,772 um2       19,772 um2
 
 The only surviving mutant is still 107 (long_reset stuck at 1), whose
 effect stays within the Interface Specification's bound on igL_ready after
-a flush. Branch coverage went from 98.9% to 98.3% with the testbench of
-8ff6026, and the cause was not looked into. The five branches not covered
-all lie in arb_clock_controller.sv, and the coverage check names them.
+a flush. Branch coverage went from 98.9% to 98.3% because the assertions'
+reset counters of 1a578ac add two branches that a run from a zero start
+never takes (rst low before eight edges, arb_fifo_read.sv line 187 and
+arb_fifo_write.sv line 151). The other three branches not covered are the
+scan_clk-side pulse logic of arb_clock_controller.sv, as in R05.
 
 The checks that printed N/A had nothing to judge. The kit has no antenna
 rules. Nothing is frozen, since no ECO of a frozen database was asked
