@@ -92,9 +92,11 @@ $(VIEWS_WORK)/normanby_arb.spef: $(VIEWS_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_WORK)/normanby_arb.gds: $(VIEWS_INPUT)/6_final.gds
+# The copy of the GDS has its dates cleared, so that its checksum is the
+# same from every build of the layout
+$(VIEWS_WORK)/normanby_arb.gds: $(VIEWS_INPUT)/6_final.gds scripts/views_files.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(PYTHON) scripts/views_files.py gds $< $@
 
 $(VIEWS_MANIFEST): $(VIEWS_SMALL) $(VIEWS_LARGE) scripts/views_files.py
 	$(PYTHON) scripts/views_files.py manifest $@ --views $(VIEWS_SMALL) --large $(VIEWS_LARGE) \

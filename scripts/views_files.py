@@ -378,6 +378,47 @@ def write_scan(args):
 
 
 # ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# BGNLIB and BGNSTR carry the time of writing, so two streams of the same
+# layout differ in those bytes alone. The copy clears them, which makes
+# its checksum a property of the layout.
+GDS_DATED_RECORDS = (0x01, 0x05)
+
+
+def copy_gds(args):
+    try:
+        with open(args.input, "rb") as handle:
+            data = bytearray(handle.read())
+    except OSError as error:
+        raise InputError(f"{args.input}: {error.strerror}")
+    offset = 0
+    dated = 0
+    while offset < len(data):
+        if offset + 4 > len(data):
+            raise InputError(f"{args.input}: record header cut short at byte {offset}")
+        length = int.from_bytes(data[offset:offset + 2], "big")
+        if length < 4 or offset + length > len(data):
+            raise InputError(f"{args.input}: bad record length {length} at byte {offset}")
+        if data[offset + 2] in GDS_DATED_RECORDS:
+            if length != 28:
+                raise InputError(f"{args.input}: dated record of {length} bytes at byte {offset}")
+            data[offset + 4:offset + 28] = bytes(24)
+            dated += 1
+        offset += length
+        if data[offset - length + 2] == 0x04:
+            break
+    if dated == 0:
+        raise InputError(f"{args.input}: no library or structure header")
+    try:
+        with open(args.output, "wb") as handle:
+            handle.write(data)
+    except OSError as error:
+        raise InputError(f"{args.output}: {error.strerror}")
+
+
+# ----------------------------------------------------------------------
 # Manifest
 # ----------------------------------------------------------------------
 
@@ -442,6 +483,10 @@ def main():
     command.add_argument("--scan-def")
     command.add_argument("--generator", required=True)
 
+    command = commands.add_parser("gds")
+    command.add_argument("input")
+    command.add_argument("output")
+
     command = commands.add_parser("manifest")
     command.add_argument("output")
     command.add_argument("--views", nargs="+", required=True)
@@ -450,7 +495,7 @@ def main():
 
     args = parser.parse_args()
     handlers = {"liberty": finish_liberty, "sdc": finish_sdc, "lef": finish_lef,
-                "scan": write_scan, "manifest": write_manifest}
+                "scan": write_scan, "gds": copy_gds, "manifest": write_manifest}
     try:
         handlers[args.command](args)
     except InputError as error:
