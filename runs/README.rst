@@ -6,8 +6,8 @@
 Run record
 ==========
 
-Each run that decided something has a short record here. The table below
-lists them with the commit that each ran on.
+Each run that decided something has a short record here. The first table
+lists them with the commit that each ran on and what it decided.
 
 =====  ==========================  ========  ==================================================
 Run    Record                      Commit    Decision or result
@@ -18,6 +18,41 @@ R02    r02-placement.rst           e1554c1   Placed at 52.3% on 166.4 x 118.8 um
 R03    r03-first-signoff.rst       cb46639   First routed layout and whole sign-off: 27 checks
                                              pass, M6.W.2 over the RAM grid, fixed in 16b3e09
 R04    r04-signoff.rst             afd91d9   SIGNOFF PASS, hold +1.4 ps from scan_in in shift
-R05    r05-signoff.rst             e89d675   SIGNOFF PASS, the run of record (runs/signoff.csv),
-                                             scan input hold repaired with 20 ps margin
+R05    r05-signoff.rst             e89d675   SIGNOFF PASS, scan input hold repaired with a
+                                             20 ps offset
+R06    r06-closure.rst             57a908f   RAM grid drop 2.83% to 1.24%, repair after routing
+                                             in every mode, hold +15.3 ps in each
+R07    r07-signoff.rst             2ee18dd   SIGNOFF PASS with the outline goal and the rebuilt
+                                             views, the run of record (runs/signoff.csv)
+R08    r08-release.rst             bc214d2   Release 1.0: make signoff with --release from a
+                                             clean clone, SIGNOFF PASS in 51 min 26 s
+R09    r08-release.rst             bc214d2   Release 1.0: signoff run --release, SIGNOFF PASS
+                                             with the lock compared
 =====  ==========================  ========  ==================================================
+
+drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
+in 13 draws: 169 of 204, none with a marker in a judged rule.
+
+The main figures of each run are given below. Setup is the worst at SS and
+hold the worst at FF over the three modes, both from the sign-off command
+where it ran and from the flow's own timing otherwise. Overflow is that of
+global routing at its end, and DRC counts the markers in judged rules over
+the windows drawn.
+
+=====  ==============  ==========  =====  =========  ==========  ==================  ===================
+Run    Stage reached   Setup (ps)  TNS    Hold (ps)  Overflow    DRC                 Die, utilization
+=====  ==============  ==========  =====  =========  ==========  ==================  ===================
+R01    synthesis       not timed   --     --         --          --                  8,009 um2 of cells
+R02    placement       +110.9      0      --         --          --                  19,772 um2, 52.3%
+R03    GDS, sign-off   not kept    0      +0.5       0           5 (M6.W.2)          19,772 um2, 52.3%
+R04    GDS, sign-off   +55.1       0      +1.4       not kept    0, 3 draws of 41    19,772 um2, 52.3%
+R05    GDS, sign-off   +102.5      0      +2.3       not kept    0, 41 windows       19,772 um2, 53.2%
+R06    GDS, timing     +62.6       0      +15.3      1 track     not run             19,772 um2, 53.5%
+       and layout
+R07    GDS, sign-off   +62.6       0      +15.3      1 track     0, 41 windows       19,772 um2, 53.5%
+R08    GDS, sign-off   +62.6       0      +15.3      1 track     0, 41 windows       19,772 um2, 53.5%
+R09    sign-off        +62.6       0      +15.3      1 track     0, 41 windows       19,772 um2, 53.5%
+=====  ==============  ==========  =====  =========  ==========  ==================  ===================
+
+runs/signoff.csv holds the figures of the run of record, R07, which the
+sign-off command's record check compares each later run with.

@@ -2,9 +2,9 @@
 .. drc-windows.rst: DRC windows drawn on the layout of record
 .. ----------------------------------------------------------------------
 
-=============================================
+==============================================
 DRC windows drawn on the layout of R06 and R07
-=============================================
+==============================================
 
 The sign-off command runs the kit's rule deck on 41 of the die's 204
 windows of 10 um and draws others with ``--seed``. On the GDS of R06,

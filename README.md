@@ -22,75 +22,101 @@ Specification), and the review findings with their tests in
 
 ![Routed layout](doc/images/normanby_arb_routed.png)
 
-The routed layout of run R05, 166.4 x 118.8 um: FIFO RAMs along the north
-edge under their lanes, queue RAMs along the south edge beside their
-egress pins, one slice of two pseudo-channels per lane from west to east.
-The picture is made by `make routed-image` (flow/scripts/image.tcl) from
-the final DEF, and [the placed layout](doc/images/normanby_arb_placed.png)
+The routed layout of runs R06 and R07, 166.4 x 118.8 um: FIFO RAMs along
+the north edge under their lanes, queue RAMs along the south edge beside
+their egress pins, one slice of two pseudo-channels per lane from west to
+east. The picture is made by `make routed-image` (flow/scripts/image.tcl)
+from the final DEF, and [the placed layout](doc/images/normanby_arb_placed.png)
 by `make layout-image` from the placed DEF of run R02.
 
 ## Status
 
-The whole sign-off passes: `signoff run signoff/normanby_arb.toml` ended
-in SIGNOFF PASS (28 checks passed, none failed) on commit e89d675, in run
-R05. The RTL is frozen at commit afd91d9; its last RTL change is f3de906.
-Later RTL changes need a reason from a report, a review or a failing test,
-named in the commit. Nothing stands in signoff/pending.
+Release 1.0 is commit bc214d2, and it is signed off. On it,
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone with an empty
+build folder ended in SIGNOFF PASS after 51 minutes 26 seconds (run R08,
+29 checks passed), and `signoff run signoff/normanby_arb.toml --release`
+in the project's folder ended in SIGNOFF PASS with the locked limits
+compared (run R09, 30 checks passed). Both equal the run of record, R07 on
+commit 2ee18dd, whose figures are in runs/signoff.csv. The layout is the
+one of run R06, and the commits after bc214d2 change documents and run
+records only.
+
+The RTL is frozen at commit afd91d9. Its last functional change is
+f3de906; commit 1a578ac changed only simulation assertions, for a failing
+test named in it, and left the synthesized netlist bit for bit the same.
+Nothing stands in signoff/pending or tb/pending.
 
 The figures below come from the runs named in the last columns. Run
-records are in [runs/](runs/README.rst), with the figures of record in
-runs/signoff.csv.
+records are in [runs/](runs/README.rst).
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Cells | about 50,000 (ceiling 100,000) | 52,238 synthesized, 57,496 routed with taps, trees and repair | R05 | e89d675 |
-| Queue depth | 16 to 32, nearest 50,000 cells | 16 | R01 | f3de906 |
-| Egress rate per PC | at least 500 per 1,000 cycles | 500 | R05 | e89d675 |
-| Ingress rate per lane | at least 1,000 per 1,000 cycles | 1,000 | R05 | e89d675 |
-| Latency, empty queues | at most 12 clk_dfi cycles | 9 | R05 | e89d675 |
-| Outline | 1.4:1 at 52% | die 166.428 x 118.800 um (19,772 um2), 52.3% placed, 53.2% routed | R05 | e89d675 |
-| Setup, func and capture | met at SS, TT, FF | +102.5 ps at SS, TNS 0 | R05 | e89d675 |
-| Setup, shift | met | +758.4 ps at SS, TNS 0 | R05 | e89d675 |
-| Hold, every mode | met at SS, TT, FF with 8 ps | +2.3 ps (capture, FF), TNS 0 | R05 | e89d675 |
-| Insertion delay | at most 350 ps | 292.0 ps (shift, SS) | R05 | e89d675 |
-| Skew | at most 80 ps | 35.0 ps | R05 | e89d675 |
-| IR drop | at most 3% per rail | 2.83% VDD, 2.62% VSS | R05 | e89d675 |
-| SLVT share | at most 25% | 1.2% (712 of 57,496 routed cells) | R05 | e89d675 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 | R05 | e89d675 |
-| Coverage | 90% of lines and branches | 99.4%, 98.9% | R05 | e89d675 |
-| Netlist runs | every run on both netlists | 24 of 24 | R05 | e89d675 |
-| Power, workload at TT | reported | 91.5 mW (RAMs 73.0 mW) | R05 | e89d675 |
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells | about 50,000 (ceiling 100,000) | 52,238 synthesized, 58,643 routed logic cells with taps, trees and repair | R07 |
+| Queue depth | 16 to 32, nearest 50,000 cells | 16 | R01 |
+| Egress rate per PC | at least 500 per 1,000 cycles | 500 | R07 |
+| Ingress rate per lane | at least 1,000 per 1,000 cycles | 1,000 | R07 |
+| Latency, empty queues | at most 12 clk_dfi cycles | 9 | R07 |
+| Outline | 1.4:1 at 52%, die at most 19,800 um2 | die 166.428 x 118.800 um (19,772 um2), 52.3% placed, 53.5% routed | R07 |
+| Setup, func and capture | met at SS, TT, FF | +62.6 ps at SS, +226.6 TT, +275.8 FF, TNS 0 | R07 |
+| Setup, shift | met | +815.6 ps at SS, TNS 0 | R07 |
+| Hold, every mode | met at SS, TT, FF with 8 ps | +15.3 ps at FF in func, shift and capture, TNS 0 | R07 |
+| Insertion delay | at most 350 ps | 296.7 ps (shift, SS) | R06 |
+| Skew | at most 80 ps | 35.7 ps | R06 |
+| IR drop | at most 3% per rail | 1.24% VDD (8.7 mV at the queue RAM of PC 3), 1.23% VSS | R07 |
+| SLVT share | at most 25% | 1.46% (854 of 58,643 logic cells) | R06 |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 (survivor 107) | R07 |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.3% branches | R07 |
+| Netlist runs | every run on both netlists | 24 of 24 | R07 |
+| Power, workload at TT | reported | 91.7 mW (RAMs 73.0 mW) | R07 |
+
+Insertion delay, skew, SLVT share and utilization come from the own
+checks of `make final-checks` on the layout of R06, which R07 signed off
+unchanged.
 
 ## Closed and open
 
 Closed: the specification, interface and review table with every row
-passed; the reference model; the full RTL, frozen; the testbench with
-twelve runs; the constraints of the three modes; the layout through
-routing, fill and GDS with scan chains and the project's clock trees; the
-whole sign-off; the project's own checks on the final netlist and layout
-(floorplan and scan, clock insertion and skew, pulse test, four-state reset
-run, scan shift, SLVT share, utilization), each seen to fail on its bad
-input.
+passed; the reference model; the full RTL, frozen; the testbench; the
+constraints of the three modes; the layout through routing, the repair in
+every mode after routing, fill and GDS; the whole sign-off; the own checks
+on the final netlist and layout (floorplan and scan, clock insertion and
+skew, pulse test with zero delay and with routed delays at SS and FF,
+four-state reset run, scan shift, SLVT share, utilization, hand-off views),
+each seen to fail on its bad input; the hand-off views and the integration
+notes ([doc/integration.rst](doc/integration.rst)).
+
+The checks that printed N/A had nothing to judge: antenna (the kit has no
+antenna rules), frozen (no ECO of a frozen database, so the configuration
+freezes nothing), levels (the block is flat, with no hardened block
+inside), faults (no project-special fault is listed; the general ones were
+tried on the sign-off command itself). In R07, record printed N/A because `--record` writes the figures instead of comparing them, and in R08 lock printed N/A because a clone outside the project's folder has no locked limits beside it; R09 compared them.
 
 Open, and the weaknesses known:
 
-- Hold at FF is thin at the input ports in the test modes: +2.3 ps in
-  capture from apb_wdata[11], where the register file runs on scan_clk and
-  the layout repairs no hold, and +4.5 ps in shift from ig0_valid.
-- IR drop on VDD is 2.83% against 3%, with the RAM power taken from its
-  Liberty view and 1.0 mW a RAM.
-- The DRC deck ran on 41 of the die's 204 windows in R05, and on two
-  further draws of 41 (--seed 2 and 3, on the layout of R04) without a
-  marker in a judged rule;
-  the other windows were not run. The kit has no LVS deck, so LVS traced
-  metal to pins without device extraction.
-- Mutant 107 (long_reset stuck at 1) survives. It only delays igL_ready
-  while a flush runs, which the interface leaves open.
-- Assertions in the FIFO pointer logic fire from a random start state
-  before reset reaches the flops. Sign-off's RTL runs start from zero and
-  its netlist runs carry no assertions, so no check is affected.
-- The testbench's stack ID check depends on exact pipeline timing, and
-  fails, by design, if a register is added.
+- Mutant 107 (long_reset stuck at 1) survives. Its second flush after a
+  stale acknowledgement takes no longer than a legitimate one, so igL_ready
+  stays within the Interface Specification's bound (section 6.3). Only a
+  clk_dfi reset of one cycle right after an overlap shows it (18 against 9
+  clk_noc cycles), and no rule of the interface tells the two apart.
+- The DRC deck runs on sampled windows of 10 um. On the layout of record
+  13 draws ran 169 of the 204 windows, all without a marker in a judged
+  rule; 35 windows, mostly in the south and north rows and the east
+  column, never ran (runs/drc-windows.rst).
+- The kit has no LVS deck, so LVS traced metal to pins without device
+  extraction. The RAM views are typical only and have no layout, so RAM
+  paths and the drop at the RAMs are estimates.
+- The timing models leave out exceptions with -to or -through and the
+  set_max_delay bounds of the asynchronous inputs (views/README.rst,
+  section 4).
+- test_mode reaches the clk_noc pulse gate asynchronously; the routed
+  pulse test at SS saw its setup short by 10 ps when test_mode rose. The
+  test protocol raises test_mode before a shift (Integration Notes,
+  section 7).
+- Assertions in the egress, queue and refresh units still fire from a
+  random start state before reset (seeds 3, 5, 6 and 8); the FIFO ones no
+  longer do.
+- The t_rtw probe and the stack-ID-on-arrival check of the testbench still
+  compare exact pipeline timing.
 - The clock report reads copies of the sequential Liberty without the
   clock gate's fall-arc condition, as sign-off does.
 
@@ -106,7 +132,9 @@ placement, check_setup clean, supplies connected), equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout, the
 floorplan and scan check, the netlist checks, and the bad case of each own
 check. `make signoff` builds the layout to GDS, runs the own checks on the
-final netlist and layout, and then the whole sign-off.
+final netlist and layout, writes the views again beside the committed ones
+and checks them, and then runs the whole sign-off;
+`make signoff SIGNOFF_FLAGS=--release` runs it with the release bars.
 
 `make views` writes the hand-off views of the routed block (abstract,
 timing models, constraints, scan chains and manifest) into views/, and
@@ -136,5 +164,5 @@ The project needs, on the path or at their usual places:
 | tools/ | everything that names a tool: make include, synthesis script, hooks |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | records of the runs that decided something |
-| doc/ | specification, interface, review table |
+| doc/ | specification, interface, integration notes, review table |
 | views/ | hand-off views of the routed block and their manifest |
