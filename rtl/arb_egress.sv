@@ -382,12 +382,25 @@ module arb_egress #(
   // Assertions
   // ----------------------------------------------------------------------
 
-  store_no_overflow: assert property (@(posedge clk) disable iff (rst) !(store_push && !store_pop && store_count_q == 2'(STORE_DEPTH)));
+`ifndef SYNTHESIS
+  // From a random start the reset synchronizer can hold rst low for the
+  // first edges while the flops hold anything. Every check therefore waits
+  // until rst has been high at eight clk_dfi edges in a row, as at power-up.
+  int reset_edges;
 
-  store_behind_head: assert property (@(posedge clk) disable iff (rst) store_nonempty |-> head_full_q);
+  initial reset_edges = 0;
 
-  valid_with_head: assert property (@(posedge clk) disable iff (rst) valid_q |-> head_full_q);
+  always @(posedge clk) begin
+    if (reset_edges < 8) reset_edges <= rst ? reset_edges + 1 : 0;
+  end
 
-  issue_with_credit: assert property (@(posedge clk) disable iff (rst) !((issue_data || issue_refresh) && !credit_available_q));
+  store_no_overflow: assert property (@(posedge clk) disable iff (rst || reset_edges < 8) !(store_push && !store_pop && store_count_q == 2'(STORE_DEPTH)));
+
+  store_behind_head: assert property (@(posedge clk) disable iff (rst || reset_edges < 8) store_nonempty |-> head_full_q);
+
+  valid_with_head: assert property (@(posedge clk) disable iff (rst || reset_edges < 8) valid_q |-> head_full_q);
+
+  issue_with_credit: assert property (@(posedge clk) disable iff (rst || reset_edges < 8) !((issue_data || issue_refresh) && !credit_available_q));
+`endif
 
 endmodule

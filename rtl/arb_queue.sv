@@ -226,10 +226,23 @@ module arb_queue #(
   // Assertions
   // ----------------------------------------------------------------------
 
-  pick_only_valid: assert property (@(posedge clk) disable iff (rst) (pick & ~valid_q) == '0);
+`ifndef SYNTHESIS
+  // From a random start the reset synchronizer can hold rst low for the
+  // first edges while the flops hold anything. Every check therefore waits
+  // until rst has been high at eight clk_dfi edges in a row, as at power-up.
+  int reset_edges;
 
-  alloc_only_free: assert property (@(posedge clk) disable iff (rst) (alloc & busy_q) == '0);
+  initial reset_edges = 0;
 
-  one_pick: assert property (@(posedge clk) disable iff (rst) $onehot0(pick));
+  always @(posedge clk) begin
+    if (reset_edges < 8) reset_edges <= rst ? reset_edges + 1 : 0;
+  end
+
+  pick_only_valid: assert property (@(posedge clk) disable iff (rst || reset_edges < 8) (pick & ~valid_q) == '0);
+
+  alloc_only_free: assert property (@(posedge clk) disable iff (rst || reset_edges < 8) (alloc & busy_q) == '0);
+
+  one_pick: assert property (@(posedge clk) disable iff (rst || reset_edges < 8) $onehot0(pick));
+`endif
 
 endmodule

@@ -353,12 +353,25 @@ module arb_refresh
   // Checks
   // ====================================================================
 
-  issue_needs_request:  assert property (@(posedge clk) disable iff (rst) ref_issue |-> ref_request);
-  issue_not_blocked:    assert property (@(posedge clk) disable iff (rst) ref_issue |-> !blocked[ref_bank]);
-  issue_bank_held:      assert property (@(posedge clk) disable iff (rst) ref_issue |=> $stable(ref_bank));
-  issue_has_space:      assert property (@(posedge clk) disable iff (rst) issue_seen |-> !entry_valid[write_pointer]);
-  count_above_zero:     assert property (@(posedge clk) disable iff (rst) issue_seen |-> update_count != 4'd0);
-  transfer_after_issue: assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // From a random start the reset synchronizer can hold rst low for the
+  // first edges while the flops hold anything. Every check therefore waits
+  // until rst has been high at eight clk_dfi edges in a row, as at power-up.
+  int reset_edges;
+
+  initial reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (reset_edges < 8) reset_edges <= rst ? reset_edges + 1 : 0;
+  end
+
+  issue_needs_request:  assert property (@(posedge clk) disable iff (rst || reset_edges < 8) ref_issue |-> ref_request);
+  issue_not_blocked:    assert property (@(posedge clk) disable iff (rst || reset_edges < 8) ref_issue |-> !blocked[ref_bank]);
+  issue_bank_held:      assert property (@(posedge clk) disable iff (rst || reset_edges < 8) ref_issue |=> $stable(ref_bank));
+  issue_has_space:      assert property (@(posedge clk) disable iff (rst || reset_edges < 8) issue_seen |-> !entry_valid[write_pointer]);
+  count_above_zero:     assert property (@(posedge clk) disable iff (rst || reset_edges < 8) issue_seen |-> update_count != 4'd0);
+  transfer_after_issue: assert property (@(posedge clk) disable iff (rst || reset_edges < 8)
                                          transfer_seen |-> entry_valid[start_pointer] && !entry_started[start_pointer]);
+`endif
 
 endmodule

@@ -27,7 +27,8 @@ CASES := spacing_last_transfer picks_before_snapshot burst_full_after_reset \
          flush_keeps_write_pointer refresh_blocked_bank starved_batch_dropped \
          read_starved_early waiting_count_bit sid_timer_wraps capture_gate_open \
          sid_count_new_read noc_switch_never_scan due_count_cleared flush_one_cycle \
-         starved_write_yields flush_extra_rounds fifo_pointer_faults sid_spacing_early
+         starved_write_yields flush_extra_rounds fifo_pointer_faults sid_spacing_early \
+         egress_buffer_faults queue_pick_faults refresh_issue_faults
 
 RUN_spacing_last_transfer         := +test=latency
 EXPECT_spacing_last_transfer      := t_wtr_l
@@ -65,6 +66,12 @@ RUN_fifo_pointer_faults           := +test=resets +seed=1 +max_errors=100000
 EXPECT_fifo_pointer_faults        := u_read\.pointers_clear_in_flush
 RUN_sid_spacing_early             := +test=resets +seed=1 +max_errors=100000
 EXPECT_sid_spacing_early          := below t_sid
+RUN_egress_buffer_faults          := +test=stalls +max_errors=100000
+EXPECT_egress_buffer_faults       := u_egress\.store_behind_head
+RUN_queue_pick_faults             := +test=resets +seed=1 +max_errors=100000
+EXPECT_queue_pick_faults          := u_queue\.one_pick
+RUN_refresh_issue_faults          := +test=refresh +max_errors=100000
+EXPECT_refresh_issue_faults       := u_refresh\.transfer_after_issue
 
 # No case holds long_reset of the FIFO read side high. That lets a flush
 # start while the acknowledgement of the previous flush is still seen, in
