@@ -81,8 +81,24 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# Scan chains stitched by location, the clock controllers at the centre
+# of their sinks, then the spare cell clusters
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/global_place_post.tcl
 export SCAN_CHAINS            = 8
+
+# Spare cells: a cluster within SPARE_REACH um (Manhattan) of every point
+# of the core, and one beside each clock controller. The mix follows the
+# synthesized netlist's most used functions, at one or two drives; the
+# controller clusters add the clock path's own cells.
+export SPARE_PREFIX           = spare
+export SPARE_REACH            = 25
+export SPARE_CELLS            = INVx1_R:2 INVx3_R:1 BUFx2_R:1 BUFx4_R:1 \
+                                NAND2x1_R:2 NOR2x1_R:2 AND2x2_R:1 OR2x2_R:1 \
+                                AO21x1_R:1 AO32x1_R:1 OA21x2_R:1 OA211x2_R:1 \
+                                AOI21x1_R:1 OAI21x1_R:1 OAI22x1_R:1 \
+                                XOR2x2_R:1 XNOR2x2_R:1 SDFHx1_R:2
+export SPARE_CONTROLLER_CELLS = ICGx2_SL:1 AND2x4_SL:1 OR2x6_SL:1 BUFx4_SL:1 \
+                                INVx1_SL:2 DFFASRHQNx1_R:1
 
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_views.tcl
 

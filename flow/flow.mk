@@ -36,7 +36,8 @@ LAYOUT_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 # removed, so that those stages run again and no others do.
 EARLY_INPUTS = $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk \
                $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
-                 scan_swap.tcl scan_stitch.tcl place_views.tcl)
+                 scan_swap.tcl scan_stitch.tcl controller_place.tcl spare_cells.tcl \
+                 global_place_post.tcl place_views.tcl)
 ECO_INPUTS   = $(addprefix flow/scripts/,mode_sdc.tcl eco_route.tcl)
 LATE_INPUTS  = $(filter-out $(EARLY_INPUTS) $(ECO_INPUTS),$(wildcard flow/scripts/*.tcl))
 

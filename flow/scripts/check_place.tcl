@@ -14,10 +14,40 @@ set failures {}
 # Legal placement, RAMs included; a violation stops the script here
 check_placement -verbose
 
-# Unconstrained endpoints, missing port delays, unclocked registers, loops
-if {![check_setup -verbose]} {
+# Unconstrained endpoints, missing port delays, loops and the rest
+if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints \
+        -loops -generated_clocks -clock_gating]} {
   lappend failures "timing setup"
 }
+
+# Unclocked registers: only the spare flops, whose clocks are tied low
+set no_clock_file $::env(REPORTS_DIR)/3_place_no_clock.rpt
+check_setup -verbose -no_clock > $no_clock_file
+set handle [open $no_clock_file]
+set stated -1
+set listed {}
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*$} $line] || [regexp {^\[WARNING STA-1122\]} $line]} {
+    continue
+  } elseif {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    set stated $count
+  } elseif {[regexp {^\s+(\S+)/(\S+)$} $line -> inst pin]} {
+    lappend listed $inst
+  } else {
+    lappend failures "unparsed line in $no_clock_file: $line"
+  }
+}
+close $handle
+set spare_flops [lsearch -all -inline -glob $listed $::env(SPARE_PREFIX)_*]
+if {$stated < 0 && $listed ne ""} {
+  lappend failures "unclocked pins listed without a count"
+} elseif {$stated >= 0 && $stated != [llength $listed]} {
+  lappend failures "unclocked pins: $stated stated, [llength $listed] listed"
+}
+if {[llength $spare_flops] != [llength $listed]} {
+  lappend failures "unclocked registers other than spares: [lrange [lsearch -all -inline -not -glob $listed $::env(SPARE_PREFIX)_*] 0 4]"
+}
+puts "Unclocked register pins: [llength $listed], all of them spare flops: [expr {[llength $spare_flops] == [llength $listed]}]"
 
 foreach net {VDD VSS} {
   if {![check_power_grid -net $net]} {
