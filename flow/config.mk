@@ -149,10 +149,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Worst slack of any clock, in ps, that detailed routing may start from
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_gate.tcl
+# Worst slack of any clock, in ps, that detailed routing may start from.
+# The decap goes in after that check.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_prepare.tcl
 export ROUTE_SETUP_FLOOR    = -20
 export ROUTE_HOLD_FLOOR     = -5
+
+# Decap target in pF, derived in the Block Specification's power section.
+# The cells' capacitance comes from the table of scripts/decap_cells.py.
+export DECAP_TARGET = 60
+export DECAP_TABLE  = $(FLOW_DIR)/decap_cells.tsv
+export DECAP_CELLS  = DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
+                      DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
 
 # ----------------------------------------------------------------------
 # Repair after routing

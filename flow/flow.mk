@@ -14,9 +14,9 @@ FLOW_THREADS ?= 8
 FLOW_NETLIST     = $(FLOW_RESULTS)/1_2_yosys.v
 FLOW_CONSTRAINTS = $(FLOW_RESULTS)/1_2_yosys.sdc
 
-# Fillers only, because decaps placed after routing can break the spacing
-# to routed wires. On the command line, so that the platform cannot add
-# the decap cells of the other Vts to the list.
+# Fillers only: the decap went in ahead of detailed routing, where it
+# cannot break the spacing to routed wires. On the command line, so that
+# the platform cannot add the decap cells of every Vt to the list.
 FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 LAYOUT_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
@@ -38,11 +38,14 @@ EARLY_INPUTS = $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk \
                $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
                  scan_swap.tcl scan_stitch.tcl controller_place.tcl spare_cells.tcl \
                  global_place_post.tcl place_views.tcl)
+ROUTE_INPUTS = $(addprefix flow/scripts/,route_prepare.tcl route_gate.tcl decap.tcl) \
+               flow/decap_cells.tsv
 ECO_INPUTS   = $(addprefix flow/scripts/,mode_sdc.tcl eco_route.tcl)
-LATE_INPUTS  = $(filter-out $(EARLY_INPUTS) $(ECO_INPUTS),$(wildcard flow/scripts/*.tcl))
+LATE_INPUTS  = $(filter-out $(EARLY_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS),$(wildcard flow/scripts/*.tcl))
 
 EARLY_STAMP = $(FLOW_WORK)/early_inputs.sha256
 LATE_STAMP  = $(FLOW_WORK)/late_inputs.sha256
+ROUTE_STAMP = $(FLOW_WORK)/route_inputs.sha256
 ECO_STAMP   = $(FLOW_WORK)/eco_inputs.sha256
 
 # $(call content_stamp,INPUTS,RESULT PATTERNS)
@@ -61,9 +64,13 @@ $(EARLY_STAMP): $(SYNTH_NETLIST) FORCE
 $(LATE_STAMP): $(EARLY_STAMP) FORCE
 	$(call content_stamp,$(LATE_INPUTS) $(EARLY_STAMP),[4-6]_*)
 
+# Detailed routing, with the timing gate and the decap ahead of it
+$(ROUTE_STAMP): $(LATE_STAMP) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS) $(LATE_STAMP),5_2_* 5_3_* 5_route* 6_*)
+
 # The repair after routing and what follows it
-$(ECO_STAMP): $(LATE_STAMP) FORCE
-	$(call content_stamp,$(ECO_INPUTS) $(LATE_STAMP),5_2_*.sdc 5_3_* 5_route* 6_*)
+$(ECO_STAMP): $(ROUTE_STAMP) FORCE
+	$(call content_stamp,$(ECO_INPUTS) $(ROUTE_STAMP),5_2_*.sdc 5_3_* 5_route* 6_*)
 
 .PHONY: FORCE
 FORCE:
