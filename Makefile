@@ -55,7 +55,8 @@ FINAL_DEF     = $(FLOW_RESULTS)/6_final.def
 
 final-checks: final
 	$(MAKE) checks utilization-routed CHECK_NETLIST=$(FINAL_NETLIST) CHECK_ROUTED_DEF=$(FINAL_DEF)
-	$(MAKE) clock-report routed-image pulse-test-sdf
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) --config flow/config.mk
+	$(MAKE) -j2 clock-report routed-image pulse-test-sdf leakage-report
 	$(MAKE) -j4 views VIEWS_DIR=$(REBUILT_VIEWS)
 	$(MAKE) views-check VIEWS_DIR=$(REBUILT_VIEWS)
 

@@ -24,7 +24,7 @@ LAYOUT_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
               -o $(FLOW_NETLIST) -o $(FLOW_CONSTRAINTS)
 
 .PHONY: floorplan place cts route final place-checks check-floorplan-case layout-image \
-        routed-image clock-report check-clock-case
+        routed-image clock-report check-clock-case leakage-report
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -132,11 +132,19 @@ place-checks: place
 	test -f $(FLOW_RESULTS)/3_place_checks.ok
 
 # The small bad layout must fail with exit code 1, a failed item, and not
-# with a crash or a parse error (exit code 2).
-check-floorplan-case:
+# with a crash or a parse error (exit code 2). So must the placed layout
+# with one spare cluster taken out.
+SPARES_BAD_DEF = $(FLOW_WORK)/cases/spares_bad.def
+
+check-floorplan-case: place
 	python3 scripts/check_floorplan.py --config tests/cases/floorplan_bad/config.mk \
 	  --def tests/cases/floorplan_bad/placed.def --chains tests/cases/floorplan_bad/scan_chains.tsv; \
 	  test $$? -eq 1
+	mkdir -p $(dir $(SPARES_BAD_DEF))
+	sed '/^ *- spare_2_3_[0-9]* /d' $(PLACED_DEF) > $(SPARES_BAD_DEF)
+	! cmp -s $(PLACED_DEF) $(SPARES_BAD_DEF)
+	scripts/expect_miss.sh $(FLOW_WORK)/cases/spares_bad.txt '^FAIL  spare clusters .*spare_2_3 missing' \
+	  python3 scripts/check_floorplan.py --config flow/config.mk --def $(SPARES_BAD_DEF) --chains $(PLACED_CHAINS)
 
 # ----------------------------------------------------------------------
 # Picture
@@ -202,6 +210,22 @@ $(FLOW_REPORTS)/clock_%.tsv: $(ROUTED_DEF) $(ROUTED_SPEF) scripts/clock_report.t
 
 clock-report: $(CLOCK_TABLES)
 	$(PYTHON) scripts/clock_report.py --summary $(FLOW_REPORTS)/clock_report.txt $(CLOCK_TABLES)
+
+# Leakage of the final layout at TT and SS, side by side
+LEAK_LIBS = $(foreach vt,$(CLOCK_VTS),$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+              $(filter-out %FAKE.lib,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) \
+            $(ASAP7_LIB)/fakeregfile_32x46.lib
+LEAK_TABLES = $(foreach corner,TT SS,$(FLOW_REPORTS)/leakage_$(corner).tsv)
+
+$(FLOW_REPORTS)/leakage_%.tsv: $(ROUTED_DEF) scripts/leakage_report.tcl
+	@mkdir -p $(@D)
+	@LEAK_CORNER=$* LEAK_DEF=$(ROUTED_DEF) LEAK_LEFS="$(CLOCK_LEFS)" LEAK_TABLE=$@ \
+	  LEAK_LIBS="$(strip $(call LEAK_LIBS,$*))" \
+	  openroad -no_splash -threads 1 -exit scripts/leakage_report.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -n 20 $(@:.tsv=.log); exit 1; }
+	@grep -v '^#' $@
+
+leakage-report: $(LEAK_TABLES)
 
 # The bad tables must fail with exit code 1, a missed limit, and not with
 # a parse error (exit code 2).

@@ -23,13 +23,15 @@ class ParseError(Exception):
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            line = line.split("#", 1)[0].strip()
-            match = re.match(r"(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*)$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip()
+        text = re.sub(r"\\\n", " ", handle.read())
+    for line in text.splitlines():
+        line = line.split("#", 1)[0].strip()
+        match = re.match(r"(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*)$", line)
+        if match:
+            settings[match.group(1)] = " ".join(match.group(2).split())
     needed = ["FLOORPLAN_UTILIZATION", "FLOORPLAN_ASPECT", "RAM_KEEPOUT", "SCAN_CHAINS",
-              "SCAN_EXCLUDE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
+              "SCAN_EXCLUDE", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "SPARE_PREFIX",
+              "SPARE_REACH", "SPARE_CELLS", "SPARE_CONTROLLER_CELLS"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise ParseError(f"{path}: no setting for {', '.join(missing)}")
@@ -283,7 +285,9 @@ def check_outline(report, layout, macros, core, settings):
     report.item("outline aspect", abs(aspect - target) <= 0.01,
                 f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {aspect:.3f}:1 against {target}:1")
 
+    # The target is the logic's: taps count, spares, decap and fill don't
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     for name, component in layout["components"].items():
         macro = macros.get(component["master"])
@@ -292,14 +296,23 @@ def check_outline(report, layout, macros, core, settings):
         area = macro["width"] * macro["height"]
         if macro["class"].startswith("BLOCK"):
             macro_area += area
-        elif macro["class"] != "CORE SPACER" and not component["master"].startswith(("FILLER", "DECAP")):
+        elif macro["class"] == "CORE SPACER" or component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        elif is_spare(name, settings):
+            spare_area += area
+        else:
             cell_area += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
     target = float(settings["FLOORPLAN_UTILIZATION"])
     report.item("utilization", abs(utilization - target) <= 2.0,
                 f"{utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f}, RAMs {macro_area:.0f}),"
-                f" target {target:.0f}% within 2 points")
+                f" target {target:.0f}% within 2 points; spares {spare_area:.0f} um2 more,"
+                f" {100.0 * (cell_area + spare_area + macro_area) / core_area:.1f}% with them")
+
+
+def is_spare(name, settings):
+    return name.startswith(settings["SPARE_PREFIX"] + "_")
 
 
 def pin_side(place, die):
@@ -469,7 +482,8 @@ def check_chains(report, layout, macros, settings, chain_path):
         return None
 
     def scan_sinks(net, seen):
-        # Scan inputs reached from a net through buffers only
+        # Scan inputs reached from a net through buffers only. After routing
+        # the repair may also have split a net with an inverter pair.
         found = []
         for inst, pin in layout["nets"].get(net, []):
             if inst == "PIN":
@@ -480,7 +494,7 @@ def check_chains(report, layout, macros, settings, chain_path):
             if pin == "SI" or (pin == "D" and cell.startswith("DLL") and inst.startswith("scan_lockup")):
                 found.append((inst, pin))
             elif pin == "A" and inst not in seen and (
-                    cell.startswith(("BUF", "HB"))
+                    cell.startswith(("BUF", "HB", "INV"))
                     or (cell.startswith("AND2") and inst.startswith("scan_out_gate"))):
                 seen.add(inst)
                 output = pin_net.get((inst, "Y"))
@@ -523,9 +537,10 @@ def check_chains(report, layout, macros, settings, chain_path):
     off_chain = sorted(name for name, component in components.items()
                        if SEQUENTIAL.match(component["master"]) and name not in on_chain)
     allowed = [name for name in off_chain if any(fnmatch.fnmatchcase(name, pattern) for pattern in excluded)]
-    stray = [name for name in off_chain if name not in allowed]
+    spares = [name for name in off_chain if is_spare(name, settings)]
+    stray = [name for name in off_chain if name not in allowed and name not in spares]
     report.item("sequential cells on chains", not stray,
-                f"{len(on_chain)} on chains, off by rule: {', '.join(allowed) or 'none'}"
+                f"{len(on_chain)} on chains, off by rule: {', '.join(allowed) or 'none'}, and {len(spares)} spare flops"
                 + (f"; off chains: {stray[:5]} ({len(stray)})" if stray else ""))
 
     flops = [sum(1 for inst in chain if not master(inst).startswith("DLL")) for chain in chains]
@@ -569,6 +584,140 @@ def check_chains(report, layout, macros, settings, chain_path):
                 f"{os.path.basename(chain_path)} matches the netlist" + (f"; differs on chains {differ}" if differ else ""))
 
 
+def spare_recipe(spec):
+    cells = []
+    for item in spec.split():
+        match = re.fullmatch(r"(\w+?)_(R|L|SL):(\d+)", item)
+        if not match:
+            raise ParseError(f"unparsed spare cell entry {item}")
+        cells += [f"{match.group(1)}_ASAP7_75t_{match.group(2)}"] * int(match.group(3))
+    return sorted(cells + ["TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"])
+
+
+def check_spares(report, layout, macros, core, settings):
+    prefix = settings["SPARE_PREFIX"]
+    reach = float(settings["SPARE_REACH"])
+    components = layout["components"]
+    grid_recipe = spare_recipe(settings["SPARE_CELLS"])
+    controller_recipe = sorted(grid_recipe + spare_recipe(settings["SPARE_CONTROLLER_CELLS"])[:-2])
+
+    # Expected clusters: the grid of tiles no larger than the reach, and
+    # one for each clock controller
+    columns = math.ceil((core[2] - core[0]) / (0.9 * reach) - 1e-9)
+    rows = math.ceil((core[3] - core[1]) / (0.9 * reach) - 1e-9)
+    expected = {f"{prefix}_{row}_{column}": grid_recipe for row in range(rows) for column in range(columns)}
+    controllers = {f"{prefix}_dfi": "u_clock_controller_dfi", f"{prefix}_noc": "u_clock_controller_noc"}
+    for name in controllers:
+        expected[name] = controller_recipe
+
+    clusters = {}
+    for name, component in components.items():
+        if not is_spare(name, settings):
+            continue
+        match = re.fullmatch(rf"({re.escape(prefix)}_.+)_(\d+)", name)
+        if not match:
+            raise ParseError(f"spare {name} names no cluster")
+        clusters.setdefault(match.group(1), []).append(name)
+
+    def centre(name):
+        component = components[name]
+        macro = macros[component["master"]]
+        box = placed_box(component, macro)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    wrong = []
+    for name, recipe in sorted(expected.items()):
+        members = clusters.get(name)
+        if not members:
+            wrong.append(f"{name} missing")
+            continue
+        found = sorted(components[member]["master"] for member in members)
+        if found != recipe:
+            extra = sorted(set(found) - set(recipe))
+            short = sorted(set(recipe) - set(found))
+            wrong.append(f"{name} holds {len(found)} cells of {len(recipe)}"
+                         + (f", extra {extra[:3]}" if extra else "") + (f", lacking {short[:3]}" if short else ""))
+    unknown = sorted(set(clusters) - set(expected))
+    if unknown:
+        wrong.append(f"clusters outside the plan: {unknown[:3]}")
+    cell_count = sum(len(members) for members in clusters.values())
+    area = sum(macros[components[member]["master"]]["width"] * macros[components[member]["master"]]["height"]
+               for members in clusters.values() for member in members)
+    report.item("spare clusters", not wrong,
+                f"{len(clusters)} clusters of {len(expected)} planned ({columns} x {rows} grid and"
+                f" {len(controllers)} at the controllers), {cell_count} cells, {area:.1f} um2"
+                + (f"; {wrong[:4]}" if wrong else ""))
+
+    # Every input on its own cluster's tie cell, every output open
+    pin_net = {}
+    for net, connections in layout["nets"].items():
+        for connection in connections:
+            pin_net[connection] = net
+    untied = []
+    for name, members in sorted(clusters.items()):
+        ties = {}
+        for member in members:
+            master = components[member]["master"]
+            if master.startswith(("TIELO", "TIEHI")):
+                ties[master[:5]] = pin_net.get((member, "L" if master.startswith("TIELO") else "H"))
+        for member in members:
+            master = components[member]["master"]
+            for pin, info in macros[master]["pins"].items():
+                if info["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((member, pin))
+                if info["direction"] == "INPUT":
+                    want = ties.get("TIEHI" if pin in ("SETN", "RESETN") else "TIELO")
+                    if want is None or net != want:
+                        untied.append(f"{member}/{pin} on {net}")
+                elif info["direction"] == "OUTPUT" and not master.startswith(("TIELO", "TIEHI")):
+                    if net is not None and len(layout["nets"][net]) > 1:
+                        untied.append(f"{member}/{pin} drives {net}")
+    report.item("spare tie-offs", not untied and bool(clusters),
+                "inputs on the cluster's tie cells, outputs open" + (f"; {untied[:4]} ({len(untied)})" if untied else ""))
+
+    # Distance rule on every logic cell, cluster spread, controllers
+    centres = {}
+    spread = 0.0
+    for name, members in clusters.items():
+        points = [centre(member) for member in members]
+        middle = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        centres[name] = middle
+        spread = max(spread, max(abs(point[0] - middle[0]) + abs(point[1] - middle[1]) for point in points))
+    far = []
+    worst = 0.0
+    for name, component in components.items():
+        macro = macros[component["master"]]
+        if is_spare(name, settings) or macro["class"] != "CORE" or component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        point = centre(name)
+        distance = min((abs(point[0] - middle[0]) + abs(point[1] - middle[1]) for middle in centres.values()),
+                       default=float("inf"))
+        worst = max(worst, distance)
+        if distance > reach:
+            far.append(f"{name} {distance:.1f} um")
+    report.item("spare reach", not far and spread <= reach / 4,
+                f"every logic cell within {worst:.1f} um of a cluster's centre, limit {reach:g} um;"
+                f" cells within {spread:.1f} um of their centre, limit {reach / 4:g} um"
+                + (f"; beyond: {far[:3]} ({len(far)})" if far else ""))
+
+    distant = []
+    for name, controller in controllers.items():
+        gate = f"{controller}.u_pulse_gate.u_icg"
+        if gate not in components or name not in centres:
+            distant.append(f"{name} or {gate} missing")
+            continue
+        point = centre(gate)
+        distance = abs(point[0] - centres[name][0]) + abs(point[1] - centres[name][1])
+        if distance > reach / 2:
+            distant.append(f"{name} {distance:.1f} um from {gate}")
+        else:
+            distant.append(f"{name} {distance:.1f} um")
+    report.item("spares at controllers", all(item.endswith(" um") and float(item.split()[-2]) <= reach / 2
+                                              for item in distant),
+                f"limit {reach / 2:g} um from the pulse gate: {', '.join(distant)}")
+
+
 # ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
@@ -595,6 +744,7 @@ def main():
         check_pins(report, layout, settings)
         check_macros(report, layout, macros, core, settings)
         check_chains(report, layout, macros, settings, args.chains)
+        check_spares(report, layout, macros, core, settings)
     except (OSError, ParseError, KeyError, ValueError) as error:
         print(f"ERROR  cannot check: {error}")
         return 2

@@ -58,34 +58,38 @@ def read_def(path, sites, macros):
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END\s+COMPONENTS", text, re.M | re.S)
     if not section:
         raise ParseError(f"{path} has no COMPONENTS")
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.M)
+    masters = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
     if len(masters) != int(section.group(1)):
         raise ParseError(f"{path}: {len(masters)} components parsed of {section.group(1)}")
-    unknown = sorted({master for master in masters if master not in macros})
+    unknown = sorted({master for _, master in masters if master not in macros})
     if unknown:
         raise ParseError(f"masters in no LEF: {', '.join(unknown[:5])}")
     return core, masters
 
 
-def tally(core, masters, macros):
-    counts = {"logic": 0, "slvt": 0, "physical": 0, "ram": 0}
-    areas = {"cells": 0.0, "ram": 0.0}
-    for master in masters:
+def tally(core, masters, macros, spare_prefix):
+    kinds = ("logic", "spare", "tap", "decap", "fill", "ram")
+    counts = {kind: 0 for kind in kinds}
+    counts["slvt"] = 0
+    areas = {kind: 0.0 for kind in kinds}
+    for name, master in masters:
         area, kind = macros[master]
         if kind.startswith("BLOCK"):
-            counts["ram"] += 1
-            areas["ram"] += area
-        elif kind == "CORE SPACER":
-            counts["physical"] += 1
-        # Taps count toward utilization, fill does not
+            group = "ram"
         elif kind == "CORE WELLTAP":
-            counts["physical"] += 1
-            areas["cells"] += area
+            group = "tap"
+        elif master.startswith("DECAP"):
+            group = "decap"
+        elif kind == "CORE SPACER":
+            group = "fill"
+        elif name.startswith(spare_prefix + "_"):
+            group = "spare"
         else:
-            counts["logic"] += 1
-            areas["cells"] += area
+            group = "logic"
             if master.endswith("_SL"):
                 counts["slvt"] += 1
+        counts[group] += 1
+        areas[group] += area
     areas["core"] = (core[2] - core[0]) * (core[3] - core[1])
     return counts, areas
 
@@ -105,9 +109,19 @@ def check_slvt(counts, limit):
 
 
 def check_utilization(areas, target, tolerance):
-    utilization = 100.0 * (areas["cells"] + areas["ram"]) / areas["core"]
-    line = (f"utilization: cells {areas['cells']:.1f} um2 + RAMs {areas['ram']:.1f} um2 "
-            f"over core {areas['core']:.1f} um2 = {utilization:.2f}%")
+    # The target is the logic's: cells with taps, and the RAMs. Spares,
+    # decap and fill are added one at a time after it.
+    core = areas["core"]
+    logic = areas["logic"] + areas["tap"] + areas["ram"]
+    utilization = 100.0 * logic / core
+    line = (f"utilization: cells {areas['logic']:.1f} um2 + taps {areas['tap']:.1f} um2 + RAMs "
+            f"{areas['ram']:.1f} um2 over core {core:.1f} um2 = {utilization:.2f}%")
+    steps = []
+    total = logic
+    for kind in ("spare", "decap", "fill"):
+        total += areas[kind]
+        steps.append(f"+{kind} {areas[kind]:.1f} um2 {100.0 * total / core:.2f}%")
+    print(f"utilization steps: {', '.join(steps)}")
     if target is None:
         print(f"{line}, no target for this layout")
         return True
@@ -124,13 +138,15 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=25.0)
     parser.add_argument("--target", type=float, help="utilization target in percent")
     parser.add_argument("--tolerance", type=float, default=2.0)
+    parser.add_argument("--spare-prefix", default="spare", help="instance name prefix of the spare cells")
     args = parser.parse_args()
     try:
         sites, macros = read_lefs(args.lef)
         core, masters = read_def(args.def_file, sites, macros)
-        counts, areas = tally(core, masters, macros)
-        print(f"{args.def_file}: {len(masters)} components, {counts['ram']} RAMs, "
-              f"{counts['physical']} taps and fill")
+        counts, areas = tally(core, masters, macros, args.spare_prefix)
+        print(f"{args.def_file}: {len(masters)} components, {counts['logic']} logic cells, "
+              f"{counts['spare']} spares, {counts['ram']} RAMs, {counts['tap']} taps, "
+              f"{counts['decap']} decap, {counts['fill']} fill")
         if args.check == "slvt":
             passed = check_slvt(counts, args.slvt_limit)
         else:
