@@ -45,7 +45,9 @@ VIEWS_MODELS    := $(foreach pair,$(VIEWS_PAIRS),$(VIEWS_DIR)/normanby_arb_$(pai
 VIEWS_MODE_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/normanby_arb_$(mode).sdc)
 VIEWS_SCAN      := $(VIEWS_DIR)/normanby_arb_scan.tsv
 VIEWS_SCAN_DEF  := $(VIEWS_DIR)/normanby_arb_scan.def
-VIEWS_SMALL     := $(VIEWS_LEF) $(VIEWS_MODELS) $(VIEWS_MODE_SDCS) $(VIEWS_SCAN) $(VIEWS_SCAN_DEF)
+VIEWS_SPARES    := $(VIEWS_DIR)/normanby_arb_spares.tsv
+VIEWS_SMALL     := $(VIEWS_LEF) $(VIEWS_MODELS) $(VIEWS_MODE_SDCS) $(VIEWS_SCAN) $(VIEWS_SCAN_DEF) \
+                   $(VIEWS_SPARES)
 VIEWS_LARGE     := $(addprefix $(VIEWS_WORK)/normanby_arb.,v spef gds)
 VIEWS_MANIFEST  := $(VIEWS_DIR)/manifest.txt
 
@@ -80,6 +82,11 @@ $(VIEWS_SCAN) $(VIEWS_SCAN_DEF) &: $(VIEWS_INPUT)/scan_chains.tsv $(VIEWS_DEF) f
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_files.py scan $(VIEWS_SCAN) --scan-def $(VIEWS_SCAN_DEF) \
 	  --chains $(VIEWS_INPUT)/scan_chains.tsv --def $(VIEWS_DEF) --config flow/config.mk \
+	  --generator scripts/views_files.py
+
+$(VIEWS_SPARES): $(VIEWS_DEF) flow/config.mk scripts/views_files.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/views_files.py spares $@ --def $(VIEWS_DEF) --config flow/config.mk \
 	  --generator scripts/views_files.py
 
 # The netlist, parasitics and GDS are the layout's own. ASAP7 has one set

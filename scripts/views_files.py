@@ -288,6 +288,7 @@ def write_scan(args):
     chains = read_chains(args.chains)
     cells = def_components(args.def_file)
     exclude = config_value(args.config, "SCAN_EXCLUDE")
+    spare_prefix = config_value(args.config, "SPARE_PREFIX")[0] + "_"
 
     rows = []
     summary = []
@@ -334,6 +335,10 @@ def write_scan(args):
         if any(glob_match(pattern, plain(instance)) for pattern in exclude):
             off.append((plain(instance), cell, "clock switch flop (SCAN_EXCLUDE), "
                         "because shifting it would stop the shift clock"))
+            continue
+        if plain(instance).startswith(spare_prefix):
+            off.append((plain(instance), cell, "spare flop, inputs and clock tied low, kept off the chains "
+                        "and the clock trees until a metal-only change connects it"))
             continue
         raise InputError(f"{plain(instance)} ({cell}) is on no chain and has no reason to be off")
 
@@ -447,6 +452,55 @@ def write_manifest(args):
 
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+def write_spares(args):
+    prefix = config_value(args.config, "SPARE_PREFIX")[0] + "_"
+    text = read_text(args.def_file)
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not section:
+        raise InputError(f"{args.def_file}: no UNITS or COMPONENTS")
+    scale = float(units.group(1))
+
+    clusters = {}
+    for line in section.group(1).splitlines():
+        words = line.split()
+        if len(words) < 2 or words[0] != "-" or not words[1].startswith(prefix):
+            continue
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+        cluster = re.fullmatch(rf"({re.escape(prefix)}.+)_(\d+)", words[1])
+        if not place or not cluster:
+            raise InputError(f"{args.def_file}: unparsed spare component: {line.strip()[:80]}")
+        clusters.setdefault(cluster.group(1), []).append(
+            (words[1], words[2], int(place.group(1)) / scale, int(place.group(2)) / scale, place.group(3)))
+    if not clusters:
+        raise InputError(f"{args.def_file}: no spare cells named {prefix}*")
+
+    lines = ["# " + line for line in header_lines("spare cells", args.generator)]
+    lines.append("#")
+    lines.append(f"# {len(clusters)} clusters, {sum(len(cells) for cells in clusters.values())} cells. "
+                 "Every input is tied to its cluster's TIELOx1,")
+    lines.append("# the set and reset of a DFFASRHQNx1 to its TIEHIx1, and every output is open.")
+    lines.append("# Gates are dont_touch in the database. Flop and clock gate clocks are tied low.")
+    lines.append("# Positions are the lower-left corners in um.")
+    lines.append("#")
+    lines.append("# cluster  centre x  centre y  cells")
+    for name in sorted(clusters):
+        cells = clusters[name]
+        x = sum(cell[2] for cell in cells) / len(cells)
+        y = sum(cell[3] for cell in cells) / len(cells)
+        lines.append(f"# {name[len(prefix):]:<8} {x:8.2f}  {y:8.2f}  {len(cells)}")
+    lines.append("#")
+    lines.append("# cluster\tinstance\tcell\tx\ty\torientation")
+    for name in sorted(clusters):
+        for instance, cell, x, y, orient in sorted(clusters[name]):
+            lines.append(f"{name[len(prefix):]}\t{instance}\t{cell}\t{x:.3f}\t{y:.3f}\t{orient}")
+    write_text(args.output, "\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------
 
@@ -483,6 +537,12 @@ def main():
     command.add_argument("--scan-def")
     command.add_argument("--generator", required=True)
 
+    command = commands.add_parser("spares")
+    command.add_argument("output")
+    command.add_argument("--def", dest="def_file", required=True)
+    command.add_argument("--config", required=True)
+    command.add_argument("--generator", required=True)
+
     command = commands.add_parser("gds")
     command.add_argument("input")
     command.add_argument("output")
@@ -495,7 +555,7 @@ def main():
 
     args = parser.parse_args()
     handlers = {"liberty": finish_liberty, "sdc": finish_sdc, "lef": finish_lef,
-                "scan": write_scan, "gds": copy_gds, "manifest": write_manifest}
+                "scan": write_scan, "spares": write_spares, "gds": copy_gds, "manifest": write_manifest}
     try:
         handlers[args.command](args)
     except InputError as error:

@@ -217,5 +217,9 @@ committed = "views/normanby_arb_scan.*"
 built     = "build/views/rebuilt/normanby_arb_scan.*"
 
 [[rebuilt]]
+committed = "views/normanby_arb_spares.tsv"
+built     = "build/views/rebuilt/normanby_arb_spares.tsv"
+
+[[rebuilt]]
 committed = "views/manifest.txt"
 built     = "build/views/rebuilt/manifest.txt"
