@@ -696,7 +696,14 @@ flops and taps, its cells and RAMs cover 9,395 um2, so the core is
 17,965 um2 (159.948 by 112.320 um) and the die 166.428 by 118.800 um
 (1.401:1, 19,772 um2), with placed utilization of 52.3%. The clock trees,
 hold buffers and repair, the repair after routing included, bring the routed
-layout to 53.5%.
+layout to 53.4% (run R11).
+
+The utilization target is the logic's. The utilization script counts the
+logic cells with the taps and the RAMs against it, and then adds the spare
+cells (section 15.4), the decap (section 15.5) and the fill one at a time.
+On the routed layout of run R11 that is 53.4% for the logic, 54.1% with the
+spares, 83.3% with the decap and 97.8% with the fill. The rest lies in the
+strips around the RAMs, which hold no rows.
 
 15.2 Placement and pins
 -----------------------
@@ -743,11 +750,125 @@ Four rows of single cuts, as in the first layouts, left 7 ohm in each stack
 and a drop of 2.83% on VDD. The M6 landing of a stack is 0.522 um high at
 seven rows, under the rule deck's limit of 0.64 um.
 
+15.4 Spare cells
+----------------
+
+Spare cells let a late functional fix be made as a change to the metal and
+via masks only. They stand in clusters, placed after global placement and
+before legalization. Every logic cell must be within 25 um, measured
+Manhattan, of a cluster's centre. The core is cut into tiles of at most 0.9 times that
+distance in each direction, 8 columns by 5 rows of 19.99 by 22.46 um, with a
+cluster at each tile's centre. A point of a tile is then at most 21.2 um
+from the centre, and the 3.8 um left over is for clusters that the RAMs'
+keep-outs push aside. Each clock controller gets a further cluster four
+rows below the centre of its pulse gate's sinks, where the controller
+itself is placed.
+
+A cluster holds the functions that a fix in this netlist is built from,
+taken from the synthesized netlist's cell mix. The table below gives one
+grid cluster and the instances of the same function in the frozen netlist.
+
+================  =====  =========================================
+Cell              Count  Instances of the function in the netlist
+================  =====  =========================================
+INVx1, INVx3      2, 1   12,399 INVx1, 484 INVx2, 332 INVx3
+BUFx2, BUFx4      1, 1   1,561 BUFx2, 1,212 BUFx4
+NAND2x1           2      347
+NOR2x1            2      645
+AND2x2, OR2x2     1, 1   1,383 and 1,492
+AO21x1, AO32x1    1, 1   3,173 and 7,947
+OA21x2, OA211x2   1, 1   1,315 and 1,150
+AOI21x1           1      114
+OAI21x1, OAI22x1  1, 1   310 and 704
+XOR2x2, XNOR2x2   1, 1   348 and 189
+SDFHx1            2      10,293, the scan flop of every chain
+TIELOx1, TIEHIx1  1, 1   tie cells of the cluster
+================  =====  =========================================
+
+The two controller clusters add the cells of the clock path, all as the
+controllers use them: an ICGx2 and an AND2x4, OR2x6, BUFx4 and two INVx1 in
+SLVT, and a DFFASRHQNx1 like the switch's select flops.
+
+Every input of a spare is tied to its cluster's TIELOx1, except the
+active-low set and reset of the DFFASRHQNx1, which go to its TIEHIx1.
+Outputs are open. Spare gates are marked dont_touch so that timing repair
+neither sizes nor removes them. The flops and the clock gate are left free,
+because the tree builder stops on a sequential cell that must not be
+touched. A spare flop's clock is tied low, so it stays off the clock trees
+and off the scan chains, and the scan description lists it as such.
+Timing sees the spare flops as unclocked registers, which the placement
+check allows for them alone.
+
+There are 42 clusters of 1,022 cells, 119.9 um2 in all, which is 1.5% of
+the logic area at placement (8,169 um2). Utilization is stated for the
+logic without them (section 15.1). The floorplan and scan check confirms
+on the placed and the final layout that each cluster holds exactly its
+cells, that the inputs are on the cluster's tie cells and the outputs open,
+that every logic cell is within 25 um of a cluster, and that the controller
+clusters are within 12.5 um of their pulse gates.
+
+15.5 Decoupling capacitance
+---------------------------
+
+The decap must hold the local supply at a clock edge, when the trees and
+flops draw their charge faster than the grid beyond the block can follow.
+The target is derived from the power of the workload run at TT in run R07
+(section 17.1), with clk_dfi's period.
+
+=====================================================  ==========
+Item                                                   Value
+=====================================================  ==========
+Logic and trees (clock 4.48, flops 11.44, gates 2.79)  18.72 mW
+Charge per clk_dfi cycle at 0.70 V                     29.7 pC
+Average current                                        26.7 mA
+Clock edge: half the trees' and flops' charge          12.6 pC
+Edge window, clk_dfi insertion delay at TT             174 ps
+Charge from the supply in the window, at the average   4.7 pC
+Charge from the block's own capacitance                7.9 pC
+Local droop allowed at the edge, 10% of 0.70 V         70 mV
+Capacitance needed                                     114 pF
+Intrinsic decoupling of the logic                      55 pF
+Decap target                                           60 pF
+=====================================================  ==========
+
+The droop allowed is the usual dynamic budget beside the static drop of at
+most 3%. The intrinsic decoupling is half the capacitance of the nodes that
+do not switch in a cycle: the cells' input pins (110.2 pF in the TT
+Liberty) and the routed wires (41.5 pF) less the capacitance switched per
+cycle (42.4 pF, the logic's power over V squared times f). The RAMs' own
+capacitance is not counted, since their abstract gives none.
+
+The kit's Liberty has no decap cells. Their capacitance and leakage come
+from an AC and an operating-point simulation of the kit's transistor
+netlists with its BSIM-CMG models (scripts/decap_cells.py, table in
+flow/decap_cells.tsv). DECAPx10 gives 3.96 fF at TT (12.3 fF/um2) and 3.24
+fF at SS, and leaks 0.02 nW, all of it through the gates.
+
+Decap goes in after the repair that follows global routing and before
+detailed routing, placed by the supply drop analysis where the drop is
+highest, and the supplies are connected after it. The fillers finish the
+rows after routing. The table below gives the decap of run R11.
+
+==========  ======  ===========  ===========
+Cell        Count   TT (pF)      SS (pF)
+==========  ======  ===========  ===========
+DECAPx10    9,493   37.56        30.80
+DECAPx6     4,290   10.18        8.35
+DECAPx4     3,497   5.53         4.54
+DECAPx2     6,162   4.88         4.00
+DECAPx1     4,682   1.85         1.52
+Total       28,124  60.00        49.20
+==========  ======  ===========  ===========
+
+The decap covers 5,243 um2, 29% of the core, and leaks 0.25 uW at TT and
+0.30 uW at SS. It does not change the static drop.
+
 =======
 16 Test
 =======
 
-Every flop but the switch's select flops is a scan flop. SDFHx1 is swapped in
+Every flop but the switch's select flops and the spares (section 15.4) is
+on a scan chain. SDFHx1 is swapped in
 after the floorplan, and its QN output inverts the chain data. The flops are
 stitched by location after global placement into 8 chains, scan_in[7:0] to
 scan_out[7:0], of 1,286 or 1,287 flops each (10,294 in all). A chain stays on one clock tree, or
@@ -756,7 +877,8 @@ takes a lockup latch where it changes trees. scan_en is buffered as a tree.
 The project's own scripts cover test as follows:
 
 * The chain check lists every sequential cell off the chains and fails on
-  any but the select flops of the two switches, which it names.
+  any but the select flops of the two switches, which it names, and the
+  spare flops of section 15.4.
 * A shift simulation passes data through every chain.
 * A four-state simulation shows that no control output is unknown after
   reset.
