@@ -18,24 +18,26 @@ whose PLL gives clk_dfi. APB and test are on the west edge. Function, ports
 and registers are given in the Normanby-ARB Block Specification and the
 Normanby-ARB Interface Specification.
 
-Figures in these notes come from run R06, the layout of commit 57a908f,
+Figures in these notes come from run R11, the layout of commit 2194c7c,
 unless a table or sentence names another run. Each figure is kept in a
 table with its run. The main figures of the block are listed below.
 
 ==========================  ==========================================  =====
 Item                        Value                                       Run
 ==========================  ==========================================  =====
-Die                         166.428 x 118.800 um (19,772 um2)           R06
-Cells                       58,643 routed (52,238 synthesized)          R06
-Utilization                 52.3% placed, 53.5% routed                  R06
-SLVT share                  1.46% (854 of 58,643 cells)                 R06
+Die                         166.428 x 118.800 um (19,772 um2)           R11
+Cells                       58,123 routed (52,238 synthesized)          R11
+Spare cells                 1,022 in 42 clusters (119.9 um2)            R11
+Utilization                 52.3% placed, 53.4% routed, spares aside    R11
+SLVT share                  2.42% (1,408 of 58,123 cells)               R11
 RAMs                        12 x fakeregfile_32x46
 clk_dfi, clk_noc            1.111 ns (900 MHz), 1.0 ns (1.0 GHz)
 pclk, scan_clk              10 ns (100 MHz) each
-Worst setup slack           +62.6 ps (func and capture, SS)             R06
-Worst hold slack            +15.3 ps (every mode, FF)                   R06
-Power                       91.7 mW on the workload at TT               R06
-Static IR drop              1.24% on VDD, 1.23% on VSS                  R06
+Worst setup slack           +127.0 ps (func and capture, SS)            R11
+Worst hold slack            +12.4 ps (every mode, FF)                   R11
+Power                       91.9 mW on the workload at TT               R11
+Static IR drop              1.24% on VDD, 1.23% on VSS                  R11
+Decap                       60.0 pF at TT (28,124 cells)                R11
 Signal layers               M2 to M7
 Supply layers               M8 and M9 (M5 over the RAMs), pins on M9
 ==========================  ==========================================  =====
@@ -45,8 +47,8 @@ all of them ran the workload.
 
 The hand-off views of the block are kept in views/ and described in
 Normanby-ARB views. They hold the abstract, a timing model for each mode
-and corner, the constraints of each mode and the scan chains. The sections
-below refer to them where the top needs them.
+and corner, the constraints of each mode, the scan chains and the spare
+cells. The sections below refer to them where the top needs them.
 
 =========================
 2 Outline and orientation
@@ -57,9 +59,11 @@ below refer to them where the top needs them.
 
 The core is 159.948 by 112.320 um, inset by 3.24 um from each die edge.
 That margin holds the M8 and M9 supply ring. The core has 416 rows of
-0.270 um on a site of 0.054 um. Inside the block M2 to M7 carry signals and
-M8 and M9 the supply grid, so the top should route around the block rather
-than across it.
+0.270 um on a site of 0.054 um. The logic cells with the taps and RAMs
+cover 53.4% of the core, 54.1% with the spare cells, 83.3% with the decap
+and 97.8% with the fillers (run R11). Inside the block M2 to M7 carry
+signals and M8 and M9 the supply grid, so the top should route around the
+block rather than across it.
 
 The core is cut into four vertical slices of 39.987 um, lane 0 on the west.
 Each slice holds its lane's FIFO RAM against the north edge and the queue
@@ -90,8 +94,8 @@ R90, R270, MX90, MY90   no        the standard cells allow no rotation (symmetry
 Inside the block each RAM is placed R0 or MY with its pins facing its
 slice's logic. A mirrored block turns each RAM into the other of the two,
 and each standard cell into an orientation already used in the rows, so MY
-brings in no new cell or RAM orientation. Every check of runs R05 and R06
-ran on R0, and MY was not checked.
+brings in no new cell or RAM orientation. Every check of runs R05, R06 and
+R11 ran on R0, and MY was not checked.
 
 An MY instance costs the top the following:
 
@@ -121,7 +125,7 @@ and 84 nm deep that touches the die edge, on M5 on the north and south
 edges and on M4 on the west edge. All pins lie on the tracks of the block,
 12 nm plus a multiple of 48 nm from the origin. The positions in the tables are pin
 centres in um from the lower-left die corner in R0, read from the routed
-layout of run R06. The pin placement is derived from the outline, so the
+layout of run R11. The pin placement is derived from the outline, so the
 positions change only if the outline does.
 
 3.2 North edge
@@ -134,10 +138,10 @@ igL_ready and igL_valid follow bit 45.
 ====  ============  =============  ==========  ==========  ===
 Lane  igL_desc[0]   igL_desc[45]   igL_ready   igL_valid   Run
 ====  ============  =============  ==========  ==========  ===
-0     5.628         39.372         40.092      40.860      R06
-1     45.612        79.356         80.076      80.844      R06
-2     85.596        119.340        120.060     120.828     R06
-3     125.580       159.324        160.044     160.812     R06
+0     5.628         39.372         40.092      40.860      R11
+1     45.612        79.356         80.076      80.844      R11
+2     85.596        119.340        120.060     120.828     R11
+3     125.580       159.324        160.044     160.812     R11
 ====  ============  =============  ==========  ==========  ===
 
 3.3 South edge
@@ -151,14 +155,14 @@ below. Descriptor bits rise from west to east at a pitch of 0.24 to
 ==  ============  =============  ==========  ============  ==========  ===
 PC  egN_desc[0]   egN_desc[45]   egN_ready   egN_refresh   egN_valid   Run
 ==  ============  =============  ==========  ============  ==========  ===
-0   10.428        21.852         22.092      22.332        22.620      R06
-1   23.868        35.244         35.532      35.772        36.012      R06
-2   50.412        61.836         62.076      62.364        62.604      R06
-3   63.852        75.228         75.516      75.756        75.996      R06
-4   90.444        101.820        102.060     102.348       102.588     R06
-5   103.836       115.212        115.500     115.740       115.980     R06
-6   130.428       141.804        142.044     142.332       142.572     R06
-7   143.820       155.244        155.484     155.724       155.964     R06
+0   10.428        21.852         22.092      22.332        22.620      R11
+1   23.868        35.244         35.532      35.772        36.012      R11
+2   50.412        61.836         62.076      62.364        62.604      R11
+3   63.852        75.228         75.516      75.756        75.996      R11
+4   90.444        101.820        102.060     102.348       102.588     R11
+5   103.836       115.212        115.500     115.740       115.980     R11
+6   130.428       141.804        142.044     142.332       142.572     R11
+7   143.820       155.244        155.484     155.724       155.964     R11
 ==  ============  =============  ==========  ============  ==========  ===
 
 3.4 West edge
@@ -171,23 +175,23 @@ Within each bus the highest bit is the southernmost.
 =========================  =====  ==========  ==========  ===
 Pins                       Count  From y      To y        Run
 =========================  =====  ==========  ==========  ===
-scan_out[7] to [0]         8      23.628      29.388      R06
-scan_in[7] to [0]          8      30.204      35.916      R06
-scan_en                    1      36.732                  R06
-test_trigger               1      37.548                  R06
-test_mode                  1      38.364                  R06
-scan_clk                   1      39.180                  R06
-irq                        1      42.060                  R06
-apb_write                  1      42.876                  R06
-apb_wdata[31] to [0]       32     43.740      70.284      R06
-apb_slverr                 1      71.148                  R06
-apb_sel                    1      72.012                  R06
-apb_ready                  1      72.876                  R06
-apb_rdata[31] to [0]       32     73.740      100.284     R06
-apb_enable                 1      101.148                 R06
-apb_addr[11] to [0]        12     102.012     111.420     R06
-presetn                    1      112.284                 R06
-pclk                       1      113.148                 R06
+scan_out[7] to [0]         8      23.628      29.388      R11
+scan_in[7] to [0]          8      30.204      35.916      R11
+scan_en                    1      36.732                  R11
+test_trigger               1      37.548                  R11
+test_mode                  1      38.364                  R11
+scan_clk                   1      39.180                  R11
+irq                        1      42.060                  R11
+apb_write                  1      42.876                  R11
+apb_wdata[31] to [0]       32     43.740      70.284      R11
+apb_slverr                 1      71.148                  R11
+apb_sel                    1      72.012                  R11
+apb_ready                  1      72.876                  R11
+apb_rdata[31] to [0]       32     73.740      100.284     R11
+apb_enable                 1      101.148                 R11
+apb_addr[11] to [0]        12     102.012     111.420     R11
+presetn                    1      112.284                 R11
+pclk                       1      113.148                 R11
 =========================  =====  ==========  ==========  ===
 
 3.5 Clocks and resets
@@ -199,13 +203,13 @@ the centre of their edges.
 ==========  =====  =====  ==============  ===
 Pin         Edge   Layer  Position (um)   Run
 ==========  =====  =====  ==============  ===
-clk_noc     north  M5     x = 82.716      R06
-rst_noc_n   north  M5     x = 83.724      R06
-clk_dfi     south  M5     x = 82.716      R06
-rst_dfi_n   south  M5     x = 83.724      R06
-scan_clk    west   M4     y = 39.180      R06
-presetn     west   M4     y = 112.284     R06
-pclk        west   M4     y = 113.148     R06
+clk_noc     north  M5     x = 82.716      R11
+rst_noc_n   north  M5     x = 83.724      R11
+clk_dfi     south  M5     x = 82.716      R11
+rst_dfi_n   south  M5     x = 83.724      R11
+scan_clk    west   M4     y = 39.180      R11
+presetn     west   M4     y = 112.284     R11
+pclk        west   M4     y = 113.148     R11
 ==========  =====  =====  ==============  ===
 
 ========
@@ -234,7 +238,7 @@ again with the real drivers and loads.
 Insertion delay is limited to 350 ps at SS, from each fast clock pin
 through its controller to every flop and RAM clock pin in every mode, and
 skew to 80 ps (Block Specification, section 14.3). The project's clock
-report measured the routed layout of run R06 with extracted parasitics, and
+report measured the routed layout of run R11 with extracted parasitics, and
 its figures are listed below in ps. Capture mode gives the same figures as
 functional mode, and the report covers SS and FF only.
 
@@ -242,37 +246,37 @@ functional mode, and the report covers SS and FF only.
 Mode   Corner  Tree  Clock     Sinks  Pin to      In          Controller  Insertion  Skew   Run
                                       controller  controller  to sinks
 =====  ======  ====  ========  =====  ==========  ==========  ==========  =========  =====  ===
-func   SS      dfi   clk_dfi   9,677  45.0        55.6        167.4       268.1      35.7   R06
-func   SS      noc   clk_noc   351    26.2        60.5        83.7        170.5      16.7   R06
-func   FF      dfi   clk_dfi   9,677  25.6        33.8        104.4       163.8      22.6   R06
-func   FF      noc   clk_noc   351    16.1        36.8        56.9        109.9      14.7   R06
-shift  SS      dfi   scan_clk  9,677  69.4        59.9        167.4       296.7      35.7   R06
-shift  SS      noc   scan_clk  351    145.8       61.6        83.7        291.2      16.7   R06
-shift  FF      dfi   scan_clk  9,677  40.2        36.0        104.4       180.5      22.6   R06
-shift  FF      noc   scan_clk  351    88.6        36.6        56.9        182.1      14.7   R06
+func   SS      dfi   clk_dfi   9,677  46.0        66.8        160.0       272.8      31.4   R11
+func   SS      noc   clk_noc   351    27.9        63.3        82.3        173.4      17.4   R11
+func   FF      dfi   clk_dfi   9,677  26.1        37.5        103.5       167.2      23.4   R11
+func   FF      noc   clk_noc   351    16.7        37.5        55.1        109.3      14.9   R11
+shift  SS      dfi   scan_clk  9,677  56.6        59.3        160.0       275.9      31.4   R11
+shift  SS      noc   scan_clk  351    127.3       57.9        82.3        267.4      17.4   R11
+shift  FF      dfi   scan_clk  9,677  32.3        35.7        103.5       171.5      23.4   R11
+shift  FF      noc   scan_clk  351    74.8        34.7        55.1        164.7      14.9   R11
 =====  ======  ====  ========  =====  ==========  ==========  ==========  =========  =====  ===
 
-The largest insertion delay is 296.7 ps, in shift through the clk_dfi
+The largest insertion delay is 275.9 ps, in shift through the clk_dfi
 controller at SS, because scan_clk enters on the west edge, far from both
-controllers. The largest skew is 35.7 ps. The clock slew at the register
-pins is at most 42.6 ps at TT against a limit of 60 ps (run R06).
+controllers. The largest skew is 31.4 ps. The clock slew at the register
+pins is at most 43.3 ps at TT against a limit of 60 ps (run R11).
 
 4.3 Arrival at the port registers
 ---------------------------------
 
 The port budgets of section 5 count from the mean arrival of each clock at
-the registers behind the ports. The sign-off of run R06 gives the mean
+the registers behind the ports. The sign-off of run R11 gives the mean
 arrivals below, in ps after the edge at the clock pin, with the largest
 offset of any port register from that mean.
 
 ========  ==============  ==============  ======  ======  ======  =======  ===
 Clock     Modes           Port registers  SS      TT      FF      Offset   Run
 ========  ==============  ==============  ======  ======  ======  =======  ===
-clk_dfi   func, capture   912             232.7   173.9   142.9   5.6      R06
-clk_noc   func, capture   192             152.5   116.2   96.6    4.9      R06
-pclk      func            117             135.3   101.8   83.7    2.1      R06
-scan_clk  shift           1,235           258.9   193.0   158.7   12.5     R06
-scan_clk  capture         117             258.0   192.4   157.8   2.2      R06
+clk_dfi   func, capture   912             241.5   179.6   146.9   7.1      R11
+clk_noc   func, capture   192             157.4   118.8   97.9    4.3      R11
+pclk      func            117             129.3   97.8    80.7    2.2      R11
+scan_clk  shift           1,235           246.2   184.7   151.9   10.0     R11
+scan_clk  capture         117             238.5   178.5   146.0   2.3      R11
 ========  ==============  ==============  ======  ======  ======  =======  ===
 
 The top should treat each clock pin as a sink with this insertion delay,
@@ -294,8 +298,8 @@ the port registers, not from the clock pin. Before the tree is built the
 constraints name the clock alone, and once the tree exists they add a
 reference pin at the mean arrival. For example, at SS an ingress input
 must arrive at its pin within 550 ps after clk_noc reaches the port
-registers, which is 152.5 + 550 = 702.5 ps after the edge at the clk_noc
-pin (run R06).
+registers, which is 157.4 + 550 = 707.4 ps after the edge at the clk_noc
+pin (run R11).
 
 The views folder holds the constraints of each mode as one SDC file,
 written out whole (Normanby-ARB views, section 5). There each budget
@@ -311,19 +315,19 @@ and the hold slack below is all the margin that is left.
 
 The budgets of the Block Specification, section 14.2, apply in func mode
 and, for the ingress and egress ports, in capture mode as well. They are
-listed below with the worst port-path slack of run R06 (setup at SS, hold
+listed below with the worst port-path slack of run R11 (setup at SS, hold
 at FF, func mode).
 
 =====================================  ========  ===========  ===========  ==========  ===
 Ports                                  Clock     Outside max  Setup slack  Hold slack  Run
                                                  (ps)         (ps)         (ps)
 =====================================  ========  ===========  ===========  ==========  ===
-igL_valid, igL_desc                    clk_noc   550          +127.0       +44.1       R06
-igL_ready                              clk_noc   500          +298.7       +54.0       R06
-egN_ready                              clk_dfi   450          +137.9       +18.6       R06
-egN_valid, egN_desc, egN_refresh       clk_dfi   400          +396.0       +58.8       R06
-APB inputs                             pclk      4,500        +4,451.0     +37.5       R06
-apb_rdata, apb_ready, apb_slverr, irq  pclk      4,500        +5,205.0     +53.0       R06
+igL_valid, igL_desc                    clk_noc   550          +142.9       +34.5       R11
+igL_ready                              clk_noc   500          +297.1       +55.5       R11
+egN_ready                              clk_dfi   450          +131.7       +21.8       R11
+egN_valid, egN_desc, egN_refresh       clk_dfi   400          +395.0       +56.3       R11
+APB inputs                             pclk      4,500        +4,482.1     +19.9       R11
+apb_rdata, apb_ready, apb_slverr, irq  pclk      4,500        +5,204.1     +54.0       R11
 =====================================  ========  ===========  ===========  ==========  ===
 
 5.3 Test-mode budgets
@@ -344,7 +348,7 @@ capture        APB ports, irq                      scan_clk  4,500
 func, capture  scan_out                            scan_clk  4,500
 =============  ==================================  ========  ===========
 
-The worst port-path hold slack of run R06 in the test modes at FF is
+The worst port-path hold slack of run R11 in the test modes at FF is
 listed below in ps. In capture mode the register file runs on scan_clk
 through the pclk mux. scan_in is then bounded as an asynchronous input
 (section 5.4), and scan_out is held low by scan_en, so neither has a hold
@@ -353,21 +357,21 @@ path.
 =====================================  ==========  ==========  ===
 Ports                                  Shift       Capture     Run
 =====================================  ==========  ==========  ===
-igL_valid, igL_desc                    +28.9       +44.1       R06
-igL_ready                              +61.5       +54.0       R06
-egN_ready                              +17.1       +18.6       R06
-egN_valid, egN_desc, egN_refresh       +58.5       +58.8       R06
-APB inputs                             +28.9       +29.8       R06
-apb_rdata, apb_ready, apb_slverr, irq  +53.9       +52.9       R06
-scan_in                                +25.9                   R06
-scan_out                               +103.3                  R06
+igL_valid, igL_desc                    +27.0       +34.5       R11
+igL_ready                              +57.1       +55.5       R11
+egN_ready                              +21.4       +21.8       R11
+egN_valid, egN_desc, egN_refresh       +56.5       +56.3       R11
+APB inputs                             +17.4       +13.5       R11
+apb_rdata, apb_ready, apb_slverr, irq  +50.2       +54.0       R11
+scan_in                                +21.3                   R11
+scan_out                               +104.2                  R11
 =====================================  ==========  ==========  ===
 
 After routing, the layout repairs hold on extracted wires in func, shift
 and capture together at SS and FF, each mode with its own constraints
 (Block Specification, section 14.1). The test modes therefore keep the
-same floor as func, and the worst hold of the whole block is +15.3 ps in
-every mode at FF, on a path inside the clk_dfi controller.
+same floor as func, and the worst hold of the whole block is +12.4 ps in
+every mode at FF, on the scan connection between two egress flops of PC 2.
 
 5.4 Asynchronous inputs
 -----------------------
@@ -465,7 +469,7 @@ section 7.2, in short:
 
 scan_en and test_mode are set by case analysis in each mode and are not
 timed as data. The 20 ns waits must therefore cover the delay of the
-scan_en tree (512 BUFx4 leaves under 72 BUFx8 in run R06), which is not
+scan_en tree (512 BUFx4 leaves under 72 BUFx8 in run R11), which is not
 reported.
 
 test_mode must be raised either with clk_dfi and clk_noc stopped, or
@@ -481,22 +485,23 @@ begins with a shift, so it is not affected.
 ---------------
 
 The layout stitches all flops but the select flops of the clock switches
-into 8 chains, from scan_in[k] to scan_out[k]. Each scan flop (SDFHx1)
-passes the chain data inverted, so a chain of an odd number of flops
-inverts from scan_in to scan_out. The chains are listed below.
+and the 86 spare flops (section 10) into 8 chains, from scan_in[k] to
+scan_out[k]. Each scan flop (SDFHx1) passes the chain data inverted, so a
+chain of an odd number of flops inverts from scan_in to scan_out. The
+chains are listed below.
 
 =====  =====  =======  ============  ==========================================  ===
 Chain  Flops  Lockup   Polarity      Clock trees in order                        Run
               latches
 =====  =====  =======  ============  ==========================================  ===
-0      1,287  0        inverted      clk_dfi                                     R06
-1      1,287  0        inverted      clk_dfi                                     R06
-2      1,287  0        inverted      clk_dfi                                     R06
-3      1,287  0        inverted      clk_dfi                                     R06
-4      1,287  0        inverted      clk_dfi                                     R06
-5      1,287  0        inverted      clk_dfi                                     R06
-6      1,286  0        not inverted  clk_dfi                                     R06
-7      1,286  5        not inverted  clk_dfi, clk_noc, pclk mux, clk_dfi         R06
+0      1,287  0        inverted      clk_dfi                                     R11
+1      1,287  0        inverted      clk_dfi                                     R11
+2      1,287  0        inverted      clk_dfi                                     R11
+3      1,287  0        inverted      clk_dfi                                     R11
+4      1,287  0        inverted      clk_dfi                                     R11
+5      1,287  0        inverted      clk_dfi                                     R11
+6      1,286  0        not inverted  clk_dfi                                     R11
+7      1,286  5        not inverted  clk_dfi, clk_noc, pclk mux, clk_dfi         R11
                                      controller, clk_noc controller, scan_clk
 =====  =====  =======  ============  ==========================================  ===
 
@@ -525,7 +530,7 @@ Waits around each switch-over   at least 20 ns with scan_clk stopped low
 
 Hold on the scan inputs in shift is repaired after routing on extracted
 wires, against the tester's own minimum delay of 0 ps. The worst is
-+25.9 ps, from scan_in[1] into the first flop of chain 1 (run R06).
++21.3 ps, from scan_in[7] into the first flop of chain 7 (run R11).
 
 =====================
 8 Supplies and power
@@ -546,10 +551,10 @@ positions. The straps are listed below with their centres in R0.
 Shapes      Net    Width (um)  First x      Last x       Pitch (um)  y (um)          Run
                                (um)         (um)
 ==========  =====  ==========  ===========  ===========  ==========  ==============  ===
-29 straps   VDD    0.8         6.940        158.140      5.4         0.44 to 118.36  R06
-30 straps   VSS    0.8         4.240        160.840      5.4         0.44 to 118.36  R06
-Ring        VDD    0.8         0.840        165.588                  0.44 to 118.36  R06
-Ring        VSS    0.8         2.140        164.288                  1.74 to 117.06  R06
+29 straps   VDD    0.8         6.940        158.140      5.4         0.44 to 118.36  R11
+30 straps   VSS    0.8         4.240        160.840      5.4         0.44 to 118.36  R11
+Ring        VDD    0.8         0.840        165.588                  0.44 to 118.36  R11
+Ring        VSS    0.8         2.140        164.288                  1.74 to 117.06  R11
 ==========  =====  ==========  ===========  ===========  ==========  ==============  ===
 
 For the ring the two x values are its west and east sides. VDD lies
@@ -560,34 +565,38 @@ For the ring the two x values are its west and east sides. VDD lies
 ---------------------
 
 The static drop is analysed at the workload's power at TT, with ideal
-supplies at the M9 pins. The figures of run R06 are listed below.
+supplies at the M9 pins. The figures of run R11 are listed below.
 
 ==========================  ============================================  ===
 Figure                      Value                                         Run
 ==========================  ============================================  ===
-Drop on VDD                 1.24% (8.70 mV), worst at the queue RAM of    R06
+Drop on VDD                 1.24% (8.70 mV), worst at the queue RAM of    R11
                             PC 3 (80.152, 11.808)
-Drop on VSS                 1.23% (8.63 mV), worst at the queue RAM of    R06
+Drop on VSS                 1.23% (8.63 mV), worst at the queue RAM of    R11
                             PC 1 (40.138, 11.040)
 Limit                       3% on each net
-Power, total                91.7 mW on the workload (5,752 ns) at TT      R06
-RAMs                        73.0 mW                                       R06
-Registers                   11.4 mW                                       R06
-Clock trees                 4.5 mW                                        R06
-Other logic                 2.8 mW                                        R06
-Leakage, included above     1.6 mW                                        R06
+Power, total                91.9 mW on the workload (5,752 ns) at TT      R11
+RAMs                        73.0 mW                                       R11
+Registers                   11.4 mW                                       R11
+Clock trees                 4.7 mW                                        R11
+Other logic                 2.8 mW                                        R11
+Leakage, included above     1.6 mW                                        R11
+Leakage at SS               1.80 mW, of which 1.55 mW in the RAMs         R11
 ==========================  ============================================  ===
+
+The leakage at SS takes the RAMs from their typical view, the only one
+that the kit gives (section 9).
 
 The drop peaks at the RAMs, each of which draws about 8.6 mA on VDD
 through the RAM grid given below (Block Specification, section 15.3). The
-other supply pins see 0.26 mV on VDD on average.
+other supply pins see 0.23 mV on VDD on average.
 
 =================================  ======================  ===
 Part                               Size                    Run
 =================================  ======================  ===
-M5 straps over a RAM               0.312 um, pitch 2.0 um  R06
-M5 to M8 stacks, per crossing      7 rows by 4 cuts        R06
-M4 to M5 vias, per bar crossing    5 cuts                  R06
+M5 straps over a RAM               0.312 um, pitch 2.0 um  R11
+M5 to M8 stacks, per crossing      7 rows by 4 cuts        R11
+M4 to M5 vias, per bar crossing    5 cuts                  R11
 =================================  ======================  ===
 
 The block's limit of 3% (Block Specification, section 15.3) counts from
@@ -595,9 +604,33 @@ its pins. In the chip the drop in the top grid up to those pins adds
 to it, so the two levels share the chip's budget. This release uses 1.24
 points of it on VDD, and the top must keep its part within the rest.
 
-The fill step places fillers only (280,856 in run R06) and no decap cell,
-because decaps placed after routing can break the spacing to routed wires.
-The top should provide the decoupling it needs outside the block.
+8.3 Decoupling capacitance
+--------------------------
+
+The block carries decap for the charge that its own clock trees and flops
+draw at a clock edge. The target of 60 pF is derived in the Block
+Specification, section 15.5. The decap is placed after the repair that
+follows global routing and before detailed routing, where the supply drop
+analysis of VDD shows the highest drop, and the fillers finish the rows
+after routing. The decap as built is listed below.
+
+==========================  ============================================  ===
+Figure                      Value                                         Run
+==========================  ============================================  ===
+Cells                       28,124 (DECAPx10 9,493, DECAPx6 4,290,        R11
+                            DECAPx4 3,497, DECAPx2 6,162, DECAPx1 4,682)
+Capacitance                 60.0 pF at TT, 49.2 pF at SS                  R11
+Area                        5,242.6 um2 (29.2% of the core)               R11
+Leakage                     0.25 uW at TT, 0.30 uW at SS                  R11
+Fillers                     97,748 (280,856 in run R06, without decap)    R11
+==========================  ============================================  ===
+
+The kit's Liberty has no decap cells, so their capacitance and leakage come
+from a simulation of the kit's transistor netlists (Block Specification,
+section 15.5). The power figures of section 8.2 leave the decap out, and
+the static drop does not depend on it. The decap covers the block's own
+logic only. The top must still provide the decoupling for its own logic
+and grid.
 
 ===========
 9 Memories
@@ -649,8 +682,111 @@ The missing views are covered as follows:
 A real RAM with slow and fast views will move the RAM paths, so the block
 must be timed again when it replaces the kit's.
 
+==============
+10 Spare cells
+==============
+
+10.1 Placement
+--------------
+
+The block holds 1,022 spare cells in 42 clusters, 119.9 um2 in all, so that
+a late functional fix can be made in the metal and via masks only (Block
+Specification, section 15.4). Every logic cell must lie within 25 um,
+measured Manhattan, of a cluster's centre. Forty clusters stand at the
+centres of an 8 by 5 grid of tiles of 19.99 by 22.46 um over the core,
+moved aside where a RAM and its keep-out are in the way. On the routed
+layout every logic cell lies within 23.1 um of a cluster's centre (run
+R11).
+
+Each clock controller has a further cluster four rows below the centre of
+its pulse gate's sinks, where the controller itself is placed. The two
+controller clusters are listed below, with their centres in um in R0 and
+their Manhattan distance to the pulse gate.
+
+=======  ==========  ======  =======  ===============  =====  ===
+Cluster  Controller  x       y        To pulse gate    Cells  Run
+                                      (um)
+=======  ==========  ======  =======  ===============  =====  ===
+dfi      clk_dfi     84.44   56.70    5.7              31     R11
+noc      clk_noc     89.27   110.77   4.6              31     R11
+=======  ==========  ======  =======  ===============  =====  ===
+
+The centres of all 42 clusters, and every spare with its cell, position
+and orientation in R0, are listed in views/normanby_arb_spares.tsv. A grid
+cluster is named by its row and column from the south-west corner (2_5,
+for example), and its spares are spare_2_5_00 upward. The spares beside
+the controllers are spare_dfi_00 and spare_noc_00 upward.
+
+10.2 Contents
+-------------
+
+A grid cluster holds the functions most used in the synthesized netlist,
+from which a fix is most likely built. A controller cluster holds the same
+cells and adds the cells of the clock path, as the controllers use them.
+The contents are listed below. All cells are RVT unless marked SLVT.
+
+=======================  ============  ==================
+Cell                     Grid cluster  Controller cluster
+=======================  ============  ==================
+INVx1                    2             2, and 2 SLVT
+INVx3                    1             1
+BUFx2                    1             1
+BUFx4                    1             1, and 1 SLVT
+NAND2x1                  2             2
+NOR2x1                   2             2
+AND2x2, OR2x2            1 each        1 each
+AND2x4, OR2x6 (SLVT)                   1 each
+AO21x1, AO32x1           1 each        1 each
+OA21x2, OA211x2          1 each        1 each
+AOI21x1                  1             1
+OAI21x1, OAI22x1         1 each        1 each
+XOR2x2, XNOR2x2          1 each        1 each
+SDFHx1                   2             2
+DFFASRHQNx1                            1
+ICGx2 (SLVT)                           1
+TIELOx1, TIEHIx1         1 each        1 each
+Total                    24            31
+=======================  ============  ==================
+
+The 42 clusters hold 86 flops (84 SDFHx1 and 2 DFFASRHQNx1) and 2 clock
+gates.
+
+10.3 Tie-offs
+-------------
+
+Every input of a spare is tied to its cluster's TIELOx1, on the net
+spare_CLUSTER_tie_low (spare_0_0_tie_low, for example). The active-low set
+and reset of the DFFASRHQNx1 are the exception and are tied to the
+cluster's TIEHIx1, on spare_CLUSTER_tie_high. Every output is open. The
+clocks of the spare flops and clock gates are tied low with the other
+inputs, so the spares stay off the clock trees and the scan chains. The scan description in the views folder
+lists the 86 spare flops as off the chains. The spare gates and the tie
+nets are marked dont_touch, so that timing repair neither sizes nor
+removes them. Flat timing sees the spare flops as unclocked registers,
+which start and end no path.
+
+10.4 Metal-only changes
+-----------------------
+
+A fix that uses the spares is made as follows:
+
+1. Choose a spare of the needed function in the cluster nearest the
+   changed logic.
+2. Disconnect the inputs to be used from the cluster's tie net.
+3. Connect those inputs and the spare's output to the changed nets.
+4. Route the changed nets in the metal and via layers only, with every
+   cell left in its place.
+5. Run timing and the checks again.
+
+A spare flop takes its clock from the nearest leaf net of the same clock
+tree as the logic it joins. Its scan input stays tied, because the spare
+flops stay off the chains. The controller clusters hold the cells of the
+clock path, for a fix to a clock switch or pulse gate.
+
+No metal-only change has been made or tried on this layout.
+
 ================
-10 Known limits
+11 Known limits
 ================
 
 The limits known in this release are listed below:
@@ -675,3 +811,8 @@ The limits known in this release are listed below:
   tester must follow the rule of section 7.1.
 * The IR drop and power figures rest on the RAM's typical Liberty power
   plus 1.0 mW a RAM, so both are estimates (sections 8.2 and 9).
+* The decap's capacitance and leakage come from a simulation of the kit's
+  transistor netlists, since the kit's Liberty has no decap cells
+  (section 8.3).
+* The metal-only change of section 10.4 has not been tried, so the spare
+  cells are untested in use.

@@ -28,6 +28,10 @@ R08    r08-release.rst             bc214d2   Release 1.0: make signoff with --re
                                              clean clone, SIGNOFF PASS in 51 min 26 s
 R09    r08-release.rst             bc214d2   Release 1.0: signoff run --release, SIGNOFF PASS
                                              with the lock compared
+R10    r10-spares-decap.rst        c04262d   42 spare clusters (1,022 cells) after global
+                                             placement, repair after routing 689 cells
+R11    r10-spares-decap.rst        6694739   60 pF of decap (28,124 cells) before detailed
+                                             routing, setup +127.0 ps, hold +12.4 ps
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -52,6 +56,8 @@ R06    GDS, timing     +62.6       0      +15.3      1 track     not run        
 R07    GDS, sign-off   +62.6       0      +15.3      1 track     0, 41 windows       19,772 um2, 53.5%
 R08    GDS, sign-off   +62.6       0      +15.3      1 track     0, 41 windows       19,772 um2, 53.5%
 R09    sign-off        +62.6       0      +15.3      1 track     0, 41 windows       19,772 um2, 53.5%
+R10    GDS, timing     +109.3      0      +14.3      2 tracks    not run             19,772 um2, 53.4%
+R11    GDS, sign-off   +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the run of record, R07, which the
