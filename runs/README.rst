@@ -32,6 +32,8 @@ R10    r10-spares-decap.rst        c04262d   42 spare clusters (1,022 cells) aft
                                              placement, repair after routing 689 cells
 R11    r10-spares-decap.rst        6694739   60 pF of decap (28,124 cells) before detailed
                                              routing, setup +127.0 ps, hold +12.4 ps
+R12    r12-signoff.rst             89a2753   SIGNOFF PASS with --record on the R11 layout, the
+                                             run of record of release 1.1 (runs/signoff.csv)
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -58,7 +60,9 @@ R08    GDS, sign-off   +62.6       0      +15.3      1 track     0, 41 windows  
 R09    sign-off        +62.6       0      +15.3      1 track     0, 41 windows       19,772 um2, 53.5%
 R10    GDS, timing     +109.3      0      +14.3      2 tracks    not run             19,772 um2, 53.4%
 R11    GDS, sign-off   +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
+R12    GDS, sign-off   +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
-runs/signoff.csv holds the figures of the run of record, R07, which the
-sign-off command's record check compares each later run with.
+runs/signoff.csv holds the figures of the run of record, R12 (R07 for
+release 1.0), which the sign-off command's record check compares each
+later run with.

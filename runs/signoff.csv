@@ -2,16 +2,16 @@ name,figure,value
 normanby_arb,bench_lane_rate_permille,1000
 normanby_arb,bench_latency_cycles,9
 normanby_arb,bench_pc_rate_permille,500
-normanby_arb,cell_area_um2,8306.44
+normanby_arb,cell_area_um2,8405.25
 normanby_arb,core_area_um2,17965.4
 normanby_arb,die_area_um2,19771.6
 normanby_arb,excepted_endpoints,1190
 normanby_arb,exceptions,42
-normanby_arb,hold_slack_ns,0.015335
+normanby_arb,hold_slack_ns,0.01243
 normanby_arb,max_delays_ns,2.111
 normanby_arb,period_ns,1.111
-normanby_arb,power_mw,91.6762
-normanby_arb,setup_slack_ns,0.062566
+normanby_arb,power_mw,91.8869
+normanby_arb,setup_slack_ns,0.127016
 normanby_arb,synth_cells,52238
 normanby_arb,timed_endpoints,65114
-normanby_arb,wire_length_um,283126
+normanby_arb,wire_length_um,283745
