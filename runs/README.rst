@@ -34,6 +34,10 @@ R11    r10-spares-decap.rst        6694739   60 pF of decap (28,124 cells) befor
                                              routing, setup +127.0 ps, hold +12.4 ps
 R12    r12-signoff.rst             89a2753   SIGNOFF PASS with --record on the R11 layout, the
                                              run of record of release 1.1 (runs/signoff.csv)
+R13    r13-release.rst             3a85f31   Release 1.1: signoff run --release, SIGNOFF PASS
+                                             with the lock compared
+R14    r13-release.rst             3a85f31   Release 1.1: make signoff with --release from a
+                                             clean clone, SIGNOFF PASS in 58 min 18 s
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -61,6 +65,8 @@ R09    sign-off        +62.6       0      +15.3      1 track     0, 41 windows  
 R10    GDS, timing     +109.3      0      +14.3      2 tracks    not run             19,772 um2, 53.4%
 R11    GDS, sign-off   +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
 R12    GDS, sign-off   +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
+R13    sign-off        +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
+R14    GDS, sign-off   +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the run of record, R12 (R07 for

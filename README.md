@@ -31,12 +31,18 @@ by `make layout-image` from the placed DEF of run R02.
 
 ## Status
 
-Release 1.1 adds spare cells and decap to the layout, on the frozen RTL.
-Its run of record is R12, the whole sign-off with `--record` on commit
-89a2753 of the layout of run R11: SIGNOFF PASS, 29 checks passed, figures
-in runs/signoff.csv. The release runs of release 1.1 are recorded in
-runs/ as they are made. Release 1.0 is commit bc214d2, signed off in runs
-R07 to R09 on the layout of R06.
+Release 1.1 is commit 3a85f31, and it is signed off. It adds spare cells
+and decap to the layout, on the frozen RTL. On it,
+`signoff run signoff/normanby_arb.toml --release` in the project's folder
+ended in SIGNOFF PASS with the locked limits compared (run R13, 30 checks
+passed), and `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+with an empty build folder ended in SIGNOFF PASS after 58 minutes 18
+seconds (run R14, 30 checks passed), with a layout bit for bit equal to
+that of R11. Both equal the run of record, R12 on commit 89a2753, whose
+figures are in runs/signoff.csv. The commits after 3a85f31 change
+documents and run records only. Release 1.0 is commit bc214d2, signed off
+in runs R07 to R09 on the layout of R06; runs/r13-release.rst compares
+the two releases.
 
 The RTL is frozen at commit afd91d9. Its last functional change is
 f3de906. Commits 1a578ac and 962c042 changed only simulation assertions,
@@ -93,7 +99,8 @@ antenna rules), frozen (no ECO of a frozen database, so the configuration
 freezes nothing), levels (the block is flat, with no hardened block
 inside), faults (no project-special fault is listed; the general ones were
 tried on the sign-off command itself). In R12, record printed N/A because
-`--record` writes the figures instead of comparing them.
+`--record` writes the figures instead of comparing them; R13 and R14
+compared them.
 
 Open, and the weaknesses known:
 
