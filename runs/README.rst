@@ -41,7 +41,8 @@ R14    r13-release.rst             3a85f31   Release 1.1: make signoff with --re
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
-in 13 draws: 169 of 204, none with a marker in a judged rule.
+in 13 draws (169 of 204) and on that of R11 to R14 in 20 draws (180 of
+204), none with a marker in a judged rule.
 
 The main figures of each run are given below. Setup is the worst at SS and
 hold the worst at FF over the three modes, both from the sign-off command

@@ -63,12 +63,12 @@ Spare cells                     0                     1,022 in 42 clusters
 Decap                           0                     28,124 cells, 60.0 pF
 Fillers                         280,856               97,748
 Utilization, logic              53.5%                 53.4%
-DRC, judged rules               0 markers             0 markers
+DRC, judged rules               0 in 169 windows      0 in 180 windows
 ==============================  ====================  ====================
 
 Leakage at SS rose by 0.05 mW, all of it in the logic. The repair of the
 new layout took more SLVT cells (1,408 against 854), and the spare cells
 leak as well; the decap adds 0.30 uW. The RAMs' 1.55 mW come from their
-typical view in both releases. The DRC row counts the judged rules in the
-windows drawn; runs/drc-windows.rst lists which windows each release's
-draws covered.
+typical view in both releases. The DRC row counts the markers in judged
+rules over the windows that 13 draws (release 1.0) and 20 draws (release
+1.1) covered, which runs/drc-windows.rst lists.

@@ -110,10 +110,15 @@ Open, and the weaknesses known:
   clk_dfi reset of one cycle right after an overlap shows it (18 against 9
   clk_noc cycles), and no rule of the interface tells the two apart.
 - The DRC deck runs on sampled windows of 10 um. On the layout of release
-  1.0, 13 draws ran 169 of the 204 windows, all without a marker in a
-  judged rule (runs/drc-windows.rst). On the layout of release 1.1 the
-  default draw of R12 ran 41 windows without a marker in a judged rule;
-  further draws are recorded in runs/drc-windows.rst as they finish.
+  1.1, 20 draws (the default and seeds 2 to 20) ran 180 of the 204
+  windows, all without a marker in a judged rule. The rule of stopping
+  after two draws in a row without a new window was not reached (draws 13
+  and 20 added none, draw 14 added three), and the draws were stopped for
+  the landing. The 24 windows never drawn are c0r0 c4r0 c8r0 c12r0 c16r0
+  c0r1 c4r1 c8r1 c12r1 c16r1 c16r2 c4r4 c16r6 c16r7 c2r10 c6r10 c14r10
+  c16r10 c0r11 c4r11 c5r11 c10r11 c12r11 c14r11 (column and row, row 0 at
+  the south edge), mostly over the RAM rows and the east column
+  (runs/drc-windows.rst). On release 1.0, 13 draws ran 169 windows.
 - The kit has no LVS deck, so LVS traced metal to pins without device
   extraction. The RAM views are typical only and have no layout, so RAM
   paths and the drop at the RAMs are estimates.
