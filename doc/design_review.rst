@@ -16,6 +16,11 @@ A second review of the fixed plan gave the six cases of section 3. The fixes
 are now part of the Normanby-ARB Block Specification and the Normanby-ARB
 Interface Specification, cited below by section as Block and Interface.
 
+The change of release 1.2, a test_mode synchronizer in each clock
+controller built from spare cells, was reviewed like the plan, in one
+review against the requirements, the plan and the controller as built. Its
+findings are in section 4.
+
 A row stays open until the test or run that covers it exists and passes.
 Run names are those of the testbench (Block, section 17.1).
 
@@ -221,3 +226,95 @@ The cases of the second review are listed below.
      - run starvation (t_rtw 8, t_wtr 14, limit 200, full queues, 200
        cycle stall, rate in three windows after it)
      - passed: 365 to 410 per 1,000 against 90 with one request per turnaround (bench, commit 72d2e78)
+
+====================
+4 Release 1.2 review
+====================
+
+The change itself is covered by the release 1.2 pulse test, at zero delay
+(make eco-pulse-test) and with the routed delays (make eco-pulse-test-sdf).
+The routed test must fail on the release 1.1 layout (make
+eco-pulse-test-base-miss). The findings of the review are listed below,
+each with the make targets that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ECO-1
+     - The pclk mux still switches on the raw test_mode. pclk rises at the
+       mux at t = 0 and test_mode rises at 30 ps. The AO22's select falls
+       an INVx1 later, and the pclk root sees a high phase of 45 ps, inside
+       the SDFHx1's minimum pulse width at SS (40 to 56 ps). The tree of
+       129 ps narrows it unevenly, so some register flops and the snapshot
+       toggle are clocked and others are not. test_mode falling while pclk
+       is high clips the pulse the same way.
+     - serious
+     - The pclk rule stays, in the Integration Notes and in Interface 7.3.
+       test_mode changes only with pclk stopped low or presetn held low,
+       followed by a shift or a reset. A glitch-free pclk switch needs new
+       cells and is not a metal-only change.
+     - eco-pulse-test and eco-pulse-test-sdf, with a pulse-width monitor
+       on the pclk mux output as well as on both controller outputs
+     - open until the run of record
+   * - ECO-2
+     - The floorplan and scan check takes every spare_* instance as
+       unused. After the change, pins of four spare flops are on
+       functional nets, so its tie-off item fails and make signoff cannot
+       pass.
+     - serious
+     - A list of the used spares and their roles is kept with the change.
+       The change's run of the check reads it, leaves the listed spares out
+       of the tie-off item, counts them on their chain and fails on any
+       other connected spare. The scan description and the spare table are
+       written again from the changed layout (Block 15.4).
+     - eco-check-floorplan, and eco-check-floorplan-case, which must fail
+       on a used spare missing from the list and on an unlisted spare that
+       is connected
+     - open until the run of record
+   * - ECO-3
+     - With the synchronizer flops off the chains, stage 2's D stuck at 0
+       holds test_mode_synced at 1. In func SE and ENA are then 0, and
+       clk_dfi never reaches the tree. In shift SE is held by scan_selected,
+       and in capture a good part also has test_mode_synced at 1, so no
+       pattern sees the fault and a dead part passes test. Flops off the
+       chains also go against shift on every flop (DR-10).
+     - serious
+     - Both stages are stitched into chain 7 beside their controller's
+       trigger synchronizer, with SI and SE taken off the tie net, still
+       metal-only. The scan description loads test_mode_synced = 1 (Block
+       10.4, Interface 7.4). Stage 2 takes D and SI from one net, so that
+       net stuck at either value stops the shift. A fault on stage 2's D pin alone
+       stays untestable, because with test_mode high stage 2 holds 0 in a
+       good part too.
+     - eco-scan-shift, a shift through every chain of the changed netlist
+       at the new length and a capture that unloads the two flops, and its
+       bad case eco-scan-shift-bad
+     - open until the run of record
+
+The minor points below were taken into the change as they were raised:
+
+* SE is a case constant in shift, so its clock gate check is timed in func
+  and capture only (Block 10.4).
+* test_mode is a case constant in every mode, so a crossing entry for it
+  would match nothing, and there is none (Block 12).
+* The QN of stage 2 has test_mode's polarity, because each flop's QN
+  inverts (Block 10.4).
+* No buffer stands between the two stages (Block 15.4).
+* clock_tree is not kept in the frozen table of the change's sign-off,
+  because the two new flops of each controller are sinks of its switched
+  clock.
+* Whether M4 may change is decided from the difference of a first run of
+  the change against the release 1.1 layout (Block 15.4).
+* Lowering test_mode while scan_clk is still selected still hands the
+  switch over asynchronously, so the 20 ns wait after scan_en stays
+  (Interface 7.3).
+* The pulse test steps the phase of the test_mode change finer than the
+  gate's setup window, and includes the phase of runs R06 and R11
+  (Block 16).

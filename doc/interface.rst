@@ -100,7 +100,7 @@ test_mode, scan_en and test_trigger low.
 ===============  =====  =====  ========  ==================================
 Name             Dir    Width  Clock     Description
 ===============  =====  =====  ========  ==================================
-test_mode        in     1      static    test modes selected
+test_mode        in     1      async     test modes selected (section 7.3)
 scan_en          in     1      scan_clk  shift selected
 test_trigger     in     1      async     starts the capture pulses
 scan_in          in     8      scan_clk  scan chain inputs
@@ -411,3 +411,60 @@ high, so values that a shift leaves in the controllers cannot release a
 pulse before the trigger. A switch changes over glitch-free only while
 scan_clk is low, which is why scan_clk stays low from step 2 to step 5 and
 from step 7 to step 8.
+
+7.3 Changing test_mode
+----------------------
+
+From release 1.2 each clock controller passes test_mode through a two-stage
+synchronizer on its switched clock before the pulse gate (Normanby-ARB Block
+Specification, section 10.4). test_mode may then change with clk_dfi and
+clk_noc running, and each pulse gate follows two to three edges of its PLL
+clock later. In release 1.1 test_mode must rise with both PLL clocks
+stopped, or be followed by a full shift before the first capture
+(Normanby-ARB Integration Notes, section 7.1).
+
+Two rules stay in release 1.2, as listed below.
+
+===============  ===============================================================
+Change           Rule
+===============  ===============================================================
+test_mode falls  scan_en was lowered with scan_clk stopped low at least 20 ns
+                 before, and scan_clk is still low
+Rises or falls   pclk is stopped low or presetn is held low, and a shift or a
+                 reset follows
+===============  ===============================================================
+
+The first rule lets each switch hand back to its PLL clock on its own edges.
+A switch that still selects scan_clk when test_mode falls is cleared
+asynchronously, at any phase of either clock. The second rule is needed
+because the pclk mux still selects on the raw test_mode. A change with pclk
+running can clip a pclk pulse, so that some registers and the snapshot
+toggle are clocked and others are not.
+
+At power-up with test_mode low, each pulse gate is in an unknown state for
+the first two edges of its PLL clock and then open. These edges fall inside
+the resets of section 6.1.
+
+7.4 Scan load
+-------------
+
+In release 1.2 chain 7 holds 1,290 flops, against 1,286 in release 1.1, and
+a full load takes 1,290 scan_clk cycles. The four added flops are the
+test_mode synchronizers, two for each controller, stitched after the
+controller's trigger synchronizer. Chain 7 keeps its polarity, because it
+gains an even number of inverting flops.
+
+Every load must leave test_mode_synced at 1 in both controllers, with the
+flop states below. State is the value that the flop holds, and QN its
+output. A 0 in test_mode_synced would open the pulse gate for up to two PLL
+edges after the switch returns to the PLL clock, before the trigger. The
+scan description gives the same load constraint.
+
+==============  ==========  =====  ==  ==================================
+Instance        Controller  State  QN  Role
+==============  ==========  =====  ==  ==================================
+spare_dfi_01    clk_dfi     1      0   synchronizer stage 1
+spare_dfi_02    clk_dfi     0      1   stage 2, QN is test_mode_synced
+spare_noc_01    clk_noc     1      0   synchronizer stage 1
+spare_noc_02    clk_noc     0      1   stage 2, QN is test_mode_synced
+==============  ==========  =====  ==  ==================================

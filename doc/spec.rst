@@ -415,6 +415,9 @@ asynchronously while test_mode is low, so functional mode needs no scan_clk
 edge. The switch changes over only with scan_clk stopped low and the PLL
 clock running.
 
+Release 1.2 adds a synchronizer on test_mode ahead of each pulse gate
+(section 10.4).
+
 10.3 Modes
 ----------
 
@@ -433,6 +436,81 @@ capture  1          0        clk_dfi and clk_noc at speed, each within its own d
 
 In capture mode every path that is not launched and captured in one fast
 domain is excluded by an exception with its written reason.
+
+10.4 Test mode synchronizer
+---------------------------
+
+In release 1.1 the test enable of each pulse gate (SE of its ICGx2) is
+gate_open = !test_mode || scan_selected, taken straight from the pin.
+test_mode is asynchronous to the PLL clocks, so a change with the PLL clock
+running can move SE inside the setup window of the gate's latch. The capture
+pulse test with routed delays found the clk_noc gate's SE setup 10 ps short
+at SS when test_mode rose (runs R06 and R11). Release 1.1 covers this with a
+rule of the test protocol, under which test_mode rises with the PLL clocks
+stopped or is followed by a full shift.
+
+Release 1.2 passes test_mode through a two-stage synchronizer
+(u_test_mode_sync, an arb_sync) on the controller's switched clock, and the
+gate's test enable becomes the following.
+
+::
+
+    gate_open = !test_mode_synced || scan_selected
+
+The switch keeps the raw test_mode, because its asynchronous set and clear
+are the power-up path of section 10.2. Nothing else in the RTL changes.
+
+The behaviour of each controller in the two releases is compared below.
+Edges are rising edges of the controller's PLL clock.
+
+==========================================  ============================  ===========================================
+Case                                        Release 1.1                   Release 1.2
+==========================================  ============================  ===========================================
+test_mode rises, PLL clock running          SE falls at any phase         SE falls right after the second or third
+                                                                          edge
+test_mode falls, PLL clock selected         SE rises at any phase         SE rises two or three edges later, on an
+                                                                          edge
+test_mode falls, scan_clk still selected    switch and SE change at any   switch still changes at any phase
+                                            phase
+Power-up, test_mode low                     gate open at once             gate state unknown for two edges, then open
+Shift                                       gate open by scan_selected    same, with SE a case constant
+Capture                                     gate closed but for the       same, with test_mode_synced = 1
+                                            trigger's pulses
+pclk mux, test_mode changing with pclk      pclk pulse can be clipped     unchanged
+running
+==========================================  ============================  ===========================================
+
+When test_mode falls with scan_clk still selected, the switch is cleared
+asynchronously as before. The tester therefore still lowers scan_en with
+scan_clk stopped low and waits 20 ns before it lowers test_mode
+(Normanby-ARB Interface Specification, section 7.3). The two unknown edges
+at power-up fall inside the resets, which are held for at least 16 clk_dfi
+cycles with the clocks running (section 11.1).
+
+The pclk mux, an AO22 that selects on the raw test_mode (section 10.1), is
+not changed. A glitch-free switch for pclk needs new cells, which a
+metal-only change cannot add. The rule that test_mode changes only with pclk
+stopped low or presetn held low, followed by a shift or a reset, therefore
+stays (Normanby-ARB Interface Specification, section 7.3).
+
+Both synchronizer flops are scan flops on chain 7, stitched in after the
+second stage of their controller's trigger synchronizer (section 16). Off
+the chains, a stuck fault in them that stops the functional clock would pass
+every pattern (Normanby-ARB Design Review, section 4, row ECO-3). Each
+flop's QN inverts, so stage 1 holds test_mode, stage 2 holds its complement,
+and the QN of stage 2 is test_mode_synced with test_mode's polarity.
+
+Every scan load must leave test_mode_synced = 1, which is stage 1 at 1 (QN
+0) and stage 2 at 0 (QN 1). A 0 left in test_mode_synced would open the gate
+for up to two PLL edges after the switch returns to the PLL clock, before
+the trigger. The scan description carries this as a load constraint.
+
+The path from stage 2 through the gate_open logic to SE is timed as the
+clock gate's setup check on the switched clock, at the PLL clock's period in
+func and capture. In shift, scan_selected holds SE high by case analysis, so
+there is nothing to time. The path into stage 1 has no crossing bound
+(section 12), and the change of mode is covered by the release 1.2 pulse
+test instead (section 16).
 
 =========
 11 Resets
@@ -566,6 +644,10 @@ clk_noc and clk_dfi, 1.111 ns between pclk and clk_dfi). Every bit of a Gray
 pointer or of held data therefore reaches its first stage within one
 capture cycle. The reset ports and test_trigger are bounded to one period of
 the fastest clock that they reach.
+
+test_mode is not listed, although from release 1.2 it passes a two-stage
+synchronizer in each controller (section 10.4). It is a case constant in
+every mode, so a bound on it would match no path.
 
 ===========
 13 Memories
@@ -807,6 +889,55 @@ cells, that the inputs are on the cluster's tie cells and the outputs open,
 that every logic cell is within 25 um of a cluster, and that the controller
 clusters are within 12.5 um of their pulse gates.
 
+Release 1.2 uses six spares, three from each controller cluster, for the
+test_mode synchronizers of section 10.4. They are listed below with their
+roles, as the change's list of used spares gives them.
+
+==============  ==========  ======  ========================================
+Instance        Controller  Cell    Role
+==============  ==========  ======  ========================================
+spare_dfi_01    clk_dfi     SDFHx1  synchronizer stage 1
+spare_dfi_02    clk_dfi     SDFHx1  synchronizer stage 2, test_mode_synced
+spare_dfi_23    clk_dfi     INVx3   gate_open inverter
+spare_noc_01    clk_noc     SDFHx1  synchronizer stage 1
+spare_noc_02    clk_noc     SDFHx1  synchronizer stage 2, test_mode_synced
+spare_noc_23    clk_noc     INVx3   gate_open inverter
+==============  ==========  ======  ========================================
+
+Both flops of a controller are clocked from the leaf of the switched
+clock tree that clocks its trigger synchronizer, not from the tree's root
+net at the pulse gate. From the root they are clocked early against the
+next flop or latch on the chain, and in a trial of the change that scan
+path missed hold at FF by up to 52 ps. SE takes the nearest scan_en leaf that is
+routed on M4 or below. Stage 1 takes D from the buffered test_mode net that
+also feeds the switch's select flops, and SI from the QN of the trigger
+synchronizer's second stage. Stage 2 takes D and SI from the QN of stage 1,
+with no cell between the two stages. Its QN drives the INVx3 and the scan
+input of the element that followed the trigger synchronizer on chain 7
+(the lockup latch on clk_dfi, pulse_count[1] on clk_noc).
+
+The gate_open logic of both controllers sits at the west edge beside the
+test_mode pin, about 75 um (clk_dfi) and 130 um (clk_noc) from the pulse
+gates. It is one INVx1 on test_mode, shared by the two controllers, and an
+OR2x2 for each controller, whose other input is scan_selected and whose
+output drives SE. The shared inverter stays in place, and each controller's
+INVx3 drives the OR2x2 input that the shared inverter fed. The synchronized
+test_mode of each controller therefore runs back to the west edge on a new
+wire of about 80 um (clk_dfi) and 135 um (clk_noc), and the shared inverter
+is left without load, with its input still on test_mode.
+
+The change is metal-only. No cell is added, removed, moved or resized. It
+changes the masks of M1 to M4 and V1 to V4, and one M5 shape, where the new
+D wire of stage 1 lands a V4 via on the M5 trunk of the test_mode net. V5
+and every layer above it are unchanged. The router rewired the 16 nets that
+the change touches and no other. The other 1,016 spares stay tied and open
+as above.
+
+The floorplan and scan check of the change reads the list of used spares.
+It leaves them out of the tie-off item, counts the four flops on chain 7,
+and fails on any other spare that is connected. The scan description and
+the spare table are written again from the changed layout.
+
 15.5 Decoupling capacitance
 ---------------------------
 
@@ -874,6 +1005,10 @@ stitched by location after global placement into 8 chains, scan_in[7:0] to
 scan_out[7:0], of 1,286 or 1,287 flops each (10,294 in all). A chain stays on one clock tree, or
 takes a lockup latch where it changes trees. scan_en is buffered as a tree.
 
+In release 1.2 the four synchronizer flops of section 10.4 join chain 7,
+which grows from 1,286 to 1,290 flops and keeps its polarity. The chains
+then hold 10,298 flops, and a full load takes 1,290 scan_clk cycles.
+
 The project's own scripts cover test as follows:
 
 * The chain check lists every sequential cell off the chains and fails on
@@ -889,6 +1024,11 @@ The project's own scripts cover test as follows:
 * The same capture sequences run on the final netlist with the routed
   delays at SS and FF, and count the pulses and their phases at every
   clock pin below each pulse gate.
+* In release 1.2 the pulse test also changes test_mode with the PLL clocks
+  running. It steps the phase of the change finer than the gate's setup
+  window, includes the phase of runs R06 and R11, and checks the pulse
+  width at the pclk mux output as well as at both controller outputs. Its
+  routed form must fail on the release 1.1 layout.
 
 ===============
 17 Verification
