@@ -457,8 +457,12 @@ gate's test enable becomes the following.
 
     gate_open = !test_mode_synced || scan_selected
 
-The switch keeps the raw test_mode, because its asynchronous set and clear
-are the power-up path of section 10.2. Nothing else in the RTL changes.
+The second stage holds the complement of the first (arb_sync with
+STAGE2_INVERTED set, which the other synchronizers leave clear), so the
+synchronizer maps onto two scan flops with only an inverting output and no
+cell between them, as the metal-only change builds it. The switch keeps the
+raw test_mode, because its asynchronous set and clear are the power-up path
+of section 10.2. Nothing else in the RTL changes.
 
 The behaviour of each controller in the two releases is compared below.
 Edges are rising edges of the controller's PLL clock.
