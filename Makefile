@@ -17,6 +17,8 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include tools/views.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------
 # Function
@@ -65,8 +67,12 @@ final-checks: final
 REBUILT_VIEWS = $(BUILD)/views/rebuilt
 SIGNOFF_FLAGS ?=
 
-signoff: final-checks
+# Release 1.1 first, then release 1.2, the metal-only change on it
+ECO_SIGNOFF_CFG = signoff/$(DESIGN)_eco.toml
+
+signoff: final-checks eco-final-checks
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	signoff run $(ECO_SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
 
 clean:
 	rm -rf $(BUILD)/*

@@ -31,6 +31,9 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 step function make function
 
+# The same for release 1.2, on the patched copy
+step eco-function make eco-function
+
 # Layout through global placement, with its own checks
 step place make place
 step place-checks make place-checks

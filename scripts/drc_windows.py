@@ -15,6 +15,7 @@ import argparse
 import glob
 import math
 import os
+import re
 import sys
 
 WINDOW_UM = 10.0
@@ -61,6 +62,7 @@ def window_of(path, db):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folders", nargs="+", help="drc folders of sign-off runs")
+    parser.add_argument("--need", help="file of windows (cCOLUMNrROW, one a line) that must each be drawn")
     arguments = parser.parse_args()
 
     try:
@@ -68,7 +70,18 @@ def main():
     except ImportError:
         fail("the klayout module is missing")
 
+    needed = None
+    if arguments.need:
+        try:
+            with open(arguments.need) as handle:
+                needed = [line.strip() for line in handle if line.strip()]
+        except OSError as error:
+            fail(f"cannot read {arguments.need}: {error}")
+        if not needed or any(not re.match(r"^c\d+r\d+$", name) for name in needed):
+            fail(f"{arguments.need} holds no window or an unparsed line")
+
     drawn = set()
+    first_drawn = {}
     grid = None
     for folder in arguments.folders:
         clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
@@ -82,6 +95,8 @@ def main():
             grid = size
             here.add(window)
         new = here - drawn
+        for window in new:
+            first_drawn[f"c{window[0]}r{window[1]}"] = folder
         drawn |= here
         print(f"{folder}: {len(here)} windows, {len(new)} new, {len(drawn)} in all")
 
@@ -90,6 +105,12 @@ def main():
     print(f"windows drawn: {len(drawn)} of {columns * rows} ({columns} columns, {rows} rows)")
     for row in reversed(range(rows)):
         print("  " + "".join("#" if (c, row) in drawn else "." for c in range(columns)))
+    if needed is not None:
+        for name in needed:
+            print(f"needed {name}: " + (f"first drawn by {first_drawn[name]}" if name in first_drawn else "never drawn"))
+        undrawn = [name for name in needed if name not in first_drawn]
+        print(f"needed windows drawn: {len(needed) - len(undrawn)} of {len(needed)}")
+        sys.exit(1 if undrawn else 0)
     if missing:
         print("never drawn: " + " ".join(f"c{c}r{r}" for c, r in missing))
         sys.exit(1)
