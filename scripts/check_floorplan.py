@@ -582,6 +582,7 @@ def check_chains(report, layout, macros, settings, chain_path):
     differ = [index for index in range(chain_count) if listed.get(index, []) != chains[index]]
     report.item("chain order file", not differ,
                 f"{os.path.basename(chain_path)} matches the netlist" + (f"; differs on chains {differ}" if differ else ""))
+    return chains, listed
 
 
 def spare_recipe(spec):
@@ -594,7 +595,7 @@ def spare_recipe(spec):
     return sorted(cells + ["TIEHIx1_ASAP7_75t_R", "TIELOx1_ASAP7_75t_R"])
 
 
-def check_spares(report, layout, macros, core, settings):
+def check_spares(report, layout, macros, core, settings, used=()):
     prefix = settings["SPARE_PREFIX"]
     reach = float(settings["SPARE_REACH"])
     components = layout["components"]
@@ -661,6 +662,8 @@ def check_spares(report, layout, macros, core, settings):
             if master.startswith(("TIELO", "TIEHI")):
                 ties[master[:5]] = pin_net.get((member, "L" if master.startswith("TIELO") else "H"))
         for member in members:
+            if member in used:
+                continue
             master = components[member]["master"]
             for pin, info in macros[master]["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):
@@ -674,7 +677,9 @@ def check_spares(report, layout, macros, core, settings):
                     if net is not None and len(layout["nets"][net]) > 1:
                         untied.append(f"{member}/{pin} drives {net}")
     report.item("spare tie-offs", not untied and bool(clusters),
-                "inputs on the cluster's tie cells, outputs open" + (f"; {untied[:4]} ({len(untied)})" if untied else ""))
+                "inputs on the cluster's tie cells, outputs open"
+                + (f", {len(used)} listed spares left out" if used else "")
+                + (f"; {untied[:4]} ({len(untied)})" if untied else ""))
 
     # Distance rule on every logic cell, cluster spread, controllers
     centres = {}
@@ -719,6 +724,129 @@ def check_spares(report, layout, macros, core, settings):
 
 
 # ----------------------------------------------------------------------
+# Spares in use
+# ----------------------------------------------------------------------
+
+STAGE_1 = "test_mode_sync_stage1"
+STAGE_2 = "test_mode_sync_stage2"
+INVERTER = "gate_open_inverter"
+BUFFERS = re.compile(r"^(BUF|HB)")
+
+
+def read_used_spares(path):
+    used = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or fields[2] not in (STAGE_1, STAGE_2, INVERTER):
+                raise ParseError(f"{path}:{number}: unparsed line: {line.strip()}")
+            instance, controller, role, cell = fields
+            if any(entry["instance"] == instance for entry in used) or \
+                    any(entry["controller"] == controller and entry["role"] == role for entry in used):
+                raise ParseError(f"{path}:{number}: {instance} or the {controller} {role} listed twice")
+            used.append({"instance": instance, "controller": controller, "role": role, "cell": cell})
+    if not used:
+        raise ParseError(f"{path}: no spares listed")
+    return used
+
+
+def check_used_spares(report, layout, macros, settings, used, chains, listed):
+    components = layout["components"]
+    prefix = settings["SPARE_PREFIX"]
+    pin_net = {}
+    for net, connections in layout["nets"].items():
+        for connection in connections:
+            pin_net[connection] = net
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            return "OUTPUT" if layout["pins"][pin]["direction"] == "INPUT" else "INPUT"
+        return macros[components[inst]["master"]]["pins"].get(pin, {}).get("direction", "INOUT")
+
+    def source(net, through):
+        # The first driver back from net that is not a cell matched by through
+        for _ in range(64):
+            found = [(inst, pin) for inst, pin in layout["nets"].get(net, []) if direction(inst, pin) == "OUTPUT"]
+            if len(found) != 1:
+                return None
+            inst, pin = found[0]
+            if inst == "PIN" or not through.match(components[inst]["master"]):
+                return inst, pin
+            net = pin_net.get((inst, "A"))
+        return None
+
+    def clock_root(inst):
+        found = source(pin_net.get((inst, "CLK")), PASS_THROUGH)
+        return found[0] if found else None
+
+    ties = {pin_net.get((name, "L" if component["master"].startswith("TIELO") else "H"))
+            for name, component in components.items()
+            if is_spare(name, settings) and component["master"].startswith(("TIELO", "TIEHI"))}
+    ties.discard(None)
+    place = {inst: (index, position) for index, members in enumerate(chains)
+             for position, inst in enumerate(members)}
+    in_table = {inst for members in listed.values() for inst in members}
+    by_role = {(entry["controller"], entry["role"]): entry["instance"] for entry in used}
+
+    wrong = []
+    counted = {}
+    for entry in used:
+        name, controller, role = entry["instance"], entry["controller"], entry["role"]
+        if name not in components:
+            wrong.append(f"{name} not in the layout")
+            continue
+        if not name.startswith(f"{prefix}_{controller}_"):
+            wrong.append(f"{name} is not a spare of the {controller} cluster")
+        if components[name]["master"] != entry["cell"]:
+            wrong.append(f"{name} is a {components[name]['master']}, listed as {entry['cell']}")
+
+        def net(pin):
+            return pin_net.get((name, pin))
+
+        if role in (STAGE_1, STAGE_2):
+            gate_root = clock_root(f"u_clock_controller_{controller}.u_pulse_gate.u_icg")
+            root = clock_root(name)
+            if net("CLK") in ties or root is None or root != gate_root:
+                wrong.append(f"{name}/CLK on {net('CLK')} from {root}, not the {controller} switch")
+            if source(net("SE"), BUFFERS) != ("PIN", "scan_en"):
+                wrong.append(f"{name}/SE on {net('SE')}, not a scan_en net")
+            if name not in place or name not in in_table:
+                wrong.append(f"{name} is not on a chain of the netlist and the chain table")
+            else:
+                counted.setdefault(place[name][0], []).append(name)
+
+        if role == STAGE_1:
+            if source(net("D"), BUFFERS) != ("PIN", "test_mode"):
+                wrong.append(f"{name}/D on {net('D')}, not test_mode")
+        elif role == STAGE_2:
+            first = by_role.get((controller, STAGE_1))
+            if first is None:
+                wrong.append(f"{name} has no stage 1 listed")
+            else:
+                if net("D") is None or net("D") != pin_net.get((first, "QN")):
+                    wrong.append(f"{name}/D on {net('D')}, not on {first}/QN")
+                if first in place and place.get(name) != (place[first][0], place[first][1] + 1):
+                    wrong.append(f"{name} does not follow {first} on its chain")
+        else:
+            second = by_role.get((controller, STAGE_2))
+            if second is None:
+                wrong.append(f"{name} has no stage 2 listed")
+            elif net("A") is None or net("A") != pin_net.get((second, "QN")):
+                wrong.append(f"{name}/A on {net('A')}, not on {second}/QN")
+            output = net("Y")
+            if output is None or output in ties or len(layout["nets"].get(output, [])) < 2:
+                wrong.append(f"{name}/Y on {output}, open or tied")
+
+    flops = ", ".join(f"chain {index} holds {len(names)} ({', '.join(names)})"
+                      for index, names in sorted(counted.items()))
+    report.item("used spares", not wrong,
+                f"{len(used)} listed" + ("" if wrong else ", connected as their roles")
+                + f"; {flops or 'none on a chain'}" + (f"; {wrong[:4]} ({len(wrong)})" if wrong else ""))
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -728,6 +856,7 @@ def main():
     parser.add_argument("--chains", help="chain order file; default scan_chains.tsv beside the DEF")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef-dir", help="LEF folder; default the ASAP7 platform of $FLOW_HOME")
+    parser.add_argument("--used-spares", help="spares that a metal-only change connects, with their roles")
     args = parser.parse_args()
     if args.chains is None:
         args.chains = os.path.join(os.path.dirname(args.def_path), "scan_chains.tsv")
@@ -736,6 +865,7 @@ def main():
 
     try:
         settings = read_settings(args.config)
+        used = read_used_spares(args.used_spares) if args.used_spares else []
         macros, sites = read_lefs(args.lef_dir)
         layout = read_def(args.def_path)
         core = core_box(layout, sites)
@@ -743,8 +873,10 @@ def main():
         check_outline(report, layout, macros, core, settings)
         check_pins(report, layout, settings)
         check_macros(report, layout, macros, core, settings)
-        check_chains(report, layout, macros, settings, args.chains)
-        check_spares(report, layout, macros, core, settings)
+        chains, listed = check_chains(report, layout, macros, settings, args.chains)
+        check_spares(report, layout, macros, core, settings, {entry["instance"] for entry in used})
+        if used:
+            check_used_spares(report, layout, macros, settings, used, chains, listed)
     except (OSError, ParseError, KeyError, ValueError) as error:
         print(f"ERROR  cannot check: {error}")
         return 2

@@ -9,6 +9,9 @@ VIEWS_INPUT         ?= $(FLOW_RESULTS)
 VIEWS_LIB_DIR       ?= $(CLOCK_LIB_DIR)
 VIEWS_CLOCK_REPORTS ?= $(FLOW_REPORTS)
 VIEWS_WORK          ?= build/views
+
+# The list of used spares, for a layout that has connected some
+VIEWS_USED_SPARES   ?=
 VIEWS_DIR           := views
 
 VIEWS_MODES   := func shift capture
@@ -82,12 +85,12 @@ $(VIEWS_SCAN) $(VIEWS_SCAN_DEF) &: $(VIEWS_INPUT)/scan_chains.tsv $(VIEWS_DEF) f
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_files.py scan $(VIEWS_SCAN) --scan-def $(VIEWS_SCAN_DEF) \
 	  --chains $(VIEWS_INPUT)/scan_chains.tsv --def $(VIEWS_DEF) --config flow/config.mk \
-	  --generator scripts/views_files.py
+	  $(if $(VIEWS_USED_SPARES),--used-spares $(VIEWS_USED_SPARES)) --generator scripts/views_files.py
 
 $(VIEWS_SPARES): $(VIEWS_DEF) flow/config.mk scripts/views_files.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_files.py spares $@ --def $(VIEWS_DEF) --config flow/config.mk \
-	  --generator scripts/views_files.py
+	  $(if $(VIEWS_USED_SPARES),--used-spares $(VIEWS_USED_SPARES)) --generator scripts/views_files.py
 
 # The netlist, parasitics and GDS are the layout's own. ASAP7 has one set
 # of extraction rules, so one SPEF serves both corners.

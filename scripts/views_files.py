@@ -284,6 +284,25 @@ def read_chains(path):
     return chains
 
 
+# State (Q) of each synchronizer stage in every load, for test_mode_synced = 1
+LOAD_STATES = {"test_mode_sync_stage1": 1, "test_mode_sync_stage2": 0}
+
+
+def read_used_spares(path):
+    """{instance: (controller, role, cell)} of the spares in use."""
+    used = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise InputError(f"{path}:{number}: expected 4 fields, found {len(fields)}")
+        used[fields[0]] = tuple(fields[1:])
+    if not used:
+        raise InputError(f"{path}: no spares listed")
+    return used
+
+
 def write_scan(args):
     chains = read_chains(args.chains)
     cells = def_components(args.def_file)
@@ -294,6 +313,7 @@ def write_scan(args):
     summary = []
     def_chains = []
     on_chain = set()
+    places = {}
     for chain in sorted(chains):
         members = chains[chain]
         port = members[-1]
@@ -321,6 +341,7 @@ def write_scan(args):
             if not domains or domains[-1] != domain:
                 domains.append(domain)
             on_chain.add(instance)
+            places[plain(instance)] = (chain, position)
             rows.append(f"{chain}\t{position}\t{plain(instance)}\t{cell}\t{kind}\t{domain}\t{inverting}")
         summary.append((chain, flops, lockups, domains))
         def_chains.append((chain, ordered))
@@ -360,6 +381,8 @@ def write_scan(args):
     for chain, _, lockups, _ in summary:
         if lockups:
             lines.append(f"#   chain {chain}: {', '.join(lockups)}")
+    if args.used_spares:
+        lines += load_constraint(read_used_spares(args.used_spares), places, cells)
     lines.append("#")
     lines.append("# Off the chains:")
     for instance, cell, reason in off:
@@ -380,6 +403,31 @@ def write_scan(args):
             text.append(f"  + STOP PIN scan_out[{chain}] ;")
         text += ["END SCANCHAINS", "", "END DESIGN"]
         write_text(args.scan_def, "\n".join(text) + "\n")
+
+
+def load_constraint(used, places, cells):
+    stages = []
+    for instance, (controller, role, cell) in used.items():
+        if role not in LOAD_STATES:
+            continue
+        if instance not in places:
+            raise InputError(f"{instance} ({role}) is on no chain")
+        if cells.get(instance) != cell:
+            raise InputError(f"{instance} is a {cells.get(instance)} in the layout, listed as {cell}")
+        stages.append((places[instance], instance, controller, role))
+    if not stages:
+        raise InputError("no synchronizer stage among the spares in use")
+    lines = ["#",
+             "# Load constraint: test_mode_synced = 1 in every load. The test_mode",
+             "# synchronizer of each clock controller is loaded with the states below",
+             "# (Q, the complement of QN). A 0 in test_mode_synced would open the",
+             "# controller's pulse gate for up to two PLL edges after its switch returns",
+             "# to the PLL clock."]
+    for (chain, position), instance, controller, role in sorted(stages):
+        stage = role[-1]
+        lines.append(f"#   chain {chain} position {position}: {instance}, stage {stage} of the"
+                     f" clk_{controller} controller, state {LOAD_STATES[role]}")
+    return lines
 
 
 # ----------------------------------------------------------------------
@@ -478,12 +526,22 @@ def write_spares(args):
     if not clusters:
         raise InputError(f"{args.def_file}: no spare cells named {prefix}*")
 
+    used = read_used_spares(args.used_spares) if args.used_spares else None
+    if used:
+        placed = {instance: cell for cells in clusters.values() for instance, cell, _, _, _ in cells}
+        for instance, (_, role, cell) in sorted(used.items()):
+            if placed.get(instance) != cell:
+                raise InputError(f"{instance} ({role}) is not a spare {cell} of {args.def_file}")
+
     lines = ["# " + line for line in header_lines("spare cells", args.generator)]
     lines.append("#")
     lines.append(f"# {len(clusters)} clusters, {sum(len(cells) for cells in clusters.values())} cells. "
                  "Every input is tied to its cluster's TIELOx1,")
     lines.append("# the set and reset of a DFFASRHQNx1 to its TIEHIx1, and every output is open.")
     lines.append("# Gates are dont_touch in the database. Flop and clock gate clocks are tied low.")
+    if used:
+        lines.append(f"# The {len(used)} cells with a role in the last column are in use, connected by a")
+        lines.append("# metal-only change, so the tie-offs above do not apply to them.")
     lines.append("# Positions are the lower-left corners in um.")
     lines.append("#")
     lines.append("# cluster  centre x  centre y  cells")
@@ -493,10 +551,13 @@ def write_spares(args):
         y = sum(cell[3] for cell in cells) / len(cells)
         lines.append(f"# {name[len(prefix):]:<8} {x:8.2f}  {y:8.2f}  {len(cells)}")
     lines.append("#")
-    lines.append("# cluster\tinstance\tcell\tx\ty\torientation")
+    lines.append("# cluster\tinstance\tcell\tx\ty\torientation" + ("\trole" if used else ""))
     for name in sorted(clusters):
         for instance, cell, x, y, orient in sorted(clusters[name]):
-            lines.append(f"{name[len(prefix):]}\t{instance}\t{cell}\t{x:.3f}\t{y:.3f}\t{orient}")
+            role = ""
+            if used:
+                role = "\t" + (used[instance][1] if instance in used else "-")
+            lines.append(f"{name[len(prefix):]}\t{instance}\t{cell}\t{x:.3f}\t{y:.3f}\t{orient}{role}")
     write_text(args.output, "\n".join(lines) + "\n")
 
 
@@ -535,12 +596,14 @@ def main():
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--config", required=True)
     command.add_argument("--scan-def")
+    command.add_argument("--used-spares", help="spares in use, for the synchronizers' load constraint")
     command.add_argument("--generator", required=True)
 
     command = commands.add_parser("spares")
     command.add_argument("output")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--config", required=True)
+    command.add_argument("--used-spares", help="spares in use, marked with their role")
     command.add_argument("--generator", required=True)
 
     command = commands.add_parser("gds")
