@@ -262,7 +262,8 @@ each with the make targets that cover it.
        cells and is not a metal-only change.
      - eco-pulse-test and eco-pulse-test-sdf, with a pulse-width monitor
        on the pclk mux output as well as on both controller outputs
-     - open until the run of record
+     - passed: shortest pclk phase 4.991 ns at SS against 4.750 ns, and the
+       bad mux case fails (R15, R17)
    * - ECO-2
      - The floorplan and scan check takes every spare_* instance as
        unused. After the change, pins of four spare flops are on
@@ -277,7 +278,8 @@ each with the make targets that cover it.
      - eco-check-floorplan, and eco-check-floorplan-case, which must fail
        on a used spare missing from the list and on an unlisted spare that
        is connected
-     - open until the run of record
+     - passed: 6 listed spares in their roles, 4 on chain 7; both bad
+       cases fail (R17)
    * - ECO-3
      - With the synchronizer flops off the chains, stage 2's D stuck at 0
        holds test_mode_synced at 1. In func SE and ENA are then 0, and
@@ -296,7 +298,8 @@ each with the make targets that cover it.
      - eco-scan-shift, a shift through every chain of the changed netlist
        at the new length and a capture that unloads the two flops, and its
        bad case eco-scan-shift-bad
-     - open until the run of record
+     - passed: 8 chains at up to 1,290 flops, both captures; a stage 1
+       with its D tied fails (R17)
 
 The minor points below were taken into the change as they were raised:
 
@@ -311,7 +314,10 @@ The minor points below were taken into the change as they were raised:
   because the two new flops of each controller are sinks of its switched
   clock.
 * Whether M4 may change is decided from the difference of a first run of
-  the change against the release 1.1 layout (Block 15.4).
+  the change against the release 1.1 layout (Block 15.4). Every run used
+  M4 for the long wires back to the gate_open logic, and the D wire of
+  stage 1 lands one via on the M5 trunk of test_mode, so V5 and above are
+  held (R16).
 * Lowering test_mode while scan_clk is still selected still hands the
   switch over asynchronously, so the 20 ns wait after scan_en stays
   (Interface 7.3).

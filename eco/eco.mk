@@ -88,7 +88,7 @@ ECO_VIEWS_FLAGS   = VIEWS_INPUT=$(ECO_RESULTS) VIEWS_WORK=$(ECO_WORK)/views \
 eco-layer-diff: $(ECO_FINAL_DEF)
 	$(PYTHON) scripts/layer_diff.py --before $(FLOW_RESULTS)/6_final.def --after $(ECO_FINAL_DEF) \
 	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef --touched $(ECO_RESULTS)/eco_nets.txt \
-	  --report $(ECO_LAYER_REPORT) --windows $(ECO_DRC_NEEDED)
+	  --report $(ECO_LAYER_REPORT) --windows $(ECO_DRC_NEEDED) --image $(ECO_REPORTS)/eco_changes.png
 
 eco-clock-report: $(ECO_FINAL_DEF)
 	$(MAKE) clock-report ROUTED_DEF=$(ECO_FINAL_DEF) ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef \

@@ -9,6 +9,8 @@ import gzip
 import re
 import sys
 
+from ir_map import write_png
+
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
 
 
@@ -191,6 +193,68 @@ def windows_of(box, die, size_um, units):
     return found
 
 
+# ----------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------
+
+PIXELS_PER_UM = 4
+BACKGROUND = (40, 40, 48)
+GRID = (90, 90, 100)
+WINDOW = (70, 70, 40)
+COLOURS = {"added": (240, 60, 40), "removed": (80, 160, 255)}
+
+
+def draw_image(path, die, units, changed_shapes):
+    """Changed shapes over the die, added red and removed blue. The 10 um
+    DRC windows are drawn as a grid, and those that hold a change are
+    shaded."""
+    (x0, y0), (x1, y1) = die
+    width = int((x1 - x0) / units * PIXELS_PER_UM) + 1
+    height = int((y1 - y0) / units * PIXELS_PER_UM) + 1
+    pixels = [[BACKGROUND] * width for _ in range(height)]
+
+    def to_pixel(x, y):
+        column = int((x - x0) / units * PIXELS_PER_UM)
+        row = height - 1 - int((y - y0) / units * PIXELS_PER_UM)
+        return min(max(column, 0), width - 1), min(max(row, 0), height - 1)
+
+    def fill(box, rgb, pad=0):
+        left, top = to_pixel(box[0], box[3])
+        right, bottom = to_pixel(box[2], box[1])
+        for row in range(max(top - pad, 0), min(bottom + pad, height - 1) + 1):
+            for column in range(max(left - pad, 0), min(right + pad, width - 1) + 1):
+                pixels[row][column] = rgb
+
+    # DRC windows
+    columns = -(-(x1 - x0) // (10 * units))
+    rows = -(-(y1 - y0) // (10 * units))
+    window_width = (x1 - x0) / columns
+    window_height = (y1 - y0) / rows
+    marked = set()
+    for _, text in changed_shapes:
+        box = shape_box(text)
+        if box:
+            marked |= windows_of(box, die, 10, units)
+    for column, row in marked:
+        fill((x0 + column * window_width, y0 + row * window_height,
+              x0 + (column + 1) * window_width, y0 + (row + 1) * window_height), WINDOW)
+    for column in range(columns + 1):
+        x = x0 + column * window_width
+        fill((x, y0, x, y1), GRID)
+    for row in range(rows + 1):
+        y = y0 + row * window_height
+        fill((x0, y, x1, y), GRID)
+
+    # Removed first, so that added shapes stay on top
+    for kind in ("removed", "added"):
+        for found, text in changed_shapes:
+            box = shape_box(text)
+            if found == kind and box:
+                fill(box, COLOURS[kind], pad=1)
+
+    write_png(path, width, height, [[value for pixel in line for value in pixel] for line in pixels])
+
+
 def layer_key(layer):
     match = re.match(r"^([A-Za-z]+)(\d+)$", layer)
     if not match:
@@ -206,6 +270,7 @@ def main():
     parser.add_argument("--touched", help="file of the nets that the change rewired on purpose, one a line")
     parser.add_argument("--report", required=True)
     parser.add_argument("--windows", help="file for the 10 um DRC windows that hold a changed shape")
+    parser.add_argument("--image", help="PNG of the changed shapes over the die and its DRC windows")
     args = parser.parse_args()
 
     try:
@@ -236,11 +301,11 @@ def main():
         for (layer, text), count in (new - old).items():
             added[layer] += count
             nets_by_layer[layer].add(net)
-            changed_shapes.append(text)
+            changed_shapes.append(("added", text))
         for (layer, text), count in (old - new).items():
             removed[layer] += count
             nets_by_layer[layer].add(net)
-            changed_shapes.append(text)
+            changed_shapes.append(("removed", text))
 
     layers = sorted(set(added) | set(removed) | {layer for shapes in before.values() for layer, _ in shapes},
                     key=layer_key)
@@ -266,7 +331,7 @@ def main():
             print("layer diff: ERROR")
             return 2
         windows = set()
-        for text in changed_shapes:
+        for _, text in changed_shapes:
             box = shape_box(text)
             if box:
                 windows |= windows_of(box, die, 10, units)
@@ -274,6 +339,15 @@ def main():
         with open(args.windows, "w") as handle:
             handle.write("\n".join(names) + "\n")
         lines.append(f"DRC windows with a changed shape: {len(names)}: {' '.join(names)}")
+
+    if args.image:
+        try:
+            die, units = die_area(args.after)
+        except (OSError, DefError) as error:
+            print(f"layer diff: {error}", file=sys.stderr)
+            print("layer diff: ERROR")
+            return 2
+        draw_image(args.image, die, units, changed_shapes)
 
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
