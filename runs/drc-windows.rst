@@ -116,3 +116,50 @@ of the two north rows, which hold the queue and lane RAMs and the supply
 ring, and in the east column. The spare clusters and the decap lie in the
 core's rows, and every row from 2 to 9 except four windows ran.
 
+
+Release 1.2
+===========
+
+The change of release 1.2 (run R16) put new or moved shapes into 26
+windows, which ``layer_diff.py --windows`` lists
+(``make eco-layer-diff``). Each must be drawn at least once on the GDS of
+R16. The draws ran at low priority with the release 1.2 configuration,
+``signoff run signoff/normanby_arb_eco.toml --only drc --seed N``, each
+with its own ``--out``. Seeds 2 to 5 were run first and drew 17 of the
+26. Seeds 6 to 30 were then started one by one, the positions of the
+window clips that each writes in its first two minutes were read, and the
+run was stopped; none of these counts as a draw. Seeds 14, 21, 25 and 30 together held the nine windows still
+missing and were run in full. ``make eco-drc-windows``
+(``drc_windows.py --need``) gives the seed that first drew each window.
+
+::
+
+    build/signoff/eco_drc_s2/drc: 41 windows, 41 new, 41 in all
+    build/signoff/eco_drc_s3/drc: 41 windows, 29 new, 70 in all
+    build/signoff/eco_drc_s4/drc: 41 windows, 25 new, 95 in all
+    build/signoff/eco_drc_s5/drc: 41 windows, 18 new, 113 in all
+    build/signoff/eco_drc_s14/drc: 40 windows, 15 new, 128 in all
+    build/signoff/eco_drc_s21/drc: 41 windows, 13 new, 141 in all
+    build/signoff/eco_drc_s25/drc: 41 windows, 10 new, 151 in all
+    build/signoff/eco_drc_s30/drc: 41 windows, 4 new, 155 in all
+    needed windows drawn: 26 of 26
+
+==========  ============================================  =====
+Seed        Windows of the change that it drew first      Count
+==========  ============================================  =====
+2           c0r5 c5r5 c7r5 c0r9 c3r9 c7r9 c8r9 c9r11      8
+3           c4r5 c0r6 c5r9 c6r9 c8r11                     5
+4           c1r5 c2r5 c2r9 c4r9                           4
+14          c8r5 c0r8 c8r10                               3
+21          c6r5 c1r9                                     2
+25          c9r10 c7r11                                   2
+30          c3r5 c0r7                                     2
+==========  ============================================  =====
+
+Every draw passed, with no marker in a judged rule, and 25,303 to 26,918
+markers in the rules that stock blocks break too, which are not judged.
+Seed 5 drew no window of the change first. The eight draws ran 155 of the
+204 windows of the GDS of release 1.2 in all. The windows of the change
+lie along row 5 from the clk_dfi cluster to the west edge, up column 0,
+along row 9 and up to the clk_noc cluster in rows 10 and 11
+(doc/images/eco_changes_r16.png).

@@ -15,3 +15,19 @@ normanby_arb,setup_slack_ns,0.127016
 normanby_arb,synth_cells,52238
 normanby_arb,timed_endpoints,65114
 normanby_arb,wire_length_um,283745
+normanby_arb_eco,bench_lane_rate_permille,1000
+normanby_arb_eco,bench_latency_cycles,9
+normanby_arb_eco,bench_pc_rate_permille,500
+normanby_arb_eco,cell_area_um2,8405.25
+normanby_arb_eco,core_area_um2,17965.4
+normanby_arb_eco,die_area_um2,19771.6
+normanby_arb_eco,excepted_endpoints,1190
+normanby_arb_eco,exceptions,42
+normanby_arb_eco,hold_slack_ns,0.01243
+normanby_arb_eco,max_delays_ns,2.111
+normanby_arb_eco,period_ns,1.111
+normanby_arb_eco,power_mw,91.8788
+normanby_arb_eco,setup_slack_ns,0.127011
+normanby_arb_eco,synth_cells,51855
+normanby_arb_eco,timed_endpoints,65136
+normanby_arb_eco,wire_length_um,284065
