@@ -20,7 +20,11 @@ Normanby-ARB Interface Specification.
 
 Figures in these notes come from run R11, the layout of commit 2194c7c,
 unless a table or sentence names another run. Each figure is kept in a
-table with its run. The main figures of the block are listed below.
+table with its run. Release 1.2 is a metal-only change on that layout
+(run R16, signed off in R17), which rewires 16 nets and no cell (section
+10.5). Its timing, power and drop equal those of R11 to within 0.1 ps,
+0.01 mW and 0.001 points, so the figures below hold for both releases.
+The main figures of the block are listed below.
 
 ==========================  ==========================================  =====
 Item                        Value                                       Run
@@ -472,20 +476,32 @@ timed as data. The 20 ns waits must therefore cover the delay of the
 scan_en tree (512 BUFx4 leaves under 72 BUFx8 in run R11), which is not
 reported.
 
-test_mode must be raised either with clk_dfi and clk_noc stopped, or
-followed by a full shift before the first capture. test_mode reaches the
-enable of the clk_noc pulse gate asynchronously to the PLL clock, and the
-capture pulse test with routed delays found the gate's setup 10 ps short
-at SS when test_mode rose with clk_noc running. One clk_noc pulse can then
-be clipped, which can corrupt the state of that domain until the chains
-are loaded again. The sequence of the Interface Specification, section 7.2,
-begins with a shift, so it is not affected.
+In release 1.2 each controller takes test_mode through a two-stage
+synchronizer on its switched clock before the pulse gate, so test_mode may
+rise and fall with clk_dfi and clk_noc running (Normanby-ARB Interface
+Specification, section 7.3). Release 1.1 needs test_mode raised with both
+PLL clocks stopped, or a full shift before the first capture, because the
+capture pulse test with routed delays found the clk_noc gate's enable setup
+10 ps short at SS when test_mode rose with clk_noc running (runs R06 and
+R11, and R15 on the release 1.2 test).
+
+Two rules stay in release 1.2. test_mode falls only with scan_clk stopped
+low and scan_en lowered at least 20 ns before. test_mode changes only with
+pclk stopped low or presetn held low, followed by a shift or a reset,
+because the pclk mux still selects on the raw test_mode.
+
+When scan_en rises in step 5, each switch passes its PLL clock for a few
+more edges before it hands over to scan_clk. The flops on the ungated
+switched clock of each controller (trigger synchronizer, pulse count and,
+in release 1.2, the test_mode synchronizer) take these edges with SE high
+and shift before the unload. Their unloaded bits must be masked, or the
+extra shift modelled, by the pattern generator.
 
 7.2 Scan chains
 ---------------
 
 The layout stitches all flops but the select flops of the clock switches
-and the 86 spare flops (section 10) into 8 chains, from scan_in[k] to
+and the unused spare flops (section 10) into 8 chains, from scan_in[k] to
 scan_out[k]. Each scan flop (SDFHx1) passes the chain data inverted, so a
 chain of an odd number of flops inverts from scan_in to scan_out. The
 chains are listed below.
@@ -501,11 +517,17 @@ Chain  Flops  Lockup   Polarity      Clock trees in order                       
 4      1,287  0        inverted      clk_dfi                                     R11
 5      1,287  0        inverted      clk_dfi                                     R11
 6      1,286  0        not inverted  clk_dfi                                     R11
-7      1,286  5        not inverted  clk_dfi, clk_noc, pclk mux, clk_dfi         R11
+7      1,290  5        not inverted  clk_dfi, clk_noc, pclk mux, clk_dfi         R16
                                      controller, clk_noc controller, scan_clk
 =====  =====  =======  ============  ==========================================  ===
 
-The chains hold 10,294 flops, and a full load takes 1,287 scan_clk cycles.
+The chains hold 10,298 flops, and a full load takes 1,290 scan_clk cycles.
+Release 1.1 has 1,286 flops on chain 7, 10,294 in all, and a full load of
+1,287 cycles. In release 1.2 chain 7 passes through the two synchronizer
+flops of each controller after its trigger synchronizer. Every load must
+leave both synchronizers at test_mode_synced = 1 (Normanby-ARB Interface
+Specification, section 7.4), and the scan description in views/eco gives
+the same load constraint.
 scan_out passes an AND with scan_en, so it is low outside shift. The views
 folder gives the chains as a table and as a DEF SCANCHAINS section
 (Normanby-ARB views, section 6).
@@ -783,7 +805,49 @@ tree as the logic it joins. Its scan input stays tied, because the spare
 flops stay off the chains. The controller clusters hold the cells of the
 clock path, for a fix to a clock switch or pulse gate.
 
-No metal-only change has been made or tried on this layout.
+10.5 Release 1.2
+----------------
+
+Release 1.2 is the first metal-only change on the layout of release 1.1
+(run R16). It builds the test_mode synchronizer of each clock controller
+from six spares of the two controller clusters, as listed below.
+
+==============  ==========  ======  =================================  ===
+Instance        Controller  Cell    Role                               Run
+==============  ==========  ======  =================================  ===
+spare_dfi_01    clk_dfi     SDFHx1  synchronizer stage 1               R16
+spare_dfi_02    clk_dfi     SDFHx1  stage 2, QN is test_mode_synced    R16
+spare_dfi_23    clk_dfi     INVx3   drives the gate_open OR2           R16
+spare_noc_01    clk_noc     SDFHx1  synchronizer stage 1               R16
+spare_noc_02    clk_noc     SDFHx1  stage 2, QN is test_mode_synced    R16
+spare_noc_23    clk_noc     INVx3   drives the gate_open OR2           R16
+==============  ==========  ======  =================================  ===
+
+Both flops of a controller are clocked from the leaf of the switched clock
+that clocks its trigger synchronizer, and are stitched into chain 7 after
+it. No cell was added, removed, moved or resized. The change rewired 16
+nets, all of them touched on purpose, and no neighbour. It changed the
+masks below, counted as shapes added and removed against release 1.1.
+
+======  =====  =======  ====  ===
+Layer   Added  Removed  Nets  Run
+======  =====  =======  ====  ===
+M1      45     40       14    R16
+V1      45     40       14    R16
+M2      200    143      16    R16
+V2      71     36       16    R16
+M3      270    80       16    R16
+V3      97     7        11    R16
+M4      151    13       11    R16
+V4      1      0        1     R16
+M5      3      1        1     R16
+======  =====  =======  ====  ===
+
+The M5 and V4 rows are one via from the new wire of the clk_noc stage 1
+onto the M5 trunk of the buffered test_mode net, which the router split at
+the via. V5 and every layer above it are unchanged. The views of the
+changed layout are in views/eco, and the spare table there marks the six
+spares as used. The other 1,016 spares stay tied and open.
 
 ================
 11 Known limits
@@ -807,12 +871,16 @@ The limits known in this release are listed below:
   (section 5.4 and Normanby-ARB views, section 4). Where the top depends on
   those paths, it must time them flat with the netlist, parasitics and SDC
   of the views folder.
-* test_mode rising with clk_noc running can clip one clk_noc pulse. The
-  tester must follow the rule of section 7.1.
+* In release 1.1, test_mode rising with clk_noc running can clip one
+  clk_noc pulse, and the tester must follow the rule of section 7.1.
+  Release 1.2 removes that rule. The pclk rule stays in both releases.
+* In release 1.2, a stuck-at-0 fault on the D pin of either synchronizer's
+  second stage is not detected. test_mode is high in capture, so the QN
+  of stage 1 drives that pin with 0 anyway, and shift uses the scan input.
 * The IR drop and power figures rest on the RAM's typical Liberty power
   plus 1.0 mW a RAM, so both are estimates (sections 8.2 and 9).
 * The decap's capacitance and leakage come from a simulation of the kit's
   transistor netlists, since the kit's Liberty has no decap cells
   (section 8.3).
-* The metal-only change of section 10.4 has not been tried, so the spare
-  cells are untested in use.
+* Release 1.2 used six spares of the two controller clusters (section
+  10.5). The other clusters have not been used.
