@@ -42,16 +42,22 @@ ECO_LAYOUT_MAKE   = $(LAYOUT_MAKE) FLOW_VARIANT=eco
 ECO_TOP_LAYER    ?= M4
 ECO_BASE_TARGET  ?= final
 ECO_LAYOUT_STAMP := $(FLOW_WORK)/eco_layout_inputs.sha256
+
+# Sub-makes of the checks below find the release 1.1 layout built. Each
+# that named the base target again would run its final step, whose clock
+# report calls make once more, and so without end.
+ECO_SUBMAKE = $(MAKE) ECO_BASE_TARGET=
 ECO_FINAL_DEF     = $(ECO_RESULTS)/6_final.def
 
 .PHONY: eco-layout
 
 $(ECO_LAYOUT_STAMP): $(ECO_BASE_TARGET) FORCE
 	mkdir -p $(@D)
-	echo "ECO_TOP_LAYER $(ECO_TOP_LAYER)" > $@.new
-	sha256sum eco/eco.tcl eco/spares_used.tsv $(FLOW_RESULTS)/6_final.def \
-	  $(FLOW_RESULTS)/scan_chains.tsv >> $@.new
-	if cmp -s $@.new $@; then rm -f $@.new; else rm -rf $(ECO_RESULTS) $(ECO_LOGS); mv $@.new $@; fi
+	new=$@.$$$$; \
+	{ echo "ECO_TOP_LAYER $(ECO_TOP_LAYER)"; \
+	  sha256sum eco/eco.tcl eco/spares_used.tsv $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/scan_chains.tsv; } > $$new \
+	  || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else rm -rf $(ECO_RESULTS) $(ECO_LOGS); mv $$new $@; fi
 
 # The script edits and routes; the stock final step then writes the DEF,
 # netlist and parasitics, and the GDS merge follows
@@ -91,7 +97,7 @@ eco-layer-diff: $(ECO_FINAL_DEF)
 	  --report $(ECO_LAYER_REPORT) --windows $(ECO_DRC_NEEDED) --image $(ECO_REPORTS)/eco_changes.png
 
 eco-clock-report: $(ECO_FINAL_DEF)
-	$(MAKE) clock-report ROUTED_DEF=$(ECO_FINAL_DEF) ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef \
+	$(ECO_SUBMAKE) clock-report ROUTED_DEF=$(ECO_FINAL_DEF) ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  FLOW_REPORTS=$(ECO_REPORTS)
 
 eco-routed-image: $(ECO_FINAL_DEF)
@@ -99,10 +105,10 @@ eco-routed-image: $(ECO_FINAL_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/image.tcl
 
 eco-views: $(ECO_FINAL_DEF)
-	$(MAKE) views $(ECO_VIEWS_FLAGS) VIEWS_DIR=$(ECO_VIEWS_DIR)
+	$(ECO_SUBMAKE) views $(ECO_VIEWS_FLAGS) VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 eco-views-check: $(ECO_FINAL_DEF)
-	$(MAKE) views-check $(ECO_VIEWS_FLAGS) VIEWS_DIR=$(ECO_VIEWS_DIR)
+	$(ECO_SUBMAKE) views-check $(ECO_VIEWS_FLAGS) VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 # The own checks of release 1.2, each bad case with them. The netlist
 # checks of release 1.1 run on the changed netlist, with the release 1.2
@@ -110,13 +116,13 @@ eco-views-check: $(ECO_FINAL_DEF)
 ECO_VIEWS_DIR ?= views/eco
 
 eco-final-checks: $(ECO_FINAL_DEF)
-	$(MAKE) eco-check-floorplan eco-check-floorplan-case eco-scan-shift eco-scan-shift-bad
-	$(MAKE) xprop utilization-routed CHECK_NETLIST=$(ECO_NETLIST) CHECK_ROUTED_DEF=$(ECO_DEF) \
+	$(ECO_SUBMAKE) eco-check-floorplan eco-check-floorplan-case eco-scan-shift eco-scan-shift-bad
+	$(ECO_SUBMAKE) xprop utilization-routed CHECK_NETLIST=$(ECO_NETLIST) CHECK_ROUTED_DEF=$(ECO_DEF) \
 	  CHECKS_WORK=$(ECO_CHECKS)
-	$(MAKE) eco-pulse-test eco-pulse-test-base-miss
-	$(MAKE) -j3 eco-clock-report eco-pulse-test-sdf eco-layer-diff eco-routed-image
-	$(MAKE) -j4 eco-views ECO_VIEWS_DIR=$(ECO_REBUILT_VIEWS)
-	$(MAKE) eco-views-check ECO_VIEWS_DIR=$(ECO_REBUILT_VIEWS)
+	$(ECO_SUBMAKE) eco-pulse-test eco-pulse-test-base-miss
+	$(ECO_SUBMAKE) -j3 eco-clock-report eco-pulse-test-sdf eco-layer-diff eco-routed-image
+	$(ECO_SUBMAKE) -j4 eco-views ECO_VIEWS_DIR=$(ECO_REBUILT_VIEWS)
+	$(ECO_SUBMAKE) eco-views-check ECO_VIEWS_DIR=$(ECO_REBUILT_VIEWS)
 
 # ----------------------------------------------------------------------
 # Function of the patched copy
