@@ -38,11 +38,23 @@ R13    r13-release.rst             3a85f31   Release 1.1: signoff run --release,
                                              with the lock compared
 R14    r13-release.rst             3a85f31   Release 1.1: make signoff with --release from a
                                              clean clone, SIGNOFF PASS in 58 min 18 s
+R15    r15-pulse-test.rst          944d888   Release 1.2 test_mode sweep on the release 1.1
+                                             routed netlist at SS: fails at the clk_noc gate
+R16    r16-eco-layout.rst          34aa3d9   Release 1.2 metal-only change: 6 spares, 16 nets
+                                             rewired, M1 to M4, V1 to V4 and one M5 shape
+R17    r17-signoff.rst             e911428   SIGNOFF PASS with --record of both releases, the
+                                             run of record of release 1.2
+R18    r18-release.rst             86e0740   Release 1.2: signoff run --release of both
+                                             configurations, SIGNOFF PASS for both
+R19    r18-release.rst             a2e04fe   Release 1.2: make signoff with --release from a
+                                             clean clone, stopped on a make recursion before
+                                             the sign-off; both layouts bit for bit, fixed
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
-in 13 draws (169 of 204) and on that of R11 to R14 in 20 draws (180 of
-204), none with a marker in a judged rule.
+in 13 draws (169 of 204), on that of R11 to R14 in 20 draws (180 of 204),
+and on that of R16 in 8 draws (155 of 204, with all 26 windows that hold a
+changed wire), none with a marker in a judged rule.
 
 The main figures of each run are given below. Setup is the worst at SS and
 hold the worst at FF over the three modes, both from the sign-off command
@@ -68,8 +80,16 @@ R11    GDS, sign-off   +127.0      0      +12.4      2 tracks    0, 41 windows  
 R12    GDS, sign-off   +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
 R13    sign-off        +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
 R14    GDS, sign-off   +127.0      0      +12.4      2 tracks    0, 41 windows       19,772 um2, 53.4%
+R15    pulse test      --          --     --         --          --                  --
+R16    GDS, timing     +109.1      0      +13.3      --          not run             19,772 um2, 53.4%
+R17    GDS, sign-off   +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R18    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R19    GDS, checks     not run     --     not run    --          not run             19,772 um2, 53.4%
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
-runs/signoff.csv holds the figures of the run of record, R12 (R07 for
-release 1.0), which the sign-off command's record check compares each
-later run with.
+runs/signoff.csv holds the figures of the runs of record, R12 for release
+1.1 (R07 for release 1.0) and R17 for release 1.2 (rows normanby_arb_eco),
+which the sign-off command's record check compares each later run with.
+R16's figures are the ECO script's own timing after the change, on its own
+extraction; the release 1.2 layout was routed incrementally, so it has no
+global-route overflow of its own.

@@ -29,116 +29,180 @@ east. The picture is made by `make routed-image` (flow/scripts/image.tcl)
 from the final DEF, and [the placed layout](doc/images/normanby_arb_placed.png)
 by `make layout-image` from the placed DEF of run R02.
 
+![Wires changed by release 1.2](doc/images/eco_changes_r16.png)
+
+The wires that the metal-only change of release 1.2 added (red) and
+removed (blue) on the same die, run R16, over the 10 um DRC windows of the
+sign-off (the 26 that hold a change are shaded). The two return wires run
+from the controller clusters in the middle of the die to the gate_open
+logic at the west edge. The picture is made by `make eco-layer-diff`
+(scripts/layer_diff.py).
+
 ## Status
 
-Release 1.1 is commit 3a85f31, and it is signed off. It adds spare cells
-and decap to the layout, on the frozen RTL. On it,
-`signoff run signoff/normanby_arb.toml --release` in the project's folder
-ended in SIGNOFF PASS with the locked limits compared (run R13, 30 checks
-passed), and `make signoff SIGNOFF_FLAGS=--release` from a clean clone
-with an empty build folder ended in SIGNOFF PASS after 58 minutes 18
-seconds (run R14, 30 checks passed), with a layout bit for bit equal to
-that of R11. Both equal the run of record, R12 on commit 89a2753, whose
-figures are in runs/signoff.csv. The commits after 3a85f31 change
-documents and run records only. Release 1.0 is commit bc214d2, signed off
-in runs R07 to R09 on the layout of R06; runs/r13-release.rst compares
-the two releases.
+Release 1.2 is commit 86e0740, and it is signed off. It makes the test
+enable of each clock controller's pulse gate synchronous to its PLL clock,
+as a metal-only change on the signed-off layout of release 1.1: two spare
+scan flops and a spare inverter of each controller cluster, no cell added,
+removed, moved or resized, and V5 and every layer above unchanged. The RTL
+and test changes are patches in eco/ that make applies to a copy, and the
+change is a script (eco/eco.tcl) on the release 1.1 database, so that make
+still rebuilds release 1.1 bit for bit beside it. Each release has its own
+sign-off configuration: signoff/normanby_arb.toml for release 1.1 and
+signoff/normanby_arb_eco.toml for release 1.2, with the same locked limits
+and a frozen table against release 1.1. On commit 86e0740,
+`signoff run --release` of both configurations in the project's folder
+ended in SIGNOFF PASS with the limits and the records compared (run R18:
+30 and 31 checks passed), equal to the runs of record, R17, whose figures
+are in runs/signoff.csv. runs/r18-release.rst compares the two releases.
+
+The clean-clone run `make signoff SIGNOFF_FLAGS=--release` (R19) is open.
+It rebuilt both layouts bit for bit and passed the own checks of release
+1.1, but stopped on a make recursion in the release 1.2 checks before the
+views of release 1.2 and either sign-off. Commit a2e04fe fixes it, and
+changes no input of the sign-off; the whole clean-clone run, about two
+hours, has not been made again.
+
+Release 1.1 is commit 3a85f31, signed off in runs R12 to R14, and again in
+R17 and R18 beside release 1.2, on a layout bit for bit the same. Release 1.0 is commit bc214d2, signed off
+in runs R07 to R09 on the layout of R06.
 
 The RTL is frozen at commit afd91d9. Its last functional change is
 f3de906. Commits 1a578ac and 962c042 changed only simulation assertions,
 each for a failing test named in it, and left the synthesized netlist bit
-for bit the same. Nothing stands in signoff/pending or tb/pending.
+for bit the same. Release 1.2 changes the RTL only in its patch
+(eco/rtl.patch: arb_clock_controller and arb_sync), for the routed pulse
+test of R06 and R11 and its sweep in R15, and for the equivalence check of
+R17. Nothing stands in signoff/pending or tb/pending.
 
-The figures below come from the runs named in the last columns. Run
+The figures below are those of release 1.2 and come from the runs named in
+the last column. Where release 1.1 differs, its figure is given too. Run
 records are in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells | about 50,000 (ceiling 100,000) | 52,238 synthesized, 58,123 routed logic cells with taps, trees and repair, and 1,022 spare cells | R12 |
+| Cells | about 50,000 (ceiling 100,000) | 58,123 routed logic cells with taps, trees and repair, and 1,022 spare cells, 6 of them used; 51,855 synthesized from the patched RTL (52,238 in release 1.1) | R17 |
 | Queue depth | 16 to 32, nearest 50,000 cells | 16 | R01 |
-| Egress rate per PC | at least 500 per 1,000 cycles | 500 | R12 |
-| Ingress rate per lane | at least 1,000 per 1,000 cycles | 1,000 | R12 |
-| Latency, empty queues | at most 12 clk_dfi cycles | 9 | R12 |
-| Outline | 1.4:1 at 52%, die at most 19,800 um2 | die 166.428 x 118.800 um (19,772 um2), logic 52.3% placed, 53.4% routed | R12 |
-| Setup, func and capture | met at SS, TT, FF | +127.0 ps at SS, +237.7 TT, +284.4 FF, TNS 0 | R12 |
-| Setup, shift | met | +755.9 ps at SS, TNS 0 | R12 |
-| Hold, every mode | met at SS, TT, FF with 8 ps | +12.4 ps at FF in func, shift and capture, TNS 0 | R12 |
-| Insertion delay | at most 350 ps | 275.9 ps (shift, SS) | R11 |
-| Skew | at most 80 ps | 31.4 ps | R11 |
-| IR drop | at most 3% per rail | 1.24% VDD (8.7 mV at the queue RAM of PC 3), 1.23% VSS | R12 |
-| SLVT share | at most 25% | 2.42% (1,408 of 58,123 logic cells) | R11 |
-| Mutants | 85% of 30, 70% of 20 control | 30 of 30, 19 of 20 (survivor 107) | R12 |
-| Coverage | 90% of lines and branches | 99.4% lines, 97.4% branches | R12 |
-| Netlist runs | every run on both netlists | 24 of 24 | R12 |
-| Power, workload at TT | reported | 91.9 mW (RAMs 73.0 mW) | R12 |
+| Egress rate per PC | at least 500 per 1,000 cycles | 500 | R17 |
+| Ingress rate per lane | at least 1,000 per 1,000 cycles | 1,000 | R17 |
+| Latency, empty queues | at most 12 clk_dfi cycles | 9 | R17 |
+| Outline | 1.4:1 at 52%, die at most 19,800 um2 | die 166.428 x 118.800 um (19,772 um2), logic 52.3% placed, 53.4% routed | R17 |
+| Setup, func and capture | met at SS, TT, FF | +127.0 ps at SS, +237.7 TT, +284.4 FF, TNS 0 | R17 |
+| Setup, shift | met | +755.9 ps at SS, TNS 0 | R17 |
+| Hold, every mode | met at SS, TT, FF with 8 ps | +12.4 ps at FF in func, shift and capture, TNS 0 | R17 |
+| Insertion delay | at most 350 ps | 276.0 ps (shift, SS; 275.9 in release 1.1) | R16 |
+| Skew | at most 80 ps | 31.4 ps | R16 |
+| IR drop | at most 3% per rail | 1.24% VDD (8.7 mV at the queue RAM of PC 3), 1.23% VSS | R17 |
+| SLVT share | at most 25% | 2.42% (1,408 of 58,123 logic cells) | R16 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 14), 19 of 20 (survivor 107); 30 of 30 and 19 of 20 in release 1.1 | R17 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.0% branches (99.4%, 97.4% in release 1.1) | R17 |
+| Netlist runs | every run on both netlists | 24 of 24 | R17 |
+| Power, workload at TT | reported | 91.9 mW | R17 |
 | Leakage at SS | reported | 1.80 mW (RAMs 1.55 mW, typical view) | R11 |
-| Spare cells | every logic cell within 25 um of a cluster | 42 clusters, 1,022 cells, 119.9 um2; worst 23.1 um | R11 |
+| Spare cells | every logic cell within 25 um of a cluster | 42 clusters, 1,022 cells, 119.9 um2; worst 23.1 um | R16 |
 | Decap | 60 pF at TT (Block Specification, section 15.5) | 60.0 pF at TT, 49.2 pF at SS, 28,124 cells, 5,243 um2 | R11 |
+| Metal-only change | no cell added, removed, moved or resized; M5 and above held | 0 cells added, removed, moved or resized; 16 nets rewired, no neighbour; M1 to M4 and V1 to V4 changed, and one M5 shape (a V4 via landing); V5 to M9 unchanged | R16, R17 |
+| Pulse test with test_mode swept | no clipped pulse, no timing check at a pulse gate | 89 clk_dfi and 86 clk_noc phases, 3 ps steps: passes on release 1.2 at zero delay and at SS and FF, fails on release 1.1 at SS | R15, R16 |
 
-Insertion delay, skew, SLVT share, utilization, leakage and the spare
-check come from the own checks of `make final-checks` on the layout of
-R11, which R12 signed off unchanged.
+Insertion delay, skew, SLVT share, utilization, the spare check and the
+pulse tests come from the own checks of `make final-checks` and
+`make eco-final-checks` on the layouts of R11 and R16, which R17 signed
+off unchanged. Leakage and decap were not measured again, since release
+1.2 changes no cell.
 
 ## Closed and open
 
 Closed: the specification, interface and review table with every row
-passed; the reference model; the full RTL, frozen; the testbench; the
+passed, the release 1.2 rows ECO-1 to ECO-3 included; the reference model;
+the full RTL, frozen, and the release 1.2 patch; the testbench, with the
+capture test and the power-up allowance of release 1.2 as a patch; the
 constraints of the three modes; the layout through routing, the repair in
 every mode after routing, fill and GDS; the spare cell clusters and the
-decap of release 1.1; the whole sign-off; the own checks on the final
-netlist and layout (floorplan, scan and spare cells, clock insertion and
-skew, pulse test with zero delay and with routed delays at SS and FF,
-four-state reset run, scan shift, SLVT share, utilization, hand-off views),
-each seen to fail on its bad input; the hand-off views and the integration
-notes ([doc/integration.rst](doc/integration.rst)); the assertions of every
+decap of release 1.1; the metal-only change of release 1.2 as a script on
+the release 1.1 database; the whole sign-off of both releases; the own
+checks on the final netlist and layout of both (floorplan, scan and spare
+cells with the used spares of release 1.2, clock insertion and skew, pulse
+test with zero delay and with routed delays at SS and FF, the test_mode
+sweep of release 1.2 failing on release 1.1, four-state reset run, scan
+shift and a capture that unloads the new flops, SLVT share, utilization,
+hand-off views, the mask diff), each seen to fail on its bad input; the
+hand-off views of both releases (views/ and views/eco) and the
+integration notes ([doc/integration.rst](doc/integration.rst)); the DRC
+windows that hold the changed wires, all 26 drawn; the assertions of every
 unit wait for their domain's first reset in simulation, and each still
 fires on its broken-RTL case.
 
 The checks that printed N/A had nothing to judge: antenna (the kit has no
-antenna rules), frozen (no ECO of a frozen database, so the configuration
-freezes nothing), levels (the block is flat, with no hardened block
-inside), faults (no project-special fault is listed; the general ones were
-tried on the sign-off command itself). In R12, record printed N/A because
-`--record` writes the figures instead of comparing them; R13 and R14
-compared them.
+antenna rules), frozen in release 1.1 (its configuration freezes nothing;
+release 1.2's frozen check passed), levels (the block is flat, with no
+hardened block inside), faults (no project-special fault is listed; the
+general ones were tried on the sign-off command itself). In R17, record
+printed N/A because `--record` writes the figures instead of comparing
+them; R18 compared them.
 
 Open, and the weaknesses known:
 
-- Mutant 107 (long_reset stuck at 1) survives. Its second flush after a
-  stale acknowledgement takes no longer than a legitimate one, so igL_ready
-  stays within the Interface Specification's bound (section 6.3). Only a
-  clk_dfi reset of one cycle right after an overlap shows it (18 against 9
-  clk_noc cycles), and no rule of the interface tells the two apart.
+- The clean-clone sign-off of release 1.2 (R19) did not complete. It
+  stopped on a make recursion in the release 1.2 checks, which the runs in
+  the project's folder had not met because they left the base target
+  empty. Commit a2e04fe fixes it, tried in the clone on the clock report
+  alone (runs/r18-release.rst). The full run from a clean clone of the
+  fixed commit is still to be made.
+- Mutant 14 of the release 1.2 draw (bit 0 of the clk_noc pulse count
+  inverted) survives, so release 1.2 has 29 of 30 against the 30 of 30 of
+  release 1.1. The capture test added for it catches it when the
+  double_pulse control flop starts at 0, but the mutant runs start it at 1.
+  Then the mutant gives one pulse where the design gives two, which a good
+  design with double_pulse at 0 also gives, and the RTL has no scan chain
+  to load that flop (runs/r17-signoff.rst, section 2).
+- Mutant 107 (long_reset stuck at 1) survives in both releases. Its second
+  flush after a stale acknowledgement takes no longer than a legitimate
+  one, so igL_ready stays within the Interface Specification's bound
+  (section 6.3). Only a clk_dfi reset of one cycle right after an overlap
+  shows it (18 against 9 clk_noc cycles), and no rule of the interface
+  tells the two apart.
+- M5 is not held in release 1.2. The D wire of each first synchronizer
+  stage joins the buffered test_mode net, which runs on M5 and above only,
+  and the router landed one V4 via on its M5 trunk over the clk_noc
+  cluster. Trials that barred the via sent the router higher (run R16,
+  section 4). M4 changed in every run, for the return wires of about 80
+  and 135 um to the gate_open logic at the west edge, which the plan had
+  taken to sit beside the pulse gates.
+- The synchronizer flops are clocked from the trigger synchronizer's clock
+  leaf, not from the root net at the pulse gate as the plan had it, since
+  the root missed hold on the scan path at FF by up to 52 ps in a trial.
+- A stuck-at-0 fault on the D pin of either second synchronizer stage is
+  not detected by scan: test_mode is high in capture, so stage 1 drives
+  that pin with 0 anyway, and shift uses the scan input.
+- When scan_en rises after a capture, each switch passes a few more PLL
+  edges, and the flops on the ungated switched clocks (trigger
+  synchronizer, pulse count and the new synchronizer) shift before the
+  unload. The pattern generator must mask or model their bits (Integration
+  Notes, section 7.1). This holds for release 1.1 too.
+- The pclk mux still selects on the raw test_mode, so its rule stays: a
+  test_mode change only with pclk stopped low or presetn held low
+  (Interface Specification, section 7.3).
 - The DRC deck runs on sampled windows of 10 um. On the layout of release
-  1.1, 20 draws (the default and seeds 2 to 20) ran 180 of the 204
-  windows, all without a marker in a judged rule. The rule of stopping
-  after two draws in a row without a new window was not reached (draws 13
-  and 20 added none, draw 14 added three), and the draws were stopped for
-  the landing. The 24 windows never drawn are c0r0 c4r0 c8r0 c12r0 c16r0
-  c0r1 c4r1 c8r1 c12r1 c16r1 c16r2 c4r4 c16r6 c16r7 c2r10 c6r10 c14r10
-  c16r10 c0r11 c4r11 c5r11 c10r11 c12r11 c14r11 (column and row, row 0 at
-  the south edge), mostly over the RAM rows and the east column
-  (runs/drc-windows.rst). On release 1.0, 13 draws ran 169 windows.
+  1.1, 20 draws ran 180 of the 204 windows, and on that of release 1.2, 8
+  draws ran 155, all 26 windows of the change among them, none with a
+  marker in a judged rule (runs/drc-windows.rst). The windows never drawn
+  lie mostly over the RAM rows and the east column.
 - The kit has no LVS deck, so LVS traced metal to pins without device
   extraction. The RAM views are typical only and have no layout, so RAM
   paths and the drop at the RAMs are estimates.
 - The timing models leave out exceptions with -to or -through and the
   set_max_delay bounds of the asynchronous inputs (views/README.rst,
   section 4).
-- test_mode reaches the clk_noc pulse gate asynchronously; the routed
-  pulse test at SS saw its setup short by 10 ps when test_mode rose (R06),
-  and flags the same check at the same time on the layout of R11. The
-  test protocol raises test_mode before a shift (Integration Notes,
-  section 7).
-- The spare cells have not been used: no metal-only change has been made
-  or tried on this layout. The decap's capacitance and leakage come from a
-  simulation of the kit's transistor netlists, since the kit's Liberty has
-  no decap cells, and its target rests on a stated droop allowance
-  (Block Specification, section 15.5).
+- The decap's capacitance and leakage come from a simulation of the kit's
+  transistor netlists, since the kit's Liberty has no decap cells, and its
+  target rests on a stated droop allowance (Block Specification, section
+  15.5).
 - The t_rtw probe and the stack-ID-on-arrival check of the testbench still
   compare exact pipeline timing.
 - The clock report reads copies of the sequential Liberty without the
   clock gate's fall-arc condition, as sign-off does.
+- The release 1.2 pulse test's traffic only loads the block during the
+  sweep, and its data is checked by the bench, not by the sweep.
 
 ## Build and test
 
@@ -147,14 +211,23 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis, the layout through placement with its checks (legal
+checks, the lock, design and bench checks of release 1.2 on the patched
+copy, synthesis, the layout through placement with its checks (legal
 placement, check_setup clean, supplies connected), equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout, the
 floorplan and scan check, the netlist checks, and the bad case of each own
-check. `make signoff` builds the layout to GDS, runs the own checks on the
-final netlist and layout, writes the views again beside the committed ones
-and checks them, and then runs the whole sign-off;
-`make signoff SIGNOFF_FLAGS=--release` runs it with the release bars.
+check. `make signoff` builds the release 1.1 layout to GDS, runs its own
+checks, writes its views again beside the committed ones and checks them,
+makes the change of release 1.2 on it (`make eco-layout`), runs the own
+checks and views of release 1.2 (`make eco-final-checks`), and then runs
+the whole sign-off of both configurations;
+`make signoff SIGNOFF_FLAGS=--release` runs them with the release bars.
+The DRC draws over the windows of the change are made by
+`make eco-drc-draws` and listed by `make eco-drc-windows`.
+
+On a clean clone of commit 86e0740 with an empty HOME, `.ci/run` passed
+its 11 steps in 15 minutes 32 seconds on 15 cores, beside the clean build
+of R19. The release 1.2 step (eco-function) took 95 seconds of it.
 
 `make views` writes the hand-off views of the routed block (abstract,
 timing models, constraints, scan chains, spare cells and manifest) into
@@ -188,7 +261,8 @@ The project needs, on the path or at their usual places:
 | flow/ | layout settings and Tcl hooks (floorplan, pins, RAMs, grid, scan, spares, decap), and the decap cells' table |
 | scripts/ | own checks and the CI steps |
 | tools/ | everything that names a tool: make include, synthesis script, hooks |
-| signoff/ | sign-off configuration, locked limits, pending list |
+| signoff/ | sign-off configurations of both releases, locked limits, pending list |
+| eco/ | release 1.2: the RTL and test patches, the change's script, the list of used spares, its make include |
 | runs/ | records of the runs that decided something |
 | doc/ | specification, interface, integration notes, review table |
-| views/ | hand-off views of the routed block and their manifest |
+| views/ | hand-off views of the routed block and their manifest, release 1.2 in views/eco |
