@@ -61,7 +61,7 @@ The release 1.1 and release 1.2 layouts of the clone were bit for bit
 those of R16 and R17 (6_final.v ed54ec81... and c3ffdd9c..., 6_final.def
 b9aa2784... and 4289d27c...). The whole ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean clone of the fixed commit, about two
-hours, was not run again in this session, so R19 stays open.
+hours, has not been run again, so R19 stays open.
 
 1. Release 1.1 against release 1.2
 ==================================
