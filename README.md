@@ -225,9 +225,10 @@ the whole sign-off of both configurations;
 The DRC draws over the windows of the change are made by
 `make eco-drc-draws` and listed by `make eco-drc-windows`.
 
-On a clean clone of commit 86e0740 with an empty HOME, `.ci/run` passed
-its 11 steps in 15 minutes 32 seconds on 15 cores, beside the clean build
-of R19. The release 1.2 step (eco-function) took 95 seconds of it.
+On a clean clone of commit d1efc16 with an empty HOME, `.ci/run` passed
+its 11 steps in 13 minutes 13 seconds on 15 cores, and on one of commit
+86e0740 in 15 minutes 32 seconds beside the clean build of R19. The
+release 1.2 step (eco-function) took 95 seconds of the latter.
 
 `make views` writes the hand-off views of the routed block (abstract,
 timing models, constraints, scan chains, spare cells and manifest) into
