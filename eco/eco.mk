@@ -96,6 +96,31 @@ eco-layer-diff: $(ECO_FINAL_DEF)
 	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef --touched $(ECO_RESULTS)/eco_nets.txt \
 	  --report $(ECO_LAYER_REPORT) --windows $(ECO_DRC_NEEDED) --image $(ECO_REPORTS)/eco_changes.png
 
+# Masks: merged geometry of each metal and via layer in the two GDS files.
+# A via whose enclosure lies inside an existing wire changes the layout's
+# wiring but not the mask. The held layers must come out unchanged, and a
+# copy of the ECO GDS with one added M5 shape must fail.
+ECO_FINAL_GDS   = $(ECO_RESULTS)/6_final.gds
+ECO_MASK_LYT    = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+ECO_MASK_HELD   = M5,V5,M6,V6,M7,V7,M8,V8,M9
+ECO_MASK_REPORT = $(ECO_REPORTS)/mask_diff.txt
+ECO_MASK_BAD    = $(ECO_CHECKS)/mask_bad
+
+.PHONY: eco-mask-diff eco-mask-diff-bad
+
+eco-mask-diff: $(ECO_FINAL_DEF)
+	$(PYTHON) scripts/mask_diff.py compare --before $(FLOW_RESULTS)/6_final.gds --after $(ECO_FINAL_GDS) \
+	  --lyt $(ECO_MASK_LYT) --held $(ECO_MASK_HELD) --report $(ECO_MASK_REPORT) --jobs 4
+
+eco-mask-diff-bad: $(ECO_FINAL_DEF)
+	mkdir -p $(ECO_MASK_BAD)
+	$(PYTHON) scripts/mask_diff.py doctor --in $(ECO_FINAL_GDS) --out $(ECO_MASK_BAD)/m5_added.gds \
+	  --lyt $(ECO_MASK_LYT) --layer M5
+	$(EXPECT_MISS) $(ECO_MASK_BAD)/compare.log 'M5 .*CHANGED.*held.*|held layers changed: M5: FAIL' \
+	  $(PYTHON) scripts/mask_diff.py compare --before $(FLOW_RESULTS)/6_final.gds --after $(ECO_MASK_BAD)/m5_added.gds \
+	  --lyt $(ECO_MASK_LYT) --held $(ECO_MASK_HELD) --jobs 4
+	rm -f $(ECO_MASK_BAD)/m5_added.gds
+
 eco-clock-report: $(ECO_FINAL_DEF)
 	$(ECO_SUBMAKE) clock-report ROUTED_DEF=$(ECO_FINAL_DEF) ROUTED_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  FLOW_REPORTS=$(ECO_REPORTS)
@@ -121,6 +146,7 @@ eco-final-checks: $(ECO_FINAL_DEF)
 	  CHECKS_WORK=$(ECO_CHECKS)
 	$(ECO_SUBMAKE) eco-pulse-test eco-pulse-test-base-miss
 	$(ECO_SUBMAKE) -j3 eco-clock-report eco-pulse-test-sdf eco-layer-diff eco-routed-image
+	$(ECO_SUBMAKE) eco-mask-diff eco-mask-diff-bad
 	$(ECO_SUBMAKE) -j4 eco-views ECO_VIEWS_DIR=$(ECO_REBUILT_VIEWS)
 	$(ECO_SUBMAKE) eco-views-check ECO_VIEWS_DIR=$(ECO_REBUILT_VIEWS)
 
