@@ -317,7 +317,9 @@ The minor points below were taken into the change as they were raised:
   the change against the release 1.1 layout (Block 15.4). Every run used
   M4 for the long wires back to the gate_open logic, and the D wire of
   stage 1 lands one via on the M5 trunk of test_mode, so V5 and above are
-  held (R16).
+  held in the layout's wiring (R16). As masks, by merged GDS geometry,
+  M5 and above are held too: the via's M5 enclosure lies inside the
+  trunk, and only V1 to V4 and M2 to M4 changed (R21).
 * Lowering test_mode while scan_clk is still selected still hands the
   switch over asynchronously, so the 20 ns wait after scan_en stays
   (Interface 7.3).

@@ -826,8 +826,9 @@ spare_noc_23    clk_noc     INVx3   drives the gate_open OR2           R16
 Both flops of a controller are clocked from the leaf of the switched clock
 that clocks its trigger synchronizer, and are stitched into chain 7 after
 it. No cell was added, removed, moved or resized. The change rewired 16
-nets, all of them touched on purpose, and no neighbour. It changed the
-masks below, counted as shapes added and removed against release 1.1.
+nets, all of them touched on purpose, and no neighbour. The wires and vias
+that it changed are below, counted as shapes added and removed against
+release 1.1.
 
 ======  =====  =======  ====  ===
 Layer   Added  Removed  Nets  Run
@@ -845,7 +846,11 @@ M5      3      1        1     R16
 
 The M5 and V4 rows are one via from the new wire of the clk_noc stage 1
 onto the M5 trunk of the buffered test_mode net, which the router split at
-the via. V5 and every layer above it are unchanged. The views of the
+the via. Compared as masks, by the merged geometry of each layer in the
+two GDS files, seven masks changed: V1, M2, V2, M3, V3, M4 and V4 (R21).
+The via's M5 enclosure lies inside the existing trunk and the M1 wires
+inside M1 that both layouts draw, so the M1 mask and the masks of M5 and
+every layer above it are unchanged. The views of the
 changed layout are in views/eco, and the spare table there marks the six
 spares as used. The other 1,016 spares stay tied and open.
 

@@ -931,9 +931,12 @@ wire of about 80 um (clk_dfi) and 135 um (clk_noc), and the shared inverter
 is left without load, with its input still on test_mode.
 
 The change is metal-only. No cell is added, removed, moved or resized. It
-changes the masks of M1 to M4 and V1 to V4, and one M5 shape, where the new
-D wire of stage 1 lands a V4 via on the M5 trunk of the test_mode net. V5
-and every layer above it are unchanged. The router rewired the 16 nets that
+changes wires and vias on M1 to M4 and V1 to V4, and one M5 shape, where
+the new D wire of stage 1 lands a V4 via on the M5 trunk of the test_mode
+net. As masks, by the merged geometry of each layer, it changes V1, M2,
+V2, M3, V3, M4 and V4 only: the via's M5 enclosure lies inside the trunk,
+and the M1 mask is unchanged too. V5 and every layer above it carry no
+change of any kind. The router rewired the 16 nets that
 the change touches and no other. The other 1,016 spares stay tied and open
 as above.
 

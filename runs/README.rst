@@ -49,6 +49,8 @@ R18    r18-release.rst             86e0740   Release 1.2: signoff run --release 
 R19    r18-release.rst             a2e04fe   Release 1.2: make signoff with --release from a
                                              clean clone, stopped on a make recursion before
                                              the sign-off; both layouts bit for bit, fixed
+R21    r21-masks.rst               97589ff   Release 1.2 masks by merged GDS geometry: V1 to V4
+                                             and M2 to M4 changed, M1 and M5 to M9 held
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07

@@ -96,8 +96,10 @@ SLVT share                           2.42%                   2.42%
 Utilization, logic                   53.4%                   53.4%
 Spare cells used                     0 of 1,022              6 of 1,022
 Chain 7, flops in all chains         1,286, 10,294           1,290, 10,298
-Masks changed                        --                      M1 to M4, V1 to V4,
-                                                             one M5 shape
+Masks changed (GDS, R21)             --                      V1, M2, V2, M3, V3,
+                                                             M4, V4
+Wiring changed (DEF, R16)            --                      M1 to M4, V1 to V4,
+                                                             one M5 via enclosure
 Nets rewired                         --                      16, no neighbour
 Signal wire                          283,745 um              284,065 um
 DRC windows drawn, judged markers    180, 0                  155, 0, with the 26
@@ -113,6 +115,7 @@ path ahead of the tree (59.3 to 59.4 ps in the report).
 ===========
 
 The clean-clone sign-off R19 did not complete (above). Mutant 14 survives
-in release 1.2 (R17, section 2). M5 is not held: one via of the change
-lands on the M5 trunk of the test_mode net (R16). The pclk mux keeps its
+in release 1.2 (R17, section 2). M5 is held as a mask but not in the
+wiring: one via of the change lands inside the M5 trunk of the test_mode
+net (R16, R21). The pclk mux keeps its
 rule.

@@ -101,7 +101,7 @@ records are in [runs/](runs/README.rst).
 | Leakage at SS | reported | 1.80 mW (RAMs 1.55 mW, typical view) | R11 |
 | Spare cells | every logic cell within 25 um of a cluster | 42 clusters, 1,022 cells, 119.9 um2; worst 23.1 um | R16 |
 | Decap | 60 pF at TT (Block Specification, section 15.5) | 60.0 pF at TT, 49.2 pF at SS, 28,124 cells, 5,243 um2 | R11 |
-| Metal-only change | no cell added, removed, moved or resized; M5 and above held | 0 cells added, removed, moved or resized; 16 nets rewired, no neighbour; M1 to M4 and V1 to V4 changed, and one M5 shape (a V4 via landing); V5 to M9 unchanged | R16, R17 |
+| Metal-only change | no cell added, removed, moved or resized; M5 and above held | 0 cells added, removed, moved or resized; 16 nets rewired, no neighbour; masks (merged GDS geometry) V1, M2, V2, M3, V3, M4 and V4 changed, M1 and M5 to M9 unchanged; in the wiring, one V4 via lands inside the M5 trunk of test_mode, and V5 to M9 carry no change | R16, R17, R21 |
 | Pulse test with test_mode swept | no clipped pulse, no timing check at a pulse gate | 89 clk_dfi and 86 clk_noc phases, 3 ps steps: passes on release 1.2 at zero delay and at SS and FF, fails on release 1.1 at SS | R15, R16 |
 
 Insertion delay, skew, SLVT share, utilization, the spare check and the
@@ -161,13 +161,17 @@ Open, and the weaknesses known:
   (section 6.3). Only a clk_dfi reset of one cycle right after an overlap
   shows it (18 against 9 clk_noc cycles), and no rule of the interface
   tells the two apart.
-- M5 is not held in release 1.2. The D wire of each first synchronizer
-  stage joins the buffered test_mode net, which runs on M5 and above only,
-  and the router landed one V4 via on its M5 trunk over the clk_noc
-  cluster. Trials that barred the via sent the router higher (run R16,
-  section 4). M4 changed in every run, for the return wires of about 80
-  and 135 um to the gate_open logic at the west edge, which the plan had
-  taken to sit beside the pulse gates.
+- M5 is held as a mask but not in the layout's wiring. The D wire of the
+  clk_noc first synchronizer stage joins the buffered test_mode net, which
+  runs on M5 and above only there, and the router landed one V4 via on its
+  M5 trunk. Trials that barred the via sent the router higher (run R16,
+  section 4). The via's M5 enclosure lies inside the trunk, so the merged
+  M5 geometry, and with it the mask, is unchanged (R21, make
+  eco-mask-diff). The sign-off command's frozen check compares wires and
+  vias, counts the via as an M5 change, and so holds V5 to M9 only in
+  signoff/normanby_arb_eco.toml. M4 changed in every run, for the return
+  wires of about 80 and 135 um to the gate_open logic at the west edge,
+  which the plan had taken to sit beside the pulse gates.
 - The synchronizer flops are clocked from the trigger synchronizer's clock
   leaf, not from the root net at the pulse gate as the plan had it, since
   the root missed hold on the scan path at FF by up to 52 ps in a trial.
