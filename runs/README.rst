@@ -49,6 +49,9 @@ R18    r18-release.rst             86e0740   Release 1.2: signoff run --release 
 R19    r18-release.rst             a2e04fe   Release 1.2: make signoff with --release from a
                                              clean clone, stopped on a make recursion before
                                              the sign-off; both layouts bit for bit, fixed
+R20    r18-release.rst             64700df   Release 1.2: make signoff with --release from a
+                                             clean clone, SIGNOFF PASS for both in 2 h 0 min,
+                                             both layouts bit for bit
 R21    r21-masks.rst               97589ff   Release 1.2 masks by merged GDS geometry: V1 to V4
                                              and M2 to M4 changed, M1 and M5 to M9 held
 =====  ==========================  ========  ==================================================
@@ -87,6 +90,8 @@ R16    GDS, timing     +109.1      0      +13.3      --          not run        
 R17    GDS, sign-off   +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R18    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R19    GDS, checks     not run     --     not run    --          not run             19,772 um2, 53.4%
+R20    GDS, sign-off   +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R21    mask diff       --          --     --         --          --                  --
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the runs of record, R12 for release

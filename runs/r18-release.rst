@@ -3,12 +3,13 @@
 .. ----------------------------------------------------------------------
 
 ======================================
-R18 and R19 Release 1.2
+R18 to R20 Release 1.2
 ======================================
 
-Release 1.2 is commit 86e0740, and commit a2e04fe fixes a make recursion
-of its checks that R19 found, with no change to any input of the sign-off.
-It makes the test enable of each pulse gate
+Release 1.2 is commit 64700df: the sign-off inputs of commit 86e0740,
+which R17 and R18 signed off, with commit a2e04fe, which fixes a make
+recursion of the checks that R19 found and changes no input of the
+sign-off, and records. It makes the test enable of each pulse gate
 synchronous, as a metal-only change on the signed-off layout of release
 1.1 (commit 3a85f31), and keeps release 1.1 buildable bit for bit beside
 it. R18 ran ``signoff run --release`` of both configurations in the
@@ -17,7 +18,8 @@ the limits. R19 cloned the repository into an empty folder beside the
 project's folder and ran ``make signoff SIGNOFF_FLAGS=--release``, which
 builds release 1.1 from the RTL, runs its own checks and views, makes the
 change of release 1.2 on it, runs the own checks and views of release 1.2,
-and signs off both with the release bars.
+and signs off both with the release bars. R19 stopped on the recursion,
+and R20 made the same run on a clone of the fixed commit.
 
 ::
 
@@ -27,6 +29,10 @@ and signs off both with the release bars.
          levels, faults
     R19  not completed: make recursion in eco-clock-report, stopped after
          1 h 40 min; fixed in commit a2e04fe
+    R20  SIGNOFF PASS normanby_arb: 30 passed; not applicable: frozen, antenna,
+         levels, faults
+         SIGNOFF PASS normanby_arb_eco: 31 passed; not applicable: antenna,
+         levels, faults
 
 R18 took 25 minutes (release 1.1) and 24 minutes (release 1.2), one after
 the other. Both record checks passed all 18 items against runs/signoff.csv,
@@ -60,8 +66,34 @@ the stopped run had removed it) and gave the same clock report as R16.
 The release 1.1 and release 1.2 layouts of the clone were bit for bit
 those of R16 and R17 (6_final.v ed54ec81... and c3ffdd9c..., 6_final.def
 b9aa2784... and 4289d27c...). The whole ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean clone of the fixed commit, about two
-hours, has not been run again, so R19 stays open.
+SIGNOFF_FLAGS=--release`` from a clean clone of the fixed commit was left
+to R20.
+
+R20 cloned commit 64700df (a2e04fe and records only) into an empty folder
+beside the project's folder, with an empty build folder, and ran ``make
+signoff SIGNOFF_FLAGS=--release`` from 16:24 to 18:24 UTC on 2026-12-21:
+1 h 59 min 59 s, beside a CI run (814 s) and the mask diff of R21 in the
+project's folder. It synthesized and laid out release 1.1, passed make
+final-checks, made the change of release 1.2, passed make
+eco-final-checks, and signed off both, release 1.1 in 24.5 minutes and
+release 1.2 in 23 minutes, one after the other. make went no deeper than
+two sub-make levels. Both record checks passed 18 of 18 items against
+runs/signoff.csv, and the lock check compared the limits. Release 1.2's
+frozen check passed 13 of 13 items and its goals 8 of 8, with
+nets_rerouted = 16. The mutant survivors were those of R17: 107 in
+release 1.1, 14 and 107 in release 1.2. The figures equal R17's: setup
++127.02 ps (1.1) and +127.01 ps (1.2), hold +12.43 ps, power 91.887 and
+91.879 mW, 52,238 and 51,855 synthesized cells.
+
+Both layouts came out bit for bit those of R16 and R17: 6_final.v
+ed54ec81... and c3ffdd9c..., 6_final.def b9aa2784... and 4289d27c... The
+GDS files differ only in the dates that their library and structure
+records carry; with those zeroed their SHA-256 are 30d3e2b1... and
+46717eff..., the checksums of the GDS in views/manifest.txt and
+views/eco/manifest.txt. After R20 the clone was brought to commit bacb265
+and ran ``make eco-mask-diff eco-mask-diff-bad`` on its own layouts: the
+same seven masks changed, the held layers unchanged, and the bad input
+failed, as in R21.
 
 1. Release 1.1 against release 1.2
 ==================================
@@ -114,7 +146,8 @@ path ahead of the tree (59.3 to 59.4 ps in the report).
 2. Not done
 ===========
 
-The clean-clone sign-off R19 did not complete (above). Mutant 14 survives
+The clean-clone sign-off R19 did not complete; R20 repeated it on the
+fixed commit and passed (above). Mutant 14 survives
 in release 1.2 (R17, section 2). M5 is held as a mask but not in the
 wiring: one via of the change lands inside the M5 trunk of the test_mode
 net (R16, R21). The pclk mux keeps its

@@ -40,7 +40,7 @@ logic at the west edge. The picture is made by `make eco-layer-diff`
 
 ## Status
 
-Release 1.2 is commit 86e0740, and it is signed off. It makes the test
+Release 1.2 is commit 64700df, and it is signed off. It makes the test
 enable of each clock controller's pulse gate synchronous to its PLL clock,
 as a metal-only change on the signed-off layout of release 1.1: two spare
 scan flops and a spare inverter of each controller cluster, no cell added,
@@ -50,21 +50,20 @@ change is a script (eco/eco.tcl) on the release 1.1 database, so that make
 still rebuilds release 1.1 bit for bit beside it. Each release has its own
 sign-off configuration: signoff/normanby_arb.toml for release 1.1 and
 signoff/normanby_arb_eco.toml for release 1.2, with the same locked limits
-and a frozen table against release 1.1. On commit 86e0740,
-`signoff run --release` of both configurations in the project's folder
-ended in SIGNOFF PASS with the limits and the records compared (run R18:
-30 and 31 checks passed), equal to the runs of record, R17, whose figures
-are in runs/signoff.csv. runs/r18-release.rst compares the two releases.
-
-The clean-clone run `make signoff SIGNOFF_FLAGS=--release` (R19) is open.
-It rebuilt both layouts bit for bit and passed the own checks of release
-1.1, but stopped on a make recursion in the release 1.2 checks before the
-views of release 1.2 and either sign-off. Commit a2e04fe fixes it, and
-changes no input of the sign-off; the whole clean-clone run, about two
-hours, has not been made again.
+and a frozen table against release 1.1. From a clean clone of 64700df
+with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
+rebuilt both layouts bit for bit, ran the own checks of both, and ended in
+SIGNOFF PASS for both with the limits and the records compared (run R20:
+30 and 31 checks passed, 2 hours). On commit 86e0740, which has the same
+sign-off inputs, `signoff run --release` of both configurations in the
+project's folder had passed too (R18), equal to the runs of record, R17,
+whose figures are in runs/signoff.csv. runs/r18-release.rst compares the
+two releases. A first clean-clone run on 86e0740 (R19) had stopped on a
+make recursion in the release 1.2 checks; commit a2e04fe fixed it without
+touching an input of the sign-off, and 64700df adds records only.
 
 Release 1.1 is commit 3a85f31, signed off in runs R12 to R14, and again in
-R17 and R18 beside release 1.2, on a layout bit for bit the same. Release 1.0 is commit bc214d2, signed off
+R17, R18 and R20 beside release 1.2, on a layout bit for bit the same. Release 1.0 is commit bc214d2, signed off
 in runs R07 to R09 on the layout of R06.
 
 The RTL is frozen at commit afd91d9. Its last functional change is
@@ -142,12 +141,6 @@ them; R18 compared them.
 
 Open, and the weaknesses known:
 
-- The clean-clone sign-off of release 1.2 (R19) did not complete. It
-  stopped on a make recursion in the release 1.2 checks, which the runs in
-  the project's folder had not met because they left the base target
-  empty. Commit a2e04fe fixes it, tried in the clone on the clock report
-  alone (runs/r18-release.rst). The full run from a clean clone of the
-  fixed commit is still to be made.
 - Mutant 14 of the release 1.2 draw (bit 0 of the clk_noc pulse count
   inverted) survives, so release 1.2 has 29 of 30 against the 30 of 30 of
   release 1.1. The capture test added for it catches it when the
@@ -229,10 +222,10 @@ the whole sign-off of both configurations;
 The DRC draws over the windows of the change are made by
 `make eco-drc-draws` and listed by `make eco-drc-windows`.
 
-On a clean clone of commit d1efc16 with an empty HOME, `.ci/run` passed
-its 11 steps in 13 minutes 13 seconds on 15 cores, and on one of commit
-86e0740 in 15 minutes 32 seconds beside the clean build of R19. The
-release 1.2 step (eco-function) took 95 seconds of the latter.
+On a clean clone of commit bacb265 with an empty HOME, `.ci/run` passed
+its 11 steps in 13 minutes 34 seconds on 15 cores, beside the clean build
+of R20; on one of d1efc16, alone, in 13 minutes 13 seconds. The release
+1.2 step (eco-function) took 91 seconds of it.
 
 `make views` writes the hand-off views of the routed block (abstract,
 timing models, constraints, scan chains, spare cells and manifest) into
