@@ -118,13 +118,15 @@ capture test and the power-up allowance of release 1.2 as a patch; the
 constraints of the three modes; the layout through routing, the repair in
 every mode after routing, fill and GDS; the spare cell clusters and the
 decap of release 1.1; the metal-only change of release 1.2 as a script on
-the release 1.1 database; the whole sign-off of both releases; the own
+the release 1.1 database; the whole sign-off of both releases, with the
+release bars from a clean clone (R20); the own
 checks on the final netlist and layout of both (floorplan, scan and spare
 cells with the used spares of release 1.2, clock insertion and skew, pulse
 test with zero delay and with routed delays at SS and FF, the test_mode
 sweep of release 1.2 failing on release 1.1, four-state reset run, scan
 shift and a capture that unloads the new flops, SLVT share, utilization,
-hand-off views, the mask diff), each seen to fail on its bad input; the
+hand-off views, the mask diff by merged GDS geometry of R21), each seen
+to fail on its bad input; the
 hand-off views of both releases (views/ and views/eco) and the
 integration notes ([doc/integration.rst](doc/integration.rst)); the DRC
 windows that hold the changed wires, all 26 drawn; the assertions of every
@@ -144,7 +146,8 @@ Open, and the weaknesses known:
 - Mutant 14 of the release 1.2 draw (bit 0 of the clk_noc pulse count
   inverted) survives, so release 1.2 has 29 of 30 against the 30 of 30 of
   release 1.1. The capture test added for it catches it when the
-  double_pulse control flop starts at 0, but the mutant runs start it at 1.
+  double_pulse control flop starts at 0, but the mutant runs start every
+  register at 1 (R17 and R20 alike).
   Then the mutant gives one pulse where the design gives two, which a good
   design with double_pulse at 0 also gives, and the RTL has no scan chain
   to load that flop (runs/r17-signoff.rst, section 2).
