@@ -41,7 +41,10 @@ EARLY_INPUTS = $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk \
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_prepare.tcl route_gate.tcl decap.tcl) \
                flow/decap_cells.tsv
 ECO_INPUTS   = $(addprefix flow/scripts/,mode_sdc.tcl eco_route.tcl)
-LATE_INPUTS  = $(filter-out $(EARLY_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS),$(wildcard flow/scripts/*.tcl))
+
+# Scripts that only read the finished layout feed no stage
+READ_ONLY    = $(addprefix flow/scripts/,views_lef.tcl views_model.tcl views_sdc.tcl image.tcl write_sdf.tcl)
+LATE_INPUTS  = $(filter-out $(EARLY_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(READ_ONLY),$(wildcard flow/scripts/*.tcl))
 
 EARLY_STAMP = $(FLOW_WORK)/early_inputs.sha256
 LATE_STAMP  = $(FLOW_WORK)/late_inputs.sha256
