@@ -14,6 +14,7 @@ controller=$root/rtl/arb_clock_controller.sv
 sdf=""
 delays=max
 sinks=""
+dfi_period_ps=1110
 
 error() {
   echo "pulse test: $*" >&2
@@ -29,6 +30,7 @@ while [ $# -gt 0 ]; do
     --sdf)        sdf=$2; shift 2 ;;
     --delays)     delays=$2; shift 2 ;;
     --sinks)      sinks=$2; shift 2 ;;
+    --dfi-period-ps) dfi_period_ps=$2; shift 2 ;;
     *)            error "unknown argument $1" ;;
   esac
 done
@@ -39,6 +41,11 @@ if [ -n "$sdf" ]; then
   [ -s "$sinks" ] || error "no sink list ${sinks:-given}"
   case $delays in min|max) ;; *) error "--delays takes min or max, not $delays" ;; esac
 fi
+
+# The half period must be whole ps at the 1 ps time step, so the 7200
+# grade's 1111 ps runs as 1110 ps
+[[ $dfi_period_ps =~ ^[1-9][0-9]*$ ]] && [ $((dfi_period_ps % 2)) -eq 0 ] \
+  || error "--dfi-period-ps takes an even number of ps, not $dfi_period_ps"
 
 rm -rf "$work/src" "$work/files.f" "$work/pulse.log" "$work/timing_checks.tsv" "$work/timing_checks.tsv.raw"
 mkdir -p "$work/src" || error "cannot create $work"
@@ -170,6 +177,7 @@ fi
 # ----------------------------------------------------------------------
 
 log=$work/pulse.log
+defines="$defines"$'\n'"+define+PULSE_DFI_PERIOD_PS=$dfi_period_ps"
 if [ -n "$sdf" ]; then
   printf '%s\n' $sources "$root/tests/pulse/pulse_sdf_tb.sv" $defines > "$work/files.f"
   "$root/tools/simulate.sh" --sdf "$delays" pulse_sdf_tb.dut "$work/src/delays.sdf" \
@@ -229,7 +237,7 @@ if [ -n "$sdf" ] && [ "$status" -eq 0 ]; then
 fi
 
 summary=$(grep -oE 'PULSE RESULT (pass|fail).*' "$log" | tail -n 1)
-grep -E '^PULSE SDF ' "$log" | grep -v 'capture window' | sed 's/^PULSE SDF /pulse test: /'
+grep -E '^PULSE (CLOCK|SDF) ' "$log" | grep -v 'capture window' | sed -E 's/^PULSE (CLOCK|SDF) /pulse test: /'
 case "$timing_failed:$status:$summary" in
   1:0:"PULSE RESULT pass"*)
     echo "pulse test: ${summary#PULSE RESULT }, but timing checks failed, report $work/timing_checks.tsv"

@@ -12,7 +12,7 @@ import sys
 sys.dont_write_bytecode = True
 
 import netlist_sim  # noqa: E402
-from scan_shift import ChainError, scan_width  # noqa: E402
+from scan_shift import DFI_PERIOD_PS, ChainError, dfi_half, scan_width  # noqa: E402
 
 STAGE_1 = "test_mode_sync_stage1"
 STAGE_2 = "test_mode_sync_stage2"
@@ -153,7 +153,7 @@ module scan_capture_tb;
 
   localparam realtime SCAN_PERIOD = 10.0;
   localparam realtime QUIET_TIME  = 20.0;
-  localparam realtime DFI_HALF    = 0.555;
+  localparam realtime DFI_HALF    = {dfi_half};
   localparam realtime NOC_HALF    = 0.5;
   localparam realtime EDGE_MARGIN = 0.1;
 
@@ -255,6 +255,7 @@ module scan_capture_tb;
   endtask
 
   initial begin
+    $display("CAPTURE CLOCK clk_dfi period %0.3f ns", 2.0 * DFI_HALF);
     $readmemb("{stimulus}", stimulus);
     samples = $fopen("{samples}", "w");
 
@@ -283,7 +284,7 @@ def escaped(instance):
     return f"\\{instance} "
 
 
-def write_testbench(path, chains, shifts, loads, counted, watched, stimulus, samples):
+def write_testbench(path, half, chains, shifts, loads, counted, watched, stimulus, samples):
     counters = "\n".join(
         f"  always @(posedge dut.{escaped(instance)}.CLK) if (counting && scan_en) extra_edges[{number}]++;"
         for number, instance in enumerate(counted))
@@ -292,7 +293,7 @@ def write_testbench(path, chains, shifts, loads, counted, watched, stimulus, sam
         for instance in watched)
     with open(path, "w") as handle:
         handle.write(TESTBENCH.format(chains=len(chains), shifts=shifts, loads=loads, controllers=len(counted),
-                                      edge_counters=counters, snapshot=snapshot,
+                                      dfi_half=half, edge_counters=counters, snapshot=snapshot,
                                       stimulus=stimulus, samples=samples))
 
 
@@ -337,6 +338,7 @@ def read_samples(path, loads, controllers, shifts, width):
 # ----------------------------------------------------------------------
 
 def run(args):
+    half = dfi_half(args.dfi_period_ps)
     chains = read_chains(args.chains)
     stages = read_stages(args.used_spares)
     width = scan_width(args.netlist)
@@ -389,7 +391,7 @@ def run(args):
     if os.path.exists(samples):
         os.remove(samples)
     testbench = os.path.join(args.work, "scan_capture_tb.sv")
-    write_testbench(testbench, chains, shifts, len(loads), counted, watched, stimulus, samples)
+    write_testbench(testbench, half, chains, shifts, len(loads), counted, watched, stimulus, samples)
     log = os.path.join(args.work, "scan_capture.log")
     status = netlist_sim.simulate(files + [testbench], "scan_capture_tb", log)
 
@@ -402,6 +404,7 @@ def run(args):
     captures = read_samples(samples, len(loads), len(controllers), shifts, len(chains))
 
     failed = []
+    print(f"scan capture: clk_dfi period {args.dfi_period_ps / 1000:.3f} ns")
     for capture, (load, found) in enumerate(zip(loads, captures), 1):
         unloaded = {number: chain.unloaded([row[len(chains) - 1 - number] for row in found["unload"]])
                     for number, chain in chains.items()}
@@ -477,6 +480,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan_chains.tsv of the layout")
     parser.add_argument("--used-spares", required=True, help="spares in use, with their roles")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--dfi-period-ps", type=int, default=DFI_PERIOD_PS)
     args = parser.parse_args()
     try:
         return run(args)

@@ -20,6 +20,18 @@ class ChainError(Exception):
     pass
 
 
+# The half period must be whole ps at the 1 ps time step, so the 7200
+# grade's 1111 ps runs as 1110 ps
+DFI_PERIOD_PS = 1110
+
+
+def dfi_half(period_ps):
+    """Half the clk_dfi period in ns, as the testbenches write it."""
+    if period_ps <= 0 or period_ps % 2:
+        raise ChainError(f"the clk_dfi period must be an even number of ps, not {period_ps}")
+    return f"{period_ps / 2000:.3f}"
+
+
 # ----------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------
@@ -91,6 +103,7 @@ module scan_shift_tb;
 
   localparam realtime SCAN_PERIOD = 10.0;
   localparam realtime QUIET_TIME  = 20.0;
+  localparam realtime DFI_HALF    = {dfi_half};
 
   logic clk_dfi = 1'b0;
   logic clk_noc = 1'b0;
@@ -117,9 +130,9 @@ module scan_shift_tb;
   );
 
   // PLL clocks run, so the switches can change over
-  always #0.555 clk_dfi = ~clk_dfi;
-  always #0.5   clk_noc = ~clk_noc;
-  always #5.0   pclk    = ~pclk;
+  always #(DFI_HALF) clk_dfi = ~clk_dfi;
+  always #0.5        clk_noc = ~clk_noc;
+  always #5.0        pclk    = ~pclk;
 
   // Chain data
   // sent[c][k] is the bit at scan_in[c] at shift edge k. After edge k the
@@ -137,6 +150,8 @@ module scan_shift_tb;
       mismatches[chain] = 0;
       first[chain] = -1;
     end
+
+    $display("SCAN CLOCK clk_dfi period %0.3f ns", 2.0 * DFI_HALF);
 
     // Functional mode sets the switches to the PLL clocks, then shift
     // selects scan_clk on every chain flop
@@ -183,9 +198,10 @@ endmodule
 """
 
 
-def write_testbench(path, chains):
+def write_testbench(path, chains, half):
     longest = max(length for length, _, _ in chains.values())
     text = TESTBENCH.format(
+        dfi_half=half,
         chains=len(chains),
         shifts=2 * longest + 16,
         lengths=", ".join(str(chains[chain][0]) for chain in sorted(chains)),
@@ -200,6 +216,7 @@ def write_testbench(path, chains):
 # ----------------------------------------------------------------------
 
 def run(args):
+    half = dfi_half(args.dfi_period_ps)
     chains = read_chains(args.chains)
     width = scan_width(args.netlist)
     if width != len(chains):
@@ -208,7 +225,7 @@ def run(args):
     os.makedirs(args.work, exist_ok=True)
     files = netlist_sim.prepare(args.netlist, os.path.join(args.work, "src"))
     testbench = os.path.join(args.work, "scan_shift_tb.sv")
-    write_testbench(testbench, chains)
+    write_testbench(testbench, chains, half)
     log = os.path.join(args.work, "scan_shift.log")
     status = netlist_sim.simulate(files + [testbench], "scan_shift_tb", log)
 
@@ -221,6 +238,7 @@ def run(args):
         return 2
 
     failed = 0
+    print(f"scan shift: clk_dfi period {args.dfi_period_ps / 1000:.3f} ns")
     print(f"{'chain':>5} {'flops':>6} {'latches':>7} {'inverted':>8} {'compared':>8} {'mismatches':>10}")
     for chain, (length, inverted, latches) in sorted(chains.items()):
         match = found[chain]
@@ -241,6 +259,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="scan_chains.tsv of the layout")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--dfi-period-ps", type=int, default=DFI_PERIOD_PS)
     args = parser.parse_args()
     try:
         return run(args)

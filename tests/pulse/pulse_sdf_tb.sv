@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// clk_dfi period of the speed grade, given by the pulse test script
+`ifndef PULSE_DFI_PERIOD_PS
+`define PULSE_DFI_PERIOD_PS 1110
+`endif
+
 // Probes and flop loads of the netlist under test
 `include "pulse_state.svh"
 
@@ -138,7 +143,7 @@ module pulse_sdf_tb;
 
   // Tester timing as in the zero-delay test. The tolerance on each phase
   // is 5% of the PLL period.
-  localparam realtime DFI_HALF     = 0.555;
+  localparam realtime DFI_HALF     = `PULSE_DFI_PERIOD_PS / 2000.0;
   localparam realtime NOC_HALF     = 0.500;
   localparam realtime SCAN_PERIOD  = 10.0;
   localparam realtime SCAN_HIGH    = 5.0;
@@ -356,6 +361,7 @@ module pulse_sdf_tb;
 
   initial begin
     clear();
+    $display("PULSE CLOCK clk_dfi period %0.3f ns, clk_noc period %0.3f ns", 2.0 * DFI_HALF, 2.0 * NOC_HALF);
     $display("PULSE SDF sinks clk_dfi=%0d clk_noc=%0d", DFI_SINKS, NOC_SINKS);
 
     // Power-up in functional mode. The select flops and the tree are

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// clk_dfi period of the speed grade, given by the pulse test script
+`ifndef PULSE_DFI_PERIOD_PS
+`define PULSE_DFI_PERIOD_PS 1110
+`endif
+
 // Internal probes
 // The defaults are the RTL names. A netlist run includes its own
 // definitions, which probe the pulse gate cells and force the input pins
@@ -145,7 +150,7 @@ module pulse_tb;
   // Every scan_en change and every trigger edge is followed by 20 ns with
   // scan_clk low, which covers the switch changeover (five PLL cycles) and
   // the return of the pulse counter to idle (three more).
-  localparam realtime DFI_HALF     = 0.555;
+  localparam realtime DFI_HALF     = `PULSE_DFI_PERIOD_PS / 2000.0;
   localparam realtime NOC_HALF     = 0.500;
   localparam realtime SCAN_PERIOD  = 10.0;
   localparam realtime SCAN_HIGH    = 5.0;
@@ -361,6 +366,8 @@ module pulse_tb;
   // Sequence
   // ------------------------------------------------------------------
   initial begin
+    $display("PULSE CLOCK clk_dfi period %0.3f ns, clk_noc period %0.3f ns", 2.0 * DFI_HALF, 2.0 * NOC_HALF);
+
     // Power-up in functional mode, select flops unknown, scan_clk low
     expect_pll(20.0, "does not follow its PLL clock after power-up");
 
