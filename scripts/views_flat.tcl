@@ -23,6 +23,10 @@ foreach path [concat $::env(VIEWS_DEF) $::env(VIEWS_SPEF) $::env(VIEWS_LEFS) $::
 
 set mode   $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
+set constraints constraints
+if {[info exists ::env(VIEWS_CONSTRAINTS)] && $::env(VIEWS_CONSTRAINTS) ne ""} {
+  set constraints $::env(VIEWS_CONSTRAINTS)
+}
 file delete $::env(VIEWS_TABLE)
 
 # ----------------------------------------------------------------------
@@ -40,7 +44,7 @@ read_def $::env(VIEWS_DEF)
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(VIEWS_ROOT)
-read_sdc constraints/$mode.sdc
+read_sdc $constraints/$mode.sdc
 cd $here
 
 read_spef $::env(VIEWS_SPEF)

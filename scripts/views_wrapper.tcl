@@ -21,6 +21,10 @@ foreach path [list $::env(VIEWS_MODEL) $::env(VIEWS_NETLIST) $::env(VIEWS_DRIVER
 
 set mode   $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
+set constraints constraints
+if {[info exists ::env(VIEWS_CONSTRAINTS)] && $::env(VIEWS_CONSTRAINTS) ne ""} {
+  set constraints $::env(VIEWS_CONSTRAINTS)
+}
 file delete $::env(VIEWS_TABLE)
 
 # ----------------------------------------------------------------------
@@ -143,7 +147,7 @@ proc get_lib_cells {args} {
 
 set here [pwd]
 cd $::env(VIEWS_ROOT)
-views_source constraints/$mode.sdc
+views_source $constraints/$mode.sdc
 cd $here
 
 set_propagated_clock [all_clocks]
