@@ -19,6 +19,9 @@ include scripts/views.mk
 include tools/views.mk
 include eco/eco.mk
 include tools/eco.mk
+include grade/grade.mk
+include grade/checks.mk
+include grade/views.mk
 
 # ----------------------------------------------------------------------
 # Function
@@ -67,12 +70,14 @@ final-checks: final
 REBUILT_VIEWS = $(BUILD)/views/rebuilt
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 first, then release 1.2, the metal-only change on it
+# Release 1.1 first, then release 1.2, the metal-only change on it, then
+# the 8000 grade of the release 1.2 layout
 ECO_SIGNOFF_CFG = signoff/$(DESIGN)_eco.toml
 
-signoff: final-checks eco-final-checks
+signoff: final-checks eco-final-checks grade-checks
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	signoff run $(ECO_SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
+	signoff run $(GRADE_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/grade
 
 clean:
 	rm -rf $(BUILD)/*

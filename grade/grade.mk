@@ -7,7 +7,8 @@ GRADE_WORK    := build/grade
 GRADE_SDC_DIR := constraints/$(GRADE)
 GRADE_CFG     := signoff/$(DESIGN)_$(GRADE).toml
 
-.PHONY: grade-sdc grade-sdc-check grade-sdc-bad grade-timing grade-timing-bad grade-function grade-checks
+.PHONY: grade-sdc grade-sdc-check grade-sdc-bad grade-timing grade-timing-bad grade-identity-bad grade-function \
+        grade-checks
 
 # ----------------------------------------------------------------------
 # Constraints
@@ -96,6 +97,38 @@ grade-timing-bad: $(GRADE_TIMING_RUNS)
 	  $(PYTHON) scripts/grade_timing.py --runs $(GRADE_TIMING_BAD) --grade $(GRADE)
 
 # ----------------------------------------------------------------------
+# Same layout as release 1.2
+# ----------------------------------------------------------------------
+
+# The grade's DEF, netlist, parasitics and GDS (its dates cleared) must be
+# those of release 1.2 as signed off in run R20, whose checksums
+# grade/release_1.2.sha256 holds. The sign-off refuses a frozen table
+# whose start is the judged layout itself, so this check shows it.
+GRADE_IDENTITY = $(GRADE_WORK)/identity
+GRADE_RELEASE  = grade/release_1.2.sha256
+
+.PHONY: grade-identity
+
+grade-identity: $(ECO_FINAL_DEF) $(GRADE_RELEASE)
+	rm -rf $(GRADE_IDENTITY) && mkdir -p $(GRADE_IDENTITY)
+	ln -s $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(GRADE_IDENTITY)/
+	$(PYTHON) scripts/views_files.py gds $(ECO_RESULTS)/6_final.gds $(GRADE_IDENTITY)/6_final.gds
+	cd $(GRADE_IDENTITY) && sha256sum --check --strict $(CURDIR)/$(GRADE_RELEASE)
+
+# A copy of the DEF with one net renamed must fail
+GRADE_IDENTITY_BAD = $(GRADE_WORK)/identity_bad
+
+grade-identity-bad: grade-identity
+	rm -rf $(GRADE_IDENTITY_BAD) && mkdir -p $(GRADE_IDENTITY_BAD)
+	cp -P $(GRADE_IDENTITY)/6_final.v $(GRADE_IDENTITY)/6_final.spef $(GRADE_IDENTITY)/6_final.gds \
+	  $(GRADE_IDENTITY_BAD)/
+	sed '0,/^    - test_mode /s//    - test_mode_x /' $(ECO_RESULTS)/6_final.def > $(GRADE_IDENTITY_BAD)/6_final.def
+	! cmp -s $(ECO_RESULTS)/6_final.def $(GRADE_IDENTITY_BAD)/6_final.def
+	cd $(GRADE_IDENTITY_BAD) && { sha256sum --check --strict $(CURDIR)/$(GRADE_RELEASE) > check.txt 2>&1; \
+	  test $$? -eq 1; } && cat check.txt && grep -q '^6_final.def: FAILED' check.txt \
+	  && test $$(grep -c ': OK$$' check.txt) -eq 3
+
+# ----------------------------------------------------------------------
 # Function at the grade
 # ----------------------------------------------------------------------
 
@@ -112,6 +145,7 @@ grade-function: $(ECO_STAMP)
 GRADE_REBUILT_VIEWS = $(GRADE_WORK)/views/rebuilt
 
 grade-checks: $(ECO_FINAL_DEF)
+	$(ECO_SUBMAKE) grade-identity grade-identity-bad
 	$(ECO_SUBMAKE) grade-sdc-check grade-sdc-bad
 	$(ECO_SUBMAKE) -j3 grade-timing
 	$(ECO_SUBMAKE) grade-timing-bad

@@ -34,6 +34,11 @@ step function make function
 # The same for release 1.2, on the patched copy
 step eco-function make eco-function
 
+# The 8000 grade: its constraints from the 7200 source with their bad
+# cases, then its lock, design and bench at clk_dfi 1.000 ns
+step grade-sdc make grade-sdc-check grade-sdc-bad
+step grade-function make grade-function
+
 # Layout through global placement, with its own checks
 step place make place
 step place-checks make place-checks

@@ -76,12 +76,40 @@ def unit(pin):
     return ".".join(re.sub(r"\[\d+\]", "[*]", part) for part in parts[:-1])
 
 
-def expected_change(name, grade):
+# The clock whose period, or whose period as a bound, each class follows.
+# Half-cycle classes, lockup latches and the pairs of clocks without a
+# bound have no entry and are read by hand.
+CLASS_CLOCKS = [
+    (r"^async:(rst_noc_n|test_trigger|scan_in\*)$", "clk_noc"),
+    (r"^async:(rst_dfi_n|presetn)$", "clk_dfi"),
+    (r"^port:ingress_(in|out)$", "clk_noc"),
+    (r"^port:egress_(in|out)$", "clk_dfi"),
+    (r"^port:(apb_in|apb_out|scan_out)$", "pclk"),
+    (r"^(pulse_gate|test_mode_sync_stage[12]):noc", "clk_noc"),
+    (r"^(pulse_gate|test_mode_sync_stage[12]):dfi", "clk_dfi"),
+    (r"^clock:(clk_noc>clk_dfi|clk_dfi>clk_noc|scan_clk>clk_noc|scan_clk>clk_dfi|clk_noc>scan_clk)$", "clk_noc"),
+    (r"^clock:(pclk>clk_dfi|clk_dfi>pclk|clk_dfi>scan_clk)$", "clk_dfi"),
+]
+
+
+def expected_change(name, grade, mode):
     """Setup change in ps of a class from 7200 to the grade, or None"""
+    if mode == "shift":
+        # scan_clk drives every tree, so only the bounds of the asynchronous
+        # inputs follow the PLL clocks
+        if re.match(r"^async:(rst_noc_n|rst_dfi_n|presetn|test_trigger)$", name):
+            pass
+        elif re.match(r"^(clock|fall_from|fall_to):|^lockup$", name):
+            return None
+        else:
+            return 0.0
     match = re.match(r"^clock:(\w+)>(\w+)$", name)
     if match and match.group(1) == match.group(2):
         clock = match.group(1)
         return PERIODS[grade][clock] - PERIODS[BASE][clock]
+    for pattern, clock in CLASS_CLOCKS:
+        if re.match(pattern, name):
+            return PERIODS[grade][clock] - PERIODS[BASE][clock]
     return None
 
 
@@ -127,7 +155,7 @@ def main():
                 change = None
                 if slack_base is not None and slack_grade is not None:
                     change = slack_grade - slack_base
-                expected = expected_change(name, args.grade) if check == "setup" else 0.0
+                expected = expected_change(name, args.grade, mode) if check == "setup" else 0.0
                 flag = ""
                 if change is None:
                     flag = "  <- found in one grade only"
