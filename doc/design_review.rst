@@ -21,6 +21,13 @@ controller built from spare cells, was reviewed like the plan, in one
 review against the requirements, the plan and the controller as built. Its
 findings are in section 4.
 
+The 8000 speed grade of release 1.3, the release 1.2 layout signed off a
+second time at clk_dfi 1.000 ns, was reviewed before work started. The
+review read the requirements, the plan, the constraints, the testbench's
+clocking and rate measurement, the register defaults, the sign-off
+configurations and the run records, and ran nothing. Its findings are in
+section 5.
+
 A row stays open until the test or run that covers it exists and passes.
 Run names are those of the testbench (Block, section 17.1).
 
@@ -326,3 +333,130 @@ The minor points below were taken into the change as they were raised:
 * The pulse test steps the phase of the test_mode change finer than the
   gate's setup window, and includes the phase of runs R06 and R11
   (Block 16).
+
+====================
+5 Release 1.3 review
+====================
+
+The grade changes no cell or wire, so its review covers the clocks, the
+constraints, the testbench's clocking and the register defaults. It
+confirmed from the release 1.2 slack that the layout is expected to meet
+the grade at SS with no multicycle path, and it checked the latency of 9
+cycles, the reopen bound after a flush, the register field widths at the
+grade's values, the decap derivation and that hold and shift do not move.
+The grade is timed first on the released layout (R22). It is then signed
+off with --record (R23), with --release in the project folder (R24) and
+with make signoff in a clean clone (R25), all in the run record of release
+1.3. The review's findings, SG-1 and SG-2, and the two that run R22 found,
+SG-3 and SG-4, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SG-1
+     - Both PLLs run at 1.0 GHz, with the fabric PLL 0.1% slow. A lane then
+       takes at most 999 descriptors per 1,000 clk_dfi cycles and its FIFO
+       runs empty, so each PC gets at most 499.5 requests per 1,000 cycles,
+       with no surplus to make up a slot lost to a refresh or an egN_ready
+       stall. The testbench fixes clk_noc at 1.0 ns, so at the grade its
+       lane window never sees igL_ready low and measures the equal case
+       only.
+     - serious
+     - clk_noc is never slower than clk_dfi. The fabric PLL runs at 1.005
+       GHz for the grade, so a down-spread of up to 0.5% keeps clk_noc at
+       or above clk_dfi, but for 25 ppm at the bottom of a full spread,
+       which the lane FIFOs cover. The grade is timed with clk_noc at 0.995
+       ns in func and capture. The clocks stay asynchronous, with the phase
+       walking at the 5 MHz beat, and a chip that locks the PLLs at 1:1
+       must first derive the synchronizers' MTBF at a fixed phase (Block
+       18.1, Interface 8.1).
+     - the grade's testbench runs at clk_dfi 1.000 ns in its sign-off
+       (R23). The testbench keeps clk_noc at 1.0 ns, within the sign-off's
+       1% of the 0.995 ns described, so the lane rate measured is the
+       equal-clock case, as the run record of release 1.3 states. The
+       Integration Notes carry the clk_noc condition.
+     - passed
+   * - SG-2
+     - The register reset values are the 7200 grade's cycle counts. At
+       1.000 ns the default t_rfcpb of 144 cycles is 144 ns against the
+       memory's 160 ns, and t_rtw, t_wtr_s, t_wtr_l and t_sid are about 10%
+       short in time. CTRL.enable resets to 1, so after power-up, or after
+       presetn alone with traffic running, requests flow with these values
+       until the registers are written, and a read can reach a refreshing
+       bank early.
+     - serious
+     - One GDS keeps one set of reset values. The grade's register values
+       are each derived from the memory's time in ns, rounded up to whole
+       cycles at 1.000 ns, and ref_interval rounded down. Two integration
+       rules hold requests back until the grade's values are in the clk_dfi
+       copy, after power-up and after presetn, which is asserted only with
+       the other resets as at power-up or with the block empty and traffic
+       held (Interface 8.2, 8.3).
+     - the grade's register table (Interface 8.2), and the two rules
+       (Interface 8.3) in the Integration Notes
+     - passed
+   * - SG-3
+     - Found by run R22, not by the review. A scan chain passes from the
+       clk_noc tree to the pclk tree through a lockup latch, and in func
+       the path from the latch to the scan input of the next flop is timed
+       as a synchronous path. At 1.000 ns the clk_noc edges line up with
+       those of pclk and give a half cycle (+309 ps at SS). At 0.995 ns
+       the timer finds a falling clk_noc edge 2.5 ps before a pclk edge,
+       and the released layout missed by 189 ps at SS, 135 ps at TT and
+       108 ps at FF.
+     - serious
+     - The two clocks are asynchronous and the path is used only in
+       shift, so the grade's func constraints bound clk_noc to pclk like
+       the other crossings (0.995 ns, no hold check). The 7200
+       constraints, where the path meets as a half cycle, stay as they
+       are (Block 18.3).
+     - the grade's timing by path class, which meets in every class, and
+       its sign-off timing, which passes in every mode and corner (R23)
+     - passed
+   * - SG-4
+     - Found by run R22, not by the review. The release 1.2 testbench's
+       capture with a trigger ends its capture window at a clk_dfi edge,
+       and its lane monitor counts an offer that is still driven at the
+       next clk_noc edge as taken, although test_mode is still high and
+       the lane's clock is stopped. Where that edge comes before the
+       driver's next falling edge, one descriptor is never sent again and
+       the stalls run fails. At 1.000 ns against the bench's 1.0 ns
+       clk_noc the phases are fixed and the run with seed 1 fails. At
+       1.111 ns seed 1 passes, but 13 of 24 seeds of the same run fail,
+       with this or a second signature (not every egress port offering
+       when shift mode begins).
+     - serious
+     - None in this release. The testbench and its release 1.2 patch are
+       locked, so the failing runs are listed in tb/pending and the
+       grade's bench, coverage, mutant and netlist runs of the stalls test
+       stay open. The design took nothing: igL_ready stayed high and the
+       clk_noc tree had no edge.
+     - the grade's sign-off (R23), and the seed sweep of the run record
+       of release 1.3
+     - open
+
+The minor points below were taken into the grade as they were raised:
+
+* The crossings' set_max_delay bounds are literal periods in the func,
+  capture and asynchronous constraints, so the grade's constraints set the
+  bounds of 1.111 ns to 1.000 ns and those of 1.000 ns to 0.995 ns (Block
+  18.3). The first timing of the released layout at the grade uses them
+  (R22).
+* The pulse tests, their test_mode sweep and the scan capture held the
+  7200 clk_dfi period as a constant, so they take it as a parameter (Block
+  18.4).
+* Every flop resets synchronously, so the grade adds no recovery or
+  removal check (Block 11.1, 18.3).
+* Power at TT and IR drop follow the constraints' periods in the sign-off,
+  with each RAM still counted at the locked 1.0 mW. Leakage does not
+  depend on the period (Block 18.5).
+* The Liberty timing models hold no period, so the grade's hand-off views
+  are its constraints and a manifest of the layout views that both grades
+  use (Block 18.4).

@@ -889,3 +889,149 @@ The limits known in this release are listed below:
   (section 8.3).
 * Release 1.2 used six spares of the two controller clusters (section
   10.5). The other clusters have not been used.
+
+===================
+12 Speed grade 8000
+===================
+
+Release 1.3 signs off the release 1.2 layout a second time, as the 8000
+grade for HBM3 stacks at 8.0 Gb/s (Block Specification, section 18). The
+GDS, abstract, timing models, netlist and parasitics are those of release
+1.2 and serve both grades. The grade's own views are its constraints of
+each mode and corner in views/8000, with a manifest that names the shared
+views by checksum. The figures below come from the grade's sign-off of run
+R23 unless a row names another run.
+
+12.1 Clocks
+-----------
+
+The clocks of the grade are listed below.
+
+=========  ======================  ===============================================
+Clock      Period                  Condition
+=========  ======================  ===============================================
+clk_dfi    1.000 ns (1.0 GHz)      PHY PLL at one eighth of the 8.0 Gb/s pin rate
+clk_noc    0.995 ns (1.005 GHz)    fabric PLL, never slower than clk_dfi, with a
+                                   down-spread of at most 0.5%
+pclk       10 ns (100 MHz)         as at 7200
+scan_clk   10 ns (100 MHz)         as at 7200
+=========  ======================  ===============================================
+
+A lane takes at most one descriptor per clk_noc cycle and must sustain one
+per clk_dfi cycle, so the top must keep clk_noc at or above clk_dfi. A full
+0.5% down-spread takes 1.005 GHz to 0.999975 GHz, 25 ppm below clk_dfi for
+the bottom of the spread, which the lane FIFOs cover. The two clocks are
+asynchronous. A chip that locks the two PLLs at exactly 1:1 must first
+derive the synchronizers' MTBF at a fixed phase and 1.000 ns.
+
+The testbench runs clk_noc at 1.0 ns, within the sign-off's 1% of the
+0.995 ns described, so the lane rate of 1,000 per 1,000 cycles that it
+measures at the grade is the case of equal clocks only. It does not
+measure the rate with clk_noc above clk_dfi, nor the shortfall below it.
+
+12.2 Budgets and slack
+----------------------
+
+The port budgets of section 5 hold unchanged in ps, so the egress paths
+lose the whole 111 ps of the shorter period. The worst port-path slacks at
+the grade are listed below, from the flat timing of the grade's views check
+(setup at SS, hold at FF, func mode, run R22 after the added bound).
+
+=====================================  ========  ===========  ===========  ==========
+Ports                                  Clock     Outside max  Setup slack  Hold slack
+                                                 (ps)         (ps)         (ps)
+=====================================  ========  ===========  ===========  ==========
+igL_valid, igL_desc                    clk_noc   550          +138.8       +33.9
+igL_ready                              clk_noc   500          +288.9       +57.5
+egN_ready                              clk_dfi   450          +15.0        +24.8
+egN_valid, egN_desc, egN_refresh       clk_dfi   400          +282.6       +54.8
+APB inputs                             pclk      4,500        +4,468.5     +20.3
+apb_rdata, apb_ready, apb_slverr, irq  pclk      4,500        +5,200.2     +54.5
+=====================================  ========  ===========  ===========  ==========
+
+The asynchronous inputs of section 5.4 are bounded at the grade to 995 ps
+(rst_noc_n, test_trigger, scan_in outside shift) and 1,000 ps (rst_dfi_n,
+presetn). The worst slack of each mode and corner in the grade's sign-off
+is listed below in ps, with that of release 1.2 at 7200 (run R18) beside
+it.
+
+=======  ======  ============  ============  ===========  ===========
+Mode     Corner  Setup, 8000   Setup, 7200   Hold, 8000   Hold, 7200
+=======  ======  ============  ============  ===========  ===========
+func     SS      +16.0         +127.0        +47.3        +47.3
+func     TT      +171.3        +237.7        +27.0        +27.0
+func     FF      +252.3        +284.4        +12.4        +12.4
+shift    SS      +750.9        +755.9        +47.3        +47.3
+shift    TT      +831.9        +836.9        +27.0        +27.0
+shift    FF      +874.9        +879.9        +12.4        +12.4
+capture  SS      +16.0         +127.0        +47.3        +47.3
+capture  TT      +171.3        +237.7        +27.0        +27.0
+capture  FF      +252.3        +284.4        +12.4        +12.4
+=======  ======  ============  ============  ===========  ===========
+
+Setup in func and capture is set by clk_dfi at every corner. In shift the
+worst path is a bound of the switch's clk_noc side, which loses the 5 ps of
+the shorter clk_noc period. Hold does not depend on the fast clocks'
+periods and did not move.
+
+The grade's func constraints bound one more crossing than those of 7200:
+the scan chain's passage from the clk_noc tree to the pclk tree, from a
+lockup latch to the scan input of the pclk reset synchronizer, at 995 ps
+with no hold check. At 7200 that path is timed as a half cycle (Block
+Specification, section 18.3). A top that times the block flat at the grade
+must use the grade's constraints.
+
+12.3 Power and drop
+-------------------
+
+The grade's power and static drop are listed below, with the workload run
+at TT at the grade's periods and each RAM counted at 1.0 mW.
+
+==========================  ============================================  =====
+Figure                      Value                                         Run
+==========================  ============================================  =====
+Power, total                99.4 mW on the workload at TT (91.9 at 7200)  R23
+Drop on VDD                 1.36% (9.49 mV), worst at the queue RAM of    R23
+                            PC 3 (80.152, 11.808)
+Drop on VSS                 1.34% (9.41 mV), worst at the queue RAM of    R23
+                            PC 1 (40.138, 11.040)
+==========================  ============================================  =====
+
+Leakage, insertion delay, skew, the SLVT share and utilization are those
+of the shared layout and do not depend on the period (sections 4.2 and
+8.2): insertion at most 276.0 ps and skew 31.4 ps (run R16), SLVT 2.42%,
+and leakage 1.80 mW at SS (run R11).
+
+12.4 Register values and rules
+------------------------------
+
+The registers reset to the 7200 grade's cycle counts. At the grade the top
+writes TURNAROUND with 0x050E0709 (t_rtw 9, t_wtr_s 7, t_wtr_l 14, t_sid 5)
+and REFRESH with 0x80A0003D (ref_interval 61, t_rfcpb 160), each derived
+from the memory's times in the Interface Specification, section 8.2. The
+other registers keep their reset values.
+
+The top must keep the two rules of the Interface Specification, section
+8.3:
+
+1. After power-up the fabric offers no request until TURNAROUND and
+   REFRESH hold the grade's values in the clk_dfi copy, and the first
+   request comes at least 240 ns after the access phase of the later of
+   the two writes.
+2. presetn is asserted only together with rst_dfi_n and rst_noc_n as at
+   power-up, after which rule 1 applies again, or once every request that
+   the fabric has offered has left the block, with traffic held until
+   rule 1 allows it after the registers have been written again.
+
+12.5 Verification at the grade
+------------------------------
+
+The grade's sign-off (R23) is open. Every check of timing, layout, decks,
+crossings, equivalence, power and drop passed, and 17 of the 18 checks of
+the bench. The stalls run fails at 1.000 ns for a fault of the release 1.2
+testbench, which is locked: its capture with a trigger counts an offer as
+taken after the capture window while the lane's clock is still stopped, so
+one descriptor is never sent again (run record of R22, section 4). The
+design took nothing. Coverage, mutants and the netlist runs of that test
+rest on it and are open too. The same run fails at 1.111 ns for 13 of 24
+seeds, while the seed that the 7200 sign-off uses passes.

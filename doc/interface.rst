@@ -468,3 +468,127 @@ spare_dfi_02    clk_dfi     0      1   stage 2, QN is test_mode_synced
 spare_noc_01    clk_noc     1      0   synchronizer stage 1
 spare_noc_02    clk_noc     0      1   stage 2, QN is test_mode_synced
 ==============  ==========  =====  ==  ==================================
+
+==================
+8 Speed grade 8000
+==================
+
+8.1 Clocks
+----------
+
+Release 1.3 adds the 8000 grade, in which the block serves HBM3 stacks at
+8.0 Gb/s. Its ports, transfers and register map are those of the sections
+above, whose clock rates are the 7200 grade's. At the 8000 grade the
+clocks are those listed below.
+
+==========  =====================  ==============================================
+Name        Frequency              Description
+==========  =====================  ==============================================
+clk_dfi     1.0 GHz (1.000 ns)     clock from the PHY PLL
+clk_noc     1.005 GHz (0.995 ns)   clock from the fabric PLL, with a down-spread
+                                   of at most 0.5%
+pclk        100 MHz (10 ns)        APB clock
+scan_clk    100 MHz (10 ns)        tester clock, held low in functional mode
+==========  =====================  ==============================================
+
+clk_noc must never be slower than clk_dfi. A lane sustains one descriptor
+per clk_dfi cycle only while it can take one in every clk_noc cycle, and a
+lane that falls behind has no surplus to make up a lost slot. The fabric
+PLL at 1.005 GHz meets this with a down-spread of up to 0.5%, but for a
+dip of 25 ppm at the bottom of a full spread, which the lane FIFOs cover.
+The two clocks are asynchronous. A chip that locks the two PLLs at exactly
+1:1 must first derive the synchronizers' MTBF at a fixed phase and
+1.000 ns (Normanby-ARB Block Specification, section 18.1).
+
+The reset and reopen bounds of section 6 hold at the grade. The slowest
+flush of section 6.3 takes 11 x 1.000 ns + 13 x 0.995 ns = 23.9 ns, or 25
+clk_noc cycles, against the bound of 32.
+
+8.2 Register values
+-------------------
+
+The register reset values are the 7200 grade's cycle counts. At the 8000
+grade each timing field is derived from the memory's time in ns and rounded
+up to whole clk_dfi cycles at 1.000 ns. The memory's times are those behind
+the reset values, which are the 7200 counts at 1.111 ns, with t_rfcpb at
+160 ns. ref_interval is the longest interval between due counts, so it is
+rounded down, because a value rounded up would refresh every bank too
+slowly. The other fields are counts or policy rather than memory times and
+keep their reset values. The values of both grades are listed below.
+
+===========  ===============  ==============  ==============  ===============
+Register     Field            Memory (ns)     7200 (reset)    8000
+===========  ===============  ==============  ==============  ===============
+CTRL         enable                           1               reset value
+TURNAROUND   t_rtw            8.89 minimum    8 (8.89 ns)     9 (9.00 ns)
+TURNAROUND   t_wtr_s          6.67 minimum    6 (6.67 ns)     7 (7.00 ns)
+TURNAROUND   t_wtr_l          13.33 minimum   12 (13.33 ns)   14 (14.00 ns)
+TURNAROUND   t_sid            4.44 minimum    4 (4.44 ns)     5 (5.00 ns)
+REFRESH      ref_interval     61.1 maximum    55 (61.1 ns)    61 (61.0 ns)
+REFRESH      t_rfcpb          160 minimum     144 (160.0 ns)  160 (160.0 ns)
+REFRESH      postpone_limit                   8               reset value
+MODE         wm_low                           4               reset value
+MODE         wm_high                          16              reset value
+MODE         sid_burst                        8               reset value
+STARVE       starve_limit                     128             reset value
+IRQ_MASK     mask                             0               reset value
+===========  ===============  ==============  ==============  ===============
+
+Every value fits its field. The TURNAROUND fields are 6 bits wide and hold
+at most 63, and ref_interval and t_rfcpb are 10 bits wide and hold at most
+1,023. At 1.000 ns the reset values of the spacing fields and of t_rfcpb
+are about 10% short in time, while the reset ref_interval of 55 cycles
+(55 ns) refreshes more often than needed. The two registers that change are
+written as the words below.
+
+===========  =======  ============  ============
+Register     Address  Reset         8000
+===========  =======  ============  ============
+TURNAROUND   0x004    0x040C0608    0x050E0709
+REFRESH      0x008    0x80900037    0x80A0003D
+===========  =======  ============  ============
+
+With these values the waiting-time bounds of the Normanby-ARB Block
+Specification, section 6.5, are as follows.
+
+=================================================  ==============================  ==============================
+Case                                               7200                            8000
+=================================================  ==============================  ==============================
+One write among a read stream, or one read among   128 + 12 + 32 = 172 cycles      128 + 14 + 32 = 174 cycles
+writes above wm_high                               (191.1 ns)                      (174 ns)
+One read to stack ID 1 among a stack ID 0 stream   2 x 8 + 4 + 32 = 52 cycles      2 x 8 + 5 + 32 = 53 cycles
+                                                   (57.8 ns)                       (53 ns)
+=================================================  ==============================  ==============================
+
+8.3 Integration rules
+---------------------
+
+CTRL.enable resets to 1, so picks and refreshes start with the reset
+values as soon as the registers are first copied to clk_dfi. At the 8000
+grade the top must keep the two rules below, so that no request leaves
+with the 7200 counts.
+
+1. After power-up the fabric offers no request until TURNAROUND and
+   REFRESH hold the grade's values in the clk_dfi copy. A write reaches
+   the copy within eight pclk cycles after its access phase (section 4.2).
+   A refresh that transferred before the new values arrived keeps the
+   blocking time of 144 cycles, so the first request is offered no earlier
+   than 240 ns after the access phase of the later of the two writes (80 ns
+   for the copy and 160 ns for t_rfcpb).
+2. presetn is asserted only in one of the two ways below.
+
+   * Together with rst_dfi_n and rst_noc_n as at power-up (section 6.1),
+     after which rule 1 applies again.
+   * When every request that the fabric has offered has left the block.
+     The fabric then offers none from before presetn falls until rule 1
+     allows requests again, after the registers have been written anew.
+
+presetn returns the registers to their reset values, and the pclk side
+sends them to clk_dfi in a fresh snapshot as soon as presetn ends, before
+any write can be made. The clk_dfi copy takes that snapshot at once, so
+every request then in the block leaves with the 7200 counts. Asserting
+rst_dfi_n with presetn does not avoid this by itself. The clk_dfi side
+then waits for a snapshot after its reset, but that snapshot carries the
+reset values too, and each lane keeps what its FIFO holds unless rst_noc_n
+overlaps long enough to flush it (section 6.3). The rule covers presetn
+held low for a change of test_mode (section 7.3) as well.

@@ -1112,3 +1112,190 @@ latency_cycles         ingress to egress latency as defined in section 4.1,  at 
 The throughput targets sit exactly at the bus's own limits. The bus hold of
 2 allows 500 transfers per 1,000 cycles, and a lane that alternates its two
 PCs feeds 500 to each.
+
+===================
+18 Speed grade 8000
+===================
+
+18.1 Clocks
+-----------
+
+Release 1.3 adds a second speed grade, 8000, for HBM3 stacks at 8.0 Gb/s,
+with clk_dfi at one eighth of the pin rate. The grade of the earlier
+sections, with clk_dfi at 900 MHz, is the 7200 grade. Both grades are the
+release 1.2 layout with release 1.2's function. Wherever the earlier
+sections give 900 MHz or 1.111 ns for clk_dfi and 1.0 GHz or 1.0 ns for
+clk_noc, they describe the 7200 grade.
+
+clk_dfi and clk_noc are timed at the grade's periods in func and capture,
+and pclk and scan_clk stay at 10 ns. The clocks of the two grades are
+listed below.
+
+========  ===================  =====================  ======================
+Clock     7200 grade           8000 grade             Source
+========  ===================  =====================  ======================
+clk_dfi   900 MHz (1.111 ns)   1.0 GHz (1.000 ns)     PHY PLL
+clk_noc   1.0 GHz (1.000 ns)   1.005 GHz (0.995 ns)   fabric PLL
+pclk      100 MHz (10 ns)      100 MHz (10 ns)        APB
+scan_clk  100 MHz (10 ns)      100 MHz (10 ns)        tester
+========  ===================  =====================  ======================
+
+A lane must take one request per clk_dfi cycle to hold the ingress rate of
+section 1, and it takes at most one per clk_noc cycle. clk_noc must
+therefore never be slower than clk_dfi. With the fabric PLL only 0.1% slow,
+a lane takes at most 999 descriptors per 1,000 clk_dfi cycles and its FIFO
+runs empty. Each PC then gets at most 499.5 requests per 1,000 cycles, with
+no surplus to make up a slot lost to a refresh or an egN_ready stall. For
+this grade the fabric PLL therefore runs at 1.005 GHz, and the block is
+timed with clk_noc at 0.995 ns. A down-spread of up to 0.5% then keeps
+clk_noc at or above clk_dfi, except at the very bottom of a full spread,
+where it is 25 ppm below (0.999975 GHz). Its mean over the spread stays
+about 0.25% above clk_dfi, so a lane FIFO that the fabric keeps full covers
+that short dip.
+
+A faster grade would need clk_dfi above 1.0 GHz, and a fabric at 1.0 GHz
+cannot offer a lane one request in every cycle of such a clock. 8000 is
+therefore the fastest grade of the block.
+
+clk_dfi and clk_noc stay asynchronous. Their nominal frequencies differ by
+5 MHz, so the phase between them walks through a whole cycle every 200 ns
+and the synchronizers of section 12 see no fixed sampling phase. A chip
+that locks the two PLLs at exactly 1:1 must first derive the
+synchronizers' MTBF at a fixed phase and 1.000 ns.
+
+18.2 Rates and registers
+------------------------
+
+The targets of section 1 hold at the grade in clk_dfi cycles, so each PC
+carries one data request every two cycles (500 million per second) and
+each lane takes one descriptor every cycle. In the pipeline of section 4.1
+a clk_noc cycle counts as 0.995 clk_dfi cycles. The sum is then 8.995
+cycles and still rounds to 9, or 10 when the first synchronizer stage goes
+metastable, against the limit of 12.
+
+The four-entry release queue of section 7 is still enough at the grade's
+values. A bank is blocked for about 166 cycles (t_rfcpb of 160 plus the
+issue-to-transfer time), and a refresh falls due every 61 cycles, so at
+most three banks are blocked at once.
+
+The registers reset to the 7200 grade's cycle counts, because one layout
+holds one set of reset values. The grade's register values, the bounds of
+section 6.5 with those values, and the rules for programming them before
+traffic are given in the Normanby-ARB Interface Specification, section 8.
+
+18.3 Timing
+-----------
+
+The timing targets of section 14.1 and the insertion delay and skew of
+section 14.3 apply unchanged. The port budgets of section 14.2 keep their
+outside delays in ps, so the time left inside the block shrinks by the whole
+change of period. They are listed below for the grade.
+
+=====================================  ========  ===========  ============  ===========
+Ports                                  Clock     Period (ps)  Outside (ps)  Inside (ps)
+=====================================  ========  ===========  ============  ===========
+igL_valid, igL_desc                    clk_noc   995          550           415
+igL_ready                              clk_noc   995          500           465
+egN_ready                              clk_dfi   1,000        450           517
+egN_valid, egN_desc, egN_refresh       clk_dfi   1,000        400           567
+APB inputs                             pclk      10,000       4,500         5,467
+apb_rdata, apb_ready, apb_slverr, irq  pclk      10,000       4,500         5,467
+=====================================  ========  ===========  ============  ===========
+
+A full-cycle path on clk_dfi loses 111 ps at the grade and one on clk_noc
+loses 5 ps. The egress port paths lose the full 111 ps, because their
+outside delays are fixed. Every flop resets synchronously, so the grade
+adds no recovery or removal check.
+
+The crossings of section 12 keep their bound of one period of the shorter
+clock. At the grade that is 0.995 ns between clk_noc and clk_dfi and
+1.000 ns between pclk and clk_dfi. Every bound of the 7200 constraints that
+is one clk_dfi period (1.111 ns) becomes 1.000 ns, and every bound of
+1.000 ns, one clk_noc period, becomes 0.995 ns, each with its reason
+unchanged. The bounds of both grades are listed below.
+
+====================================================  =========  =========
+Paths                                                 7200 (ns)  8000 (ns)
+====================================================  =========  =========
+clk_noc to clk_dfi and back                           1.000      0.995
+pclk to clk_dfi and back                              1.111      1.000
+scan_clk and the PLL clocks both ways, outside shift  1.000      0.995
+clk_dfi to scan_clk, capture                          1.111      1.000
+rst_noc_n, test_trigger, scan_in outside shift        1.000      0.995
+rst_dfi_n, presetn                                    1.111      1.000
+clk_noc to pclk, func                                 none       0.995
+====================================================  =========  =========
+
+The last row is the one bound that the grade adds. A scan chain passes
+from the clk_noc tree to the pclk tree through a lockup latch, and in func
+that path runs from the latch to the scan input of the first pclk flop,
+which only shifting uses. At 1.000 ns the clk_noc edges line up with those
+of pclk, and the 7200 constraints time the path as a half cycle of
+clk_noc with 309 ps to spare at SS. At 0.995 ns the timer finds a falling
+clk_noc edge 2.5 ps before a pclk edge, and the released layout then
+missed by 189 ps at SS in the first timing at the grade (run R22). The two
+clocks are asynchronous, so the grade bounds the path like the other
+crossings, with no hold check, and the 7200 constraints stay as they are.
+
+18.4 One layout, two gradings
+-----------------------------
+
+The 8000 grade is the release 1.2 layout unchanged, one GDS with two
+gradings. The layout is signed off once for each grade, each time with that
+grade's own constraints. The grade's constraints are made from the same
+source as the 7200 ones and differ from them only in the two periods and
+the crossing bounds of section 18.3. Its design description differs only
+in the periods, so the testbench runs clk_dfi at 1.000 ns. The testbench
+keeps clk_noc at 1.0 ns, within the sign-off's 1% of the 0.995 ns
+described, so the lane rate that it measures at the grade is the case of
+equal clocks.
+
+The grade has its own locked limits and its own sign-off configuration,
+which names the release 1.2 design, netlist and layout. The sign-off
+command refuses a frozen table whose start is the layout that it judges
+(run R22), so a table from the release 1.2 layout to itself cannot be run.
+The grade's frozen table therefore starts, as that of release 1.2 does,
+from the release 1.1 final layout as make rebuilds it. It keeps the ports,
+pins and pin order, the outline, the placement, the base layers and V5 to
+M9, and its goals allow no cell added, removed, moved or resized and at
+most the 16 nets that release 1.2 rewired. That the layout is release
+1.2's own, bit for bit, is shown by make: the final DEF, netlist, SPEF and
+GDS (with its dates cleared) must have the checksums of release 1.2 as
+signed off in run R20, and a DEF with one net renamed fails the check.
+
+The project's checks that held the clk_dfi period as a constant take it as
+a parameter. These are the pulse tests at zero delay and with routed
+delays, their test_mode sweep and the scan capture. The 7200 runs keep
+1.111 ns and the grade's runs use 1.000 ns.
+
+The Liberty timing models hold no period. The grade's hand-off views are
+therefore its constraints of each mode and corner and a manifest that names
+by checksum the layout views that both grades use.
+
+18.5 Figures
+------------
+
+A figure that rests on the layout alone is the same for both grades, and
+the others are measured again for the grade. They are listed below.
+
+=======================  ==========  ===================================================
+Figure                   Belongs to  Reason
+=======================  ==========  ===================================================
+Insertion delay, skew    layout      set by the trees, whatever the period
+SLVT share, utilization  layout      counts and areas of the cells
+Leakage                  layout      static, whatever the period
+Setup slack              grade       each path loses the change of its clock's period
+Power at TT              grade       switching power follows the clock frequency
+Static IR drop           grade       follows the power at the constraints' periods, with
+                                     each RAM still counted at 1.0 mW
+=======================  ==========  ===================================================
+
+The decap target of section 15.5 rests on the charge drawn per clk_dfi
+cycle, 29.7 pC, which the grade does not raise. The average current rises
+to 29.7 mA at 1.000 ns, so the supply delivers 5.2 pC of the edge's 12.6
+pC in the 174 ps window, and the block's own capacitance the other 7.4 pC.
+That needs 106 pF against the 114 pF of section 15.5, so the 60 pF target
+holds for the grade.
+
+The grade's timing, power and drop are given in the Normanby-ARB
+Integration Notes, each with the run that made it.
