@@ -430,8 +430,10 @@ SG-3 and SG-4, are listed below.
        the stalls run fails. At 1.000 ns against the bench's 1.0 ns
        clk_noc the phases are fixed and the run with seed 1 fails. At
        1.111 ns seed 1 passes, but 13 of 24 seeds of the same run fail,
-       with this or a second signature (not every egress port offering
-       when shift mode begins).
+       with this fault or a second one of the same bench: its shift-mode
+       episode expects every egress port to offer 30 clk_dfi cycles after
+       the lanes go idle, while a request to a bank under refresh is
+       rightly held for up to t_rfcpb.
      - serious
      - None in this release. The testbench and its release 1.2 patch are
        locked, so the failing runs are listed in tb/pending and the

@@ -54,6 +54,19 @@ R20    r18-release.rst             64700df   Release 1.2: make signoff with --re
                                              both layouts bit for bit
 R21    r21-masks.rst               97589ff   Release 1.2 masks by merged GDS geometry: V1 to V4
                                              and M2 to M4 changed, M1 and M5 to M9 held
+R22    r22-grade-timing.rst        d787842   The release 1.2 layout at the 8000 grade: clk_dfi
+                                             +16.0 ps at SS, clk_noc to pclk missed by 189 ps
+                                             and bounded; bench stalls race found
+R23    r23-grade-release.rst       906ba28   The 8000 grade with --record: SIGNOFF OPEN, 26
+                                             checks passed, bench stalls and what rests on it
+                                             open, the run of record of the grade
+R24    r23-grade-release.rst       10ff3b8   The 8000 grade: signoff run --release in the
+                                             project folder, SIGNOFF FAIL on the open items
+                                             only, 27 checks passed, record 18 of 18
+R25    r23-grade-release.rst       10ff3b8   Release 1.3: make signoff with --release from a
+                                             clean clone in 3 h 15 min: PASS for releases 1.1
+                                             and 1.2, FAIL for the grade on its open items,
+                                             both layouts bit for bit
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -92,10 +105,15 @@ R18    sign-off        +127.0      0      +12.4      --          0, 41 windows  
 R19    GDS, checks     not run     --     not run    --          not run             19,772 um2, 53.4%
 R20    GDS, sign-off   +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R21    mask diff       --          --     --         --          --                  --
+R22    timing, 8000    +16.0       0      +12.4      --          not run             19,772 um2, 53.4%
+R23    sign-off, 8000  +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R24    sign-off, 8000  +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R25    GDS, sign-off   +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the runs of record, R12 for release
-1.1 (R07 for release 1.0) and R17 for release 1.2 (rows normanby_arb_eco),
+1.1 (R07 for release 1.0), R17 for release 1.2 (rows normanby_arb_eco)
+and R23 for the 8000 grade (rows normanby_arb_8000),
 which the sign-off command's record check compares each later run with.
 R16's figures are the ECO script's own timing after the change, on its own
 extraction; the release 1.2 layout was routed incrementally, so it has no

@@ -186,8 +186,49 @@ seeds 1 to 24, 1.000 ns     13 pass, 11 fail
 Of the 24 failures, 18 have the signature above. The other 6 (seeds 6
 and 20 to 23 at 1.111 ns, seed 7 at 1.000 ns) stop earlier, in the shift
 mode episode: ``not every egress port offered a descriptor when shift mode
-began``. At that check the queues of PC 3 and PC 6 still held two requests
-each, one of them to a bank that a refresh blocked; this second signature
-was not traced further. The bench and its release 1.2 patch are locked,
+began``. A probe of seed 6 at 1.111 ns shows ports 3 and 6 without an
+offer, and the queues of PC 3 and PC 6 each holding their two requests
+with the entry's blocked bit set, from 3850 ns (before test_mode rose)
+to the check at 3901.9 ns. The episode sends its requests, waits until
+the lanes are idle and then 30 clk_dfi cycles, and expects every port to
+offer. A request to a bank that a refresh blocks is held for up to
+t_rfcpb after the refresh's transfer (144 cycles), as the Block
+Specification, section 7 requires, so the design held them correctly and
+the episode's wait is too short for that case. The bench and its release 1.2 patch are locked,
 so the grade's failing runs stand in tb/pending with this cause, and the
 7200 runs keep their seed 1, which passes.
+
+5 Own checks at the grade
+=========================
+
+``make grade-checks`` ran in the project folder on the same layout after
+the bound was added (CHECK_CPUS=4,5, 15 min), and passed. Its parts and
+their key lines are listed below.
+
+=================================  =====================================================
+Check                              Result at clk_dfi 1.000 ns
+=================================  =====================================================
+identity with release 1.2          DEF, netlist, SPEF and GDS OK against R20; a DEF with
+                                   one net renamed FAILED
+constraints from the 7200 source   22 comment, 2 period, 15 bound, 2 added bound and 9
+                                   source lines changed: PASS; two bad cases caught
+timing by path class               every class meets at the 8000 grade: PASS; a table
+                                   with clk_dfi setup at -4 ps caught
+pulse test, zero delay             RTL, synthesized and routed netlists: pass, 795
+                                   checks each
+pulse test, routed SS and FF       pass, 758 checks each; 86 phases of each gate in 3 ps
+                                   steps; gate high 0.512, low 0.488 ns at SS (least
+                                   0.475); 154 setup and 24 hold checks counted at SS,
+                                   none at a pulse gate
+scan shift and capture             8 chains passed; capture passed
+bad controller, period check       caught; a run at the default period fails the
+                                   period check
+grade views                        six constraint files read on their own; models
+                                   against the flat layout: 0 failures
+=================================  =====================================================
+
+In the pulse tests at 1.000 ns both PLL clocks run at 1.000 ns, so they
+keep one phase. The bad controller still fails at the grade, but the
+replay of R06 and R11 falls in a low phase of both clocks there, so the
+first messages are those of the missing synchronizer delay; the cut pulses
+of the sweep are found in its log.

@@ -12,7 +12,9 @@ a read or write mode with the turnaround and stack ID spacing, and slots
 per-bank refreshes into the gaps. APB registers on pclk hold the timing
 parameters, and two on-chip clock controllers give the scan shift clock and
 the at-speed capture pulses. The block is flat, in ASAP7, at 900 MHz
-(clk_dfi) and 1 GHz (clk_noc), with twelve 32x46 two-clock RAMs.
+(clk_dfi) and 1 GHz (clk_noc), with twelve 32x46 two-clock RAMs, and the
+same layout is timed as a second speed grade at 1.0 GHz (clk_dfi) and
+1.005 GHz (clk_noc).
 
 The design is described in [doc/spec.rst](doc/spec.rst) (Normanby-ARB
 Block Specification), its ports and registers in
@@ -39,6 +41,35 @@ logic at the west edge. The picture is made by `make eco-layer-diff`
 (scripts/layer_diff.py).
 
 ## Status
+
+Release 1.3 adds the 8000 MT/s speed grade: the release 1.2 layout,
+unchanged, graded a second time with clk_dfi at 1.000 ns and clk_noc at
+0.995 ns (Block Specification, section 18). Its constraints are written
+from the 7200 ones by scripts/grade_sdc.py and differ in the periods and
+the crossing bounds only, one of them a bound that the grade adds: the
+scan chain's passage from a clk_noc lockup latch to a pclk flop, which at
+7200 meets as a half cycle and at 0.995 ns met a 2.5 ps edge window (R22).
+Timed that way, the released layout meets the grade in every mode and
+corner: setup +16.0 ps at SS on clk_dfi (+127.0 at 7200), hold +12.4 ps,
+IR drop 1.36%, 99.4 mW at TT. No cell or wire changed. The grade is
+**not signed off**: its sign-off (signoff/normanby_arb_8000.toml) ends
+SIGNOFF OPEN, because the locked testbench's stalls run fails at 1.000 ns
+for a fault of the testbench (its release 1.2 capture episode counts an
+offer as taken while the lane's clock is stopped), and coverage, mutants
+and the netlist runs of that test rest on it. Those items stand in
+tb/pending. Every other check passed in the run of record, R23 (26
+checks).
+
+Release 1.3 is commit 10ff3b8, and later commits add records and
+documents only. R24 ran the grade's sign-off with the
+release bars in the project folder: SIGNOFF FAIL on those four checks
+only, 27 passed, record 18 of 18. From a clean clone of 10ff3b8 with an
+empty build folder, `make signoff SIGNOFF_FLAGS=--release` (R25, 3 h 15
+min) rebuilt both layouts bit for bit, ran the own checks of all three
+configurations, and gave SIGNOFF PASS for releases 1.1 and 1.2 (30 and 31
+checks) and SIGNOFF FAIL for the grade on the same four checks.
+runs/r23-grade-release.rst compares the two grades. Releases 1.1 and 1.2
+are signed off as before.
 
 Release 1.2 is commit 64700df, and it is signed off. It makes the test
 enable of each clock controller's pulse gate synchronous to its PLL clock,
@@ -72,7 +103,9 @@ each for a failing test named in it, and left the synthesized netlist bit
 for bit the same. Release 1.2 changes the RTL only in its patch
 (eco/rtl.patch: arb_clock_controller and arb_sync), for the routed pulse
 test of R06 and R11 and its sweep in R15, and for the equivalence check of
-R17. Nothing stands in signoff/pending or tb/pending.
+R17. Release 1.3 changes no RTL. Nothing stands in signoff/pending, and
+tb/pending holds the 8000 grade's five rows, all resting on the stalls
+run.
 
 The figures below are those of release 1.2 and come from the runs named in
 the last column. Where release 1.1 differs, its figure is given too. Run
@@ -103,6 +136,24 @@ records are in [runs/](runs/README.rst).
 | Metal-only change | no cell added, removed, moved or resized; M5 and above held | 0 cells added, removed, moved or resized; 16 nets rewired, no neighbour; masks (merged GDS geometry) V1, M2, V2, M3, V3, M4 and V4 changed, M1 and M5 to M9 unchanged; in the wiring, one V4 via lands inside the M5 trunk of test_mode, and V5 to M9 carry no change | R16, R17, R21 |
 | Pulse test with test_mode swept | no clipped pulse, no timing check at a pulse gate | 89 clk_dfi and 86 clk_noc phases, 3 ps steps: passes on release 1.2 at zero delay and at SS and FF, fails on release 1.1 at SS | R15, R16 |
 
+The figures of the 8000 grade that differ from those above are listed
+below. Cells, outline, insertion delay, skew, SLVT share, leakage, decap
+and spares are those of the shared layout.
+
+| Target at the 8000 grade | Limit | Measured | Run |
+|---|---|---|---|
+| Clocks | clk_dfi 1.000 ns, clk_noc 0.995 ns (never slower than clk_dfi) | timed at those periods in func and capture | R23 |
+| Setup, func and capture | met at SS, TT, FF | +16.0 ps at SS, +171.3 TT, +252.3 FF, TNS 0 | R23 |
+| Setup, shift | met | +750.9 ps at SS | R23 |
+| Hold, every mode | met at SS, TT, FF with 8 ps | +12.4 ps at FF | R23 |
+| egN_ready input | 450 ps outside | +15.0 ps at SS (flat timing of the views check) | R22 |
+| IR drop | at most 3% per rail | 1.36% VDD, 1.34% VSS | R23 |
+| Power, workload at TT | reported | 99.4 mW | R23 |
+| Egress rate, lane rate, latency | 500, 1,000, 12 | 500, 1,000 (equal clocks only), 9 | R23 |
+| Bench, coverage, mutants, netlist runs | every run passes | 17 of 18 bench runs; stalls fails on a testbench fault, so coverage, mutants and 2 of 24 netlist runs are open | R23 |
+| Pulse tests and scan capture at 1.000 ns | pass | zero delay on RTL, synthesized and routed netlists, routed SS and FF, scan shift and capture: all pass | R22 |
+| Same layout as release 1.2 | no cell or wire changed | DEF, netlist, SPEF and GDS equal to R20's checksums; frozen against release 1.1 as release 1.2 | R23 |
+
 Insertion delay, skew, SLVT share, utilization, the spare check and the
 pulse tests come from the own checks of `make final-checks` and
 `make eco-final-checks` on the layouts of R11 and R16, which R17 signed
@@ -112,7 +163,13 @@ off unchanged. Leakage and decap were not measured again, since release
 ## Closed and open
 
 Closed: the specification, interface and review table with every row
-passed, the release 1.2 rows ECO-1 to ECO-3 included; the reference model;
+passed, the release 1.2 rows ECO-1 to ECO-3 and the 8000 grade's rows
+SG-1 to SG-3 included (SG-4 stays open, below); the 8000 grade's
+constraints from the 7200 source, its timing by path class at both grades
+with the one miss traced and bounded, its pulse tests and scan capture at
+1.000 ns, its views (views/8000) and their check, and its sign-off
+configuration, in which every check but those resting on the stalls run
+passes; the reference model;
 the full RTL, frozen, and the release 1.2 patch; the testbench, with the
 capture test and the power-up allowance of release 1.2 as a patch; the
 constraints of the three modes; the layout through routing, the repair in
@@ -142,6 +199,32 @@ printed N/A because `--record` writes the figures instead of comparing
 them; R18 compared them.
 
 Open, and the weaknesses known:
+
+- The 8000 grade is not signed off. The release 1.2 testbench, locked for
+  this grade, counts an offer as taken at the first clk_noc edge after its
+  capture window closes, while test_mode is still high and the lane's
+  clock stopped. At 1.000 ns its two clocks keep one phase and the stalls
+  run always meets that edge, so one descriptor is never sent again and
+  the run fails; the design took nothing (runs/r22-grade-timing.rst,
+  section 4). The bench, coverage, mutant and netlist runs of that test
+  stand in tb/pending, and the grade's sign-off ends SIGNOFF OPEN, so its
+  release bars cannot pass (R24, R25).
+- The same fault, and a second one in the same bench's shift-mode
+  episode (it expects every egress port to offer 30 clk_dfi cycles after
+  the lanes go idle, while a request to a bank under refresh is rightly
+  held for up to t_rfcpb), fail the release 1.2 stalls run at 1.111 ns for
+  13 of 24 seeds. The 7200 sign-off runs seed 1, which passes, so release
+  1.2's bench result rests on that seed.
+- The sign-off command refuses a frozen table whose start is the layout
+  that it judges, so the grade's table starts from release 1.1, as release
+  1.2's does, and the identity with release 1.2 is shown by the checksums
+  of make grade-identity instead (R22, section 4).
+- The pulse tests at 1.000 ns keep clk_noc at 1.000 ns, so the two PLL
+  clocks keep one phase in them and the crossings between the two domains
+  are not swept at the grade. Each gate's sweep against its own clock is
+  complete.
+- The testbench measures the lane rate at the grade with equal clocks
+  only, not with clk_noc above clk_dfi as the grade runs it.
 
 - Mutant 14 of the release 1.2 draw (bit 0 of the clk_noc pulse count
   inverted) survives, so release 1.2 has 29 of 30 against the 30 of 30 of
@@ -212,23 +295,29 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the lock, design and bench checks of release 1.2 on the patched
-copy, synthesis, the layout through placement with its checks (legal
+copy, the 8000 grade's constraint check with its bad cases and its lock,
+design and bench checks (which end open on the stalls run of tb/pending), synthesis, the layout through placement with its checks (legal
 placement, check_setup clean, supplies connected), equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout, the
 floorplan and scan check, the netlist checks, and the bad case of each own
 check. `make signoff` builds the release 1.1 layout to GDS, runs its own
 checks, writes its views again beside the committed ones and checks them,
 makes the change of release 1.2 on it (`make eco-layout`), runs the own
-checks and views of release 1.2 (`make eco-final-checks`), and then runs
-the whole sign-off of both configurations;
+checks and views of release 1.2 (`make eco-final-checks`), runs the own
+checks of the 8000 grade on that layout (`make grade-checks`: identity
+with release 1.2, constraints, timing by path class at both grades, pulse
+tests and scan capture at 1.000 ns, views), and then runs the whole
+sign-off of the three configurations;
 `make signoff SIGNOFF_FLAGS=--release` runs them with the release bars.
 The DRC draws over the windows of the change are made by
 `make eco-drc-draws` and listed by `make eco-drc-windows`.
 
-On a clean clone of commit bacb265 with an empty HOME, `.ci/run` passed
-its 11 steps in 13 minutes 34 seconds on 15 cores, beside the clean build
-of R20; on one of d1efc16, alone, in 13 minutes 13 seconds. The release
-1.2 step (eco-function) took 91 seconds of it.
+On a clean clone of commit 10ff3b8 with an empty HOME, `.ci/run` passed
+its 13 steps in 22 minutes 41 seconds on 15 cores, beside the release
+sign-off of R24 and the clean build of R25. The two steps of the 8000
+grade took 116 seconds of it, and release 1.2's step (eco-function) 105
+seconds. Alone, on commit d1efc16 with 11 steps, it had taken 13 minutes
+13 seconds.
 
 `make views` writes the hand-off views of the routed block (abstract,
 timing models, constraints, scan chains, spare cells and manifest) into
@@ -257,13 +346,14 @@ The project needs, on the path or at their usual places:
 |---|---|
 | rtl/ | SystemVerilog of the block, one module per file |
 | models/ | the RAM's own simulation model |
-| tb/ | top-level testbench and transaction-level reference model |
-| constraints/ | SDC for the func, shift and capture modes |
+| tb/ | top-level testbench and transaction-level reference model (locked), and the pending list of the 8000 grade |
+| constraints/ | SDC for the func, shift and capture modes; the 8000 grade's, written from them, in constraints/8000 |
 | flow/ | layout settings and Tcl hooks (floorplan, pins, RAMs, grid, scan, spares, decap), and the decap cells' table |
 | scripts/ | own checks and the CI steps |
 | tools/ | everything that names a tool: make include, synthesis script, hooks |
-| signoff/ | sign-off configurations of both releases, locked limits, pending list |
+| signoff/ | sign-off configurations of both releases and of the 8000 grade, locked limits |
 | eco/ | release 1.2: the RTL and test patches, the change's script, the list of used spares, its make include |
+| grade/ | the 8000 grade: design description, release 1.2 checksums, make includes of its checks and views |
 | runs/ | records of the runs that decided something |
 | doc/ | specification, interface, integration notes, review table |
-| views/ | hand-off views of the routed block and their manifest, release 1.2 in views/eco |
+| views/ | hand-off views of the routed block and their manifest, release 1.2 in views/eco, the 8000 grade's constraints and manifest in views/8000 |
