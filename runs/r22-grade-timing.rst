@@ -114,6 +114,13 @@ capture mode, clk_dfi and clk_noc          +117.4   +6.4     -111.0  as in func
 hold, every mode, FF (worst clk_dfi)       +13.2    +13.2    0.0     g_pc[*].u_pc.u_egress > g_pc[*].u_pc.u_egress
 =========================================  =======  =======  ======  =============================================
 
+At 7200 the worst path of every class runs between the same start and end
+units as at the grade, in 504 of the 507 class, mode and corner rows that
+have a path at both. The three others are the falling-edge launches of
+clk_noc in func, whose worst path at 7200 was the lockup passage to the
+pclk synchronizer and at the grade, with that bounded, the lockup passage
+to the clk_noc controller.
+
 Every class moved by the period change of its clock, or of the clock whose
 period its bound is, with the exceptions below, each read in its report:
 
