@@ -1,4 +1,4 @@
-Release 1.2: capture with a trigger in the stalls test, and the power-up allowance of the pulse gates (normanby_arb_tb)
+Release 1.2: capture with a trigger and handshakes across test_mode in the stalls test, and the power-up allowance of the pulse gates (normanby_arb_tb)
 
 --- a/tb/normanby_arb_tb.sv
 +++ b/tb/normanby_arb_tb.sv
@@ -10,7 +10,7 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
    localparam int  LATENCY_MAX  = 12;
    localparam int  PC_RATE_MIN  = 500;
    localparam int  LANE_RATE_MIN = 1000;
-@@ -249,6 +250,20 @@
+@@ -262,6 +263,20 @@
    int            apb_low_edges;
    int            apb_high_edges;
  
@@ -31,12 +31,34 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
    // Nothing at egress is judged before the first clk_dfi reset has acted,
    // because a random start state may offer anything until then.
    bit            dfi_reset_acted;
-@@ -265,6 +280,22 @@
+@@ -278,6 +293,44 @@
    logic        frozen_refresh [8];
    logic        frozen_ready   [4];
  
-+  // Capture mode with a trigger: each pulse is seen by what it moved
-+  bit          capturing;
++  // Capture mode with a trigger: each pulse is seen by what it moved, and
++  // each domain judges its ports until its own restore edge
++  localparam longint NOT_REOPENED = longint'(1) << 60;
++  bit          dfi_capturing;
++  bit          noc_capturing;
++  bit          capture_withdrawn;
++  bit          capture_release;
++  longint      dfi_window_first;
++  longint      dfi_window_last;
++  longint      noc_window_first;
++  longint      noc_window_last;
++  longint      dfi_reopen_edge;
++  longint      noc_reopen_edge;
++  realtime     mode_fall_time;
++  longint      dfi_restore_edge;
++  longint      noc_restore_edge;
++
++  // Handshakes across a change of test_mode, seen by igL_ready falling on
++  // a lane with one free FIFO word
++  bit          across_active    [4];
++  arb_request  across_offer     [4];
++  logic        across_valid     [4];
++  logic        across_ready     [4];
++  longint      across_edge      [4];
 +  bit          capture_sampled;
 +  bit          capture_ig_sampled;
 +  bit          capture_open     [4];
@@ -54,24 +76,24 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
    // Reset episodes
    bit            episode_open;
    bit            episode_overlap;
-@@ -411,6 +442,7 @@
+@@ -439,6 +492,7 @@
  
    function automatic void dfi_sample(longint edge_index);
      bit quiet;
-+    if (capturing) capture_dfi_sample(edge_index);
++    if (dfi_capturing) capture_dfi_sample(edge_index);
      scoreboard.tick(int'(edge_index), $realtime);
      quiet = rst_dfi_n === 1'b1 && dfi_low_edges == 0;
  
-@@ -420,7 +452,7 @@
+@@ -448,7 +502,7 @@
        logic        refresh = eg_refresh[port];
        bit          moved;
  
 -      if (!dfi_reset_acted) continue;
-+      if (!dfi_reset_acted || capturing) continue;
++      if (!dfi_reset_acted || dfi_capturing) continue;
  
        if (frozen) begin
          if (valid !== frozen_valid[port] || desc !== frozen_desc[port] || refresh !== frozen_refresh[port])
-@@ -430,7 +462,7 @@
+@@ -458,7 +512,7 @@
        end
  
        // Reset and unknown values
@@ -80,7 +102,7 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
          fail($sformatf("eg%0d_valid is %b while rst_dfi_n has been low for %0d edges", port, valid, dfi_low_edges));
        if (dfi_high_edges >= RESET_EDGES && $isunknown(valid))
          fail($sformatf("eg%0d_valid is unknown after reset", port));
-@@ -509,17 +541,22 @@
+@@ -537,17 +591,22 @@
      if (rst_dfi_n === 1'b1) begin
        dfi_high_edges++;
        dfi_low_edges = 0;
@@ -104,20 +126,36 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
      if (edge_index < stall_until[port]) return 1'b0;
      case (ready_mode[port])
        READY_ALWAYS: return 1'b1;
-@@ -564,10 +601,12 @@
+@@ -557,6 +616,11 @@
+   endfunction
+ 
+   function automatic void dfi_drive(longint edge_index);
++    if (dfi_capturing && capture_release) begin
++      dfi_capturing    = 1'b0;
++      dfi_restore_edge = edge_index + 1;
++      for (int port = 0; port < 8; port++) egress_held[port] = 1'b0;
++    end
+     for (int port = 0; port < 8; port++) begin
+       middle_valid[port]   = eg_valid[port];
+       middle_desc[port]    = eg_desc[port];
+@@ -592,10 +656,16 @@
  
    function automatic void noc_sample(longint edge_index);
      realtime edge_time = noc_edge(edge_index);
-+    if (capturing) capture_noc_sample(edge_index);
++    if (noc_capturing) capture_noc_sample(edge_index);
      for (int lane = 0; lane < 4; lane++) begin
        logic ready = ig_ready[lane];
        bit   moved;
  
-+      if (capturing) continue;
++      if (noc_capturing) continue;
++      if (across_active[lane]) begin
++        across_sample(lane, edge_index);
++        continue;
++      end
        if (frozen) begin
          if (ready !== frozen_ready[lane])
            fail($sformatf("ig%0d_ready changed %s", lane, frozen_mode));
-@@ -575,7 +614,7 @@
+@@ -603,7 +673,7 @@
        end
  
        // Reset and unknown values
@@ -126,16 +164,16 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
          fail($sformatf("ig%0d_ready is %b while rst_noc_n has been low for %0d edges", lane, ready, noc_low_edges));
        if (noc_high_edges >= RESET_EDGES && $isunknown(ready))
          fail($sformatf("ig%0d_ready is unknown after reset", lane));
-@@ -610,7 +649,7 @@
+@@ -638,7 +708,7 @@
      end
  
      // igL_ready after overlapping resets
 -    if (reopen_armed && !frozen) begin
-+    if (reopen_armed && !frozen && !capturing) begin
++    if (reopen_armed && !frozen && !noc_capturing) begin
        reopen_edges++;
        for (int lane = 0; lane < 4; lane++) begin
          if (!reopen_waiting[lane]) continue;
-@@ -631,6 +670,7 @@
+@@ -659,6 +729,7 @@
      if (rst_noc_n === 1'b1) begin
        noc_high_edges++;
        noc_low_edges = 0;
@@ -143,31 +181,63 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
      end
      else begin
        noc_low_edges++;
-@@ -641,6 +681,15 @@
+@@ -667,8 +738,27 @@
+   endfunction
+ 
    function automatic void noc_drive(longint edge_index);
++    if (noc_capturing && capture_release) begin
++      noc_capturing    = 1'b0;
++      noc_restore_edge = edge_index + 1;
++    end
      for (int lane = 0; lane < 4; lane++) begin
        middle_ready[lane] = ig_ready[lane];
 +
-+      // Each lane offers once the lane before it has taken its descriptor
-+      if (capturing) begin
++      // Each lane offers once the lane before it has taken its descriptor,
++      // until the offers are withdrawn before test_mode falls
++      if (noc_capturing) begin
 +        if (lane > 0 && !capture_open[lane] && capture_open[lane - 1] && ig_ready[lane - 1] === 1'b0)
 +          capture_open[lane] = 1'b1;
-+        ig_valid[lane] = capture_open[lane] && offer[lane] != null;
++        ig_valid[lane] = capture_open[lane] && offer[lane] != null && !capture_withdrawn;
 +        ig_desc[lane]  = ig_valid[lane] ? offer[lane].desc : {random_word(), random_word()};
++        continue;
++      end
++      if (across_active[lane]) begin
++        ig_valid[lane] = across_offer[lane] != null;
++        ig_desc[lane]  = ig_valid[lane] ? across_offer[lane].desc : {random_word(), random_word()};
 +        continue;
 +      end
        if (accepted_now[lane]) begin
          offer[lane]        = null;
          accepted_now[lane] = 1'b0;
-@@ -1829,8 +1878,201 @@
+@@ -1965,8 +2055,359 @@
      ready_all(READY_ALWAYS, 1000);
    endtask
  
++  // Edges at or before a time
++  function automatic longint noc_edges_at(realtime moment);
++    if (moment < noc_phase) return 0;
++    return longint'($floor((moment - noc_phase) / noc_period)) + 1;
++  endfunction
++
++  // An edge may move the ports in capture mode only inside the window that
++  // the trigger predicts for the largest pulse count, or once the gate may
++  // have reopened after test_mode fell.
++  function automatic bit capture_edge_allowed(longint clock_edge, longint first, longint last, longint reopen);
++    return (clock_edge >= first && clock_edge <= last) || clock_edge >= reopen;
++  endfunction
++
++  function automatic string capture_window_text(longint first, longint last, longint reopen);
++    string text = first > last ? "before the trigger" : $sformatf("outside the trigger's edges %0d to %0d", first, last);
++    if (reopen < NOT_REOPENED) text = $sformatf("%s and before the reopening at %0d", text, reopen);
++    return text;
++  endfunction
++
 +  // A clk_dfi pulse shows as a change of the egress outputs across an edge.
 +  // Every port that offered there with egN_ready high has transferred, and
 +  // a unique descriptor leaves no transfer without a change.
 +  function automatic void capture_dfi_sample(longint edge_index);
-+    bit pulsed = 1'b0;
++    longint clock_edge   = edge_index - 1;
++    bit     pulsed = 1'b0;
 +
 +    if (capture_sampled) begin
 +      for (int port = 0; port < 8; port++) begin
@@ -175,7 +245,10 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +            || eg_refresh[port] !== capture_refresh[port])
 +          pulsed = 1'b1;
 +      end
-+      if (pulsed) dfi_pulses.push_back(edge_index - 1);
++      if (pulsed && !capture_edge_allowed(clock_edge, dfi_window_first, dfi_window_last, dfi_reopen_edge))
++        fail($sformatf("clk_dfi edge %0d moved the egress outputs in capture mode, %s",
++                       clock_edge, capture_window_text(dfi_window_first, dfi_window_last, dfi_reopen_edge)));
++      if (pulsed && clock_edge < dfi_reopen_edge) dfi_pulses.push_back(clock_edge);
 +      for (int port = 0; port < 8; port++) begin
 +        if (!pulsed || capture_valid[port] !== 1'b1 || capture_ready[port] !== 1'b1) continue;
 +        if (eg_valid[port] === 1'b1 && eg_desc[port] === capture_desc[port] && eg_refresh[port] === capture_refresh[port]) begin
@@ -197,19 +270,25 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +  endfunction
 +
 +  // A lane with one free FIFO word drops igL_ready on the clk_noc pulse
-+  // that takes its offer, and on nothing else in capture mode.
++  // that takes its offer, and on nothing else in capture mode. After the
++  // reopening igL_ready may rise as the queues take words from the FIFO.
 +  function automatic void capture_noc_sample(longint edge_index);
-+    realtime edge_time = noc_edge(edge_index - 1);
++    longint  clock_edge      = edge_index - 1;
++    realtime edge_time = noc_edge(clock_edge);
 +    bit      pulsed    = 1'b0;
++    bit      allowed   = capture_edge_allowed(clock_edge, noc_window_first, noc_window_last, noc_reopen_edge);
 +
 +    for (int lane = 0; lane < 4; lane++) begin
 +      if (capture_ig_sampled && ig_ready[lane] !== capture_ig_ready[lane]) begin
 +        if (capture_offered[lane] === 1'b1 && capture_ig_ready[lane] === 1'b1 && ig_ready[lane] === 1'b0) begin
++          if (!allowed)
++            fail($sformatf("lane %0d took a descriptor at clk_noc edge %0d in capture mode, %s",
++                           lane, clock_edge, capture_window_text(noc_window_first, noc_window_last, noc_reopen_edge)));
 +          scoreboard.accept(offer[lane], edge_time, dfi_edges_at(edge_time), service_clock);
 +          offer[lane] = null;
 +          pulsed      = 1'b1;
 +        end
-+        else begin
++        else if (clock_edge < noc_reopen_edge) begin
 +          fail($sformatf("ig%0d_ready went from %b to %b in capture mode with no descriptor taken",
 +                         lane, capture_ig_ready[lane], ig_ready[lane]));
 +        end
@@ -217,7 +296,7 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +      capture_offered[lane]  = ig_valid[lane];
 +      capture_ig_ready[lane] = ig_ready[lane];
 +    end
-+    if (pulsed) noc_pulses.push_back(edge_index - 1);
++    if (pulsed) noc_pulses.push_back(clock_edge);
 +    capture_ig_sampled = 1'b1;
 +  endfunction
 +
@@ -228,6 +307,7 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +  task automatic fill_to_one_free();
 +    int quiet_edges = 0;
 +    int waited      = 0;
++    int bound;
 +
 +    drain(3000);
 +    for (int port = 0; port < 8; port++) stall(port, 100000);
@@ -253,10 +333,17 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +
 +    // One word out of each. A freed egress entry lets at most one
 +    // descriptor out of the lane, or none where a refresh takes the credit,
-+    // so the first rise of igL_ready marks exactly one free word.
++    // so the first rise of igL_ready marks exactly one free word. A grant
++    // waits for its port's offer, which a refresh may hold back.
++    bound = held_offer_bound();
 +    for (int round = 0; round < 8 && ig_ready.and() !== 1'b1; round++) begin
 +      for (int lane = 0; lane < 4; lane++) begin
 +        if (ig_ready[lane] !== 1'b1) ready_grants[2 * lane]++;
++      end
++      waited = 0;
++      while (waited < bound && ready_grants.sum() > 0) begin
++        wait_dfi(1);
++        waited++;
 +      end
 +      wait_dfi(40);
 +    end
@@ -269,12 +356,15 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +  // trigger. pclk keeps running, so presetn is held low across both changes
 +  // of test_mode, and its release is the reset that must follow. Lane L
 +  // offers only once lane L-1 has taken its descriptor, so lane L takes one
-+  // at pulse L+1 and the lanes count the clk_noc pulses.
++  // at pulse L+1 and the lanes count the clk_noc pulses. The ports carry
++  // nothing across either change of test_mode.
 +  task automatic capture_with_trigger(output int dfi_count, output int noc_count);
 +    longint  stopped_from;
 +    realtime trigger_time;
 +    longint  dfi_third;
 +    longint  noc_third;
++    longint  dfi_fall_edge;
++    longint  noc_fall_edge;
 +
 +    fill_to_one_free();
 +    for (int lane = 0; lane < 4; lane++) begin
@@ -285,14 +375,16 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +    ports_held    = 1'b1;
 +    offers_kept   = 1'b0;
 +    ready_in_hold = 1'b0;
++    wait_noc(2);
++    wait_for_offers(1'b1, "capture with a trigger");
 +
-+    // Into capture mode
++    // Into capture mode, with the ports held
 +    set_reset(2, 1'b0);
 +    wait_pclk(8);
-+    @(negedge pclk);
-+    test_mode    = 1'b1;
++    set_test_mode(1'b1);
 +    stopped_from = dfi_edges;
-+    wait_dfi(30);
++    wait_dfi(10);
++    wait_noc(4);
 +    if (eg_valid.and() !== 1'b1) fail("not every egress port offered a descriptor when capture mode began");
 +    if (ig_ready.and() !== 1'b1) fail("not every lane had igL_ready high when capture mode began");
 +
@@ -300,31 +392,47 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +    dfi_pulses.delete();
 +    noc_pulses.delete();
 +    for (int port = 0; port < 8; port++) capture_moves[port] = 0;
++    dfi_window_first   = 1;
++    dfi_window_last    = 0;
++    noc_window_first   = 1;
++    noc_window_last    = 0;
++    dfi_reopen_edge    = NOT_REOPENED;
++    noc_reopen_edge    = NOT_REOPENED;
 +    capture_sampled    = 1'b0;
 +    capture_ig_sampled = 1'b0;
-+    capturing          = 1'b1;
++    capture_withdrawn  = 1'b0;
++    capture_release    = 1'b0;
++    dfi_capturing      = 1'b1;
++    noc_capturing      = 1'b1;
 +    capture_open[0]    = 1'b1;
 +    ready_in_hold      = 1'b1;
 +    wait_dfi(10);
 +
-+    // Trigger, raised away from both clock edges
-+    while (edge_distance($realtime, dfi_phase, dfi_period) < 0.15
-+           || edge_distance($realtime, noc_phase, noc_period) < 0.15) #0.07;
-+    trigger_time = $realtime;
++    // Trigger, raised away from both clock edges. The first pulse comes on
++    // the third or fourth edge after it, and two pulses end one edge later.
++    while (edge_distance($realtime, dfi_phase, dfi_period) < EDGE_CLEARANCE
++           || edge_distance($realtime, noc_phase, noc_period) < EDGE_CLEARANCE) #0.07;
++    trigger_time     = $realtime;
++    dfi_third        = dfi_edges_at(trigger_time) + 3;
++    noc_third        = noc_edges_at(trigger_time) + 3;
++    dfi_window_first = dfi_third;
++    dfi_window_last  = dfi_third + 2;
++    noc_window_first = noc_third;
++    noc_window_last  = noc_third + 2;
 +    test_trigger = 1'b1;
 +    #30.0;
 +    test_trigger = 1'b0;
 +    #30.0;
-+    wait_dfi(1);
-+    capturing     = 1'b0;
-+    ready_in_hold = 1'b0;
-+    for (int port = 0; port < 8; port++) egress_held[port] = 1'b0;
++
++    // Offers and egN_ready withdrawn before test_mode falls
++    capture_withdrawn = 1'b1;
++    ready_in_hold     = 1'b0;
++    wait_noc(2);
++    wait_dfi(2);
 +
 +    // Pulses in each domain
 +    dfi_count = dfi_pulses.size();
 +    noc_count = noc_pulses.size();
-+    dfi_third = dfi_edges_at(trigger_time) + 3;
-+    noc_third = longint'($floor((trigger_time - noc_phase) / noc_period)) + 4;
 +    $display("capture trigger at %0.3f ns: %0d clk_dfi pulses from edge %0d, %0d clk_noc pulses from edge %0d",
 +             trigger_time, dfi_count, dfi_count > 0 ? dfi_pulses[0] : 0, noc_count, noc_count > 0 ? noc_pulses[0] : 0);
 +    if (dfi_count < 1 || dfi_count > 2) fail($sformatf("the trigger gave %0d clk_dfi pulses, not one or two", dfi_count));
@@ -343,15 +451,115 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +      if (dfi_count > 0 && capture_moves[port] == 0) fail($sformatf("eg%0d transferred nothing on the clk_dfi pulses", port));
 +    end
 +
-+    // Back to functional mode
-+    @(negedge pclk);
-+    test_mode = 1'b0;
++    // Back to functional mode. Each gate first passes the third or fourth
++    // edge after the fall, and the ports are restored after the fourth.
++    set_test_mode(1'b0);
++    mode_fall_time  = $realtime;
++    dfi_fall_edge   = dfi_edges_at(mode_fall_time);
++    noc_fall_edge   = noc_edges_at(mode_fall_time);
++    dfi_reopen_edge = dfi_fall_edge + 3;
++    noc_reopen_edge = noc_fall_edge + 3;
 +    scoreboard.clocks_stopped(int'(dfi_edges - stopped_from) + 2 - dfi_count);
 +    wait_pclk(4);
 +    set_reset(2, 1'b1);
-+    wait_dfi(10);
-+    ports_held = 1'b0;
++    grade_registers();
 +    ready_all(READY_ALWAYS, 1000);
++    ports_held      = 1'b0;
++    capture_release = 1'b1;
++    while (dfi_capturing || noc_capturing) #(LEAD);
++    capture_release = 1'b0;
++    $display("test_mode fell at %0.3f ns, ports restored %0d clk_dfi edges (edge %0d) and %0d clk_noc edges (edge %0d) after it",
++             mode_fall_time, dfi_restore_edge - dfi_fall_edge, dfi_restore_edge, noc_restore_edge - noc_fall_edge, noc_restore_edge);
++    if (dfi_restore_edge - dfi_fall_edge <= 4 || noc_restore_edge - noc_fall_edge <= 4)
++      fail("ports restored before the fourth edge after test_mode fell");
++  endtask
++
++  // One handshake across each change of test_mode, in capture mode with no
++  // trigger. A lane with one free FIFO word drops igL_ready on the edge that
++  // takes its offer, so the take is seen at whichever edge the gate passes,
++  // and the descriptor must then leave exactly once. Across the rise the
++  // gate still passes the next edge; across the fall the lane takes on the
++  // third or fourth edge after it.
++  function automatic void across_sample(int lane, longint edge_index);
++    longint  clock_edge      = edge_index - 1;
++    realtime edge_time = noc_edge(clock_edge);
++
++    if (across_offer[lane] != null && across_valid[lane] === 1'b1 && across_ready[lane] === 1'b1 && ig_ready[lane] === 1'b0) begin
++      scoreboard.accept(across_offer[lane], edge_time, dfi_edges_at(edge_time), service_clock);
++      across_offer[lane] = null;
++      across_edge[lane]  = clock_edge;
++    end
++    else if (across_ready[lane] === 1'b1 && ig_ready[lane] !== 1'b1) begin
++      fail($sformatf("ig%0d_ready fell at clk_noc edge %0d with no descriptor offered", lane, clock_edge));
++    end
++    across_valid[lane] = ig_valid[lane];
++    across_ready[lane] = ig_ready[lane];
++  endfunction
++
++  task automatic handshakes_across_test_mode();
++    arb_request rise_request = make_request(3, 0, 0, bank_index(0, 2, 3), 1'b0);
++    arb_request fall_request = make_request(2, 0, 0, bank_index(0, 3, 3), 1'b0);
++    longint     stopped_from;
++    longint     rise_edge;
++    longint     fall_edge;
++    int         waited;
++
++    fill_to_one_free();
++    ports_held    = 1'b1;
++    offers_kept   = 1'b0;
++    ready_in_hold = 1'b0;
++    wait_noc(2);
++    for (int lane = 2; lane < 4; lane++) begin
++      across_offer[lane]  = null;
++      across_valid[lane]  = 1'b0;
++      across_ready[lane]  = ig_ready[lane];
++      across_edge[lane]   = 0;
++      across_active[lane] = 1'b1;
++    end
++
++    // Across the rise: lane 3 offers from the clk_noc falling edge before it
++    @(negedge pclk);
++    across_offer[3] = rise_request;
++    @(negedge clk_noc);
++    while (edge_distance($realtime, dfi_phase, dfi_period) < EDGE_CLEARANCE
++           || edge_distance($realtime, noc_phase, noc_period) < EDGE_CLEARANCE) #0.07;
++    test_mode    = 1'b1;
++    rise_edge    = noc_edges_at($realtime);
++    stopped_from = dfi_edges;
++    wait_noc(6);
++    if (across_offer[3] != null) fail("lane 3 did not take the descriptor offered as test_mode rose");
++    else $display("handshake across the rise of test_mode: taken at clk_noc edge %0d, edge %0d after the rise",
++                  across_edge[3], across_edge[3] - rise_edge);
++    wait_dfi(10);
++
++    // Across the fall: lane 2 offers with the clocks stopped
++    across_offer[2] = fall_request;
++    wait_noc(10);
++    set_test_mode(1'b0);
++    fall_edge = noc_edges_at($realtime);
++    scoreboard.clocks_stopped(int'(dfi_edges - stopped_from) + 2);
++    waited = 0;
++    while (across_offer[2] != null && waited < 8) begin
++      wait_noc(1);
++      waited++;
++    end
++    if (across_offer[2] != null) begin
++      fail("lane 2 did not take the descriptor offered across the fall of test_mode");
++    end
++    else begin
++      $display("handshake across the fall of test_mode: taken at clk_noc edge %0d, edge %0d after the fall",
++               across_edge[2], across_edge[2] - fall_edge);
++      if (across_edge[2] - fall_edge < 3 || across_edge[2] - fall_edge > 4)
++        fail($sformatf("lane 2 took its descriptor on clk_noc edge %0d after test_mode fell, not the third or fourth",
++                       across_edge[2] - fall_edge));
++    end
++
++    // Ports restored after the fourth edge
++    wait_noc(4);
++    wait_dfi(4);
++    for (int lane = 2; lane < 4; lane++) across_active[lane] = 1'b0;
++    ready_all(READY_ALWAYS, 1000);
++    ports_held = 1'b0;
 +  endtask
 +
    task automatic test_stalls();
@@ -362,7 +570,7 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
  
      start_up();
      traffic(1000, 550, PC_RANDOM);
-@@ -1859,6 +2101,13 @@
+@@ -1995,6 +2436,16 @@
  
      // Shift mode with scan_clk stopped and a stray trigger
      shift_with_clock_stopped();
@@ -373,10 +581,13 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
 +    if (dfi_count[1] != dfi_count[0] || noc_count[1] != noc_count[0])
 +      fail($sformatf("the pulse counts changed from %0d and %0d to %0d and %0d between two captures",
 +                     dfi_count[0], noc_count[0], dfi_count[1], noc_count[1]));
++
++    // One handshake across each change of test_mode
++    handshakes_across_test_mode();
      traffic(1000, 550, PC_RANDOM);
  
      // Ready toggling every cycle
-@@ -2656,11 +2905,29 @@
+@@ -2810,11 +3261,46 @@
      noc_high_edges      = 0;
      apb_low_edges       = 0;
      apb_high_edges      = 0;
@@ -387,13 +598,30 @@ Release 1.2: capture with a trigger in the stalls test, and the power-up allowan
      offers_kept         = 1'b0;
      ready_in_hold       = 1'b0;
      frozen              = 1'b0;
-+    capturing           = 1'b0;
++    dfi_capturing       = 1'b0;
++    noc_capturing       = 1'b0;
++    capture_withdrawn   = 1'b0;
++    capture_release     = 1'b0;
++    dfi_window_first    = 1;
++    dfi_window_last     = 0;
++    noc_window_first    = 1;
++    noc_window_last     = 0;
++    dfi_reopen_edge     = 0;
++    noc_reopen_edge     = 0;
++    mode_fall_time      = 0.0;
++    dfi_restore_edge    = 0;
++    noc_restore_edge    = 0;
 +    capture_sampled     = 1'b0;
 +    capture_ig_sampled  = 1'b0;
 +    for (int lane = 0; lane < 4; lane++) begin
 +      capture_open[lane]     = 1'b0;
 +      capture_offered[lane]  = 1'b0;
 +      capture_ig_ready[lane] = 1'b0;
++      across_active[lane]    = 1'b0;
++      across_offer[lane]     = null;
++      across_valid[lane]     = 1'b0;
++      across_ready[lane]     = 1'b0;
++      across_edge[lane]      = 0;
 +    end
 +    for (int port = 0; port < 8; port++) begin
 +      capture_valid[port]   = 1'b0;

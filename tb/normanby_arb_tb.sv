@@ -29,6 +29,15 @@ module normanby_arb_tb;
   localparam logic [31:0] DEFAULT_TURNAROUND_WORD =
     {2'b0, DEFAULT_T_SID, 2'b0, DEFAULT_T_WTR_L, 2'b0, DEFAULT_T_WTR_S, 2'b0, DEFAULT_T_RTW};
 
+  // Timing registers of the 8000 grade (Interface Specification, section
+  // 8), written at clk_dfi 1.000 ns before any traffic and after presetn
+  localparam real         GRADE_PERIOD_MAX       = 1.05;
+  localparam logic [31:0] GRADE_TURNAROUND_WORD  = 32'h050E_0709;
+  localparam logic [31:0] GRADE_REFRESH_WORD     = 32'h80A0_003D;
+
+  // test_mode and the resets change this far from every PLL edge
+  localparam real         EDGE_CLEARANCE         = 0.15;
+
   // A request still waiting after this many cycles of full egress service
   // is starved. The largest bound of the Block Specification, section 6.5,
   // is starve_limit + 95 cycles, and the lane ahead of a request holds at
@@ -46,6 +55,8 @@ module normanby_arb_tb;
   real     apb_phase;
   longint  watchdog_cycles;
   int      max_errors;
+  bit      at_grade;
+  bit      grade_writes_skipped;
 
   // ----------------------------------------------------------------------
   // Ports
@@ -218,6 +229,7 @@ module normanby_arb_tb;
     int       parity;
     int       withdraw;
     int       hot;
+    bit       alternate_write;
   } lane_profile_t;
 
   lane_profile_t profile        [4];
@@ -230,6 +242,7 @@ module normanby_arb_tb;
   bit            alternate      [4];
   arb_request    watched        [$];
   int            hot_bank       [8];
+  bit            next_write     [8];
 
   ready_mode_t   ready_mode     [8];
   int            ready_permille [8];
@@ -304,6 +317,17 @@ module normanby_arb_tb;
     return longint'($floor((moment - dfi_phase) / dfi_period)) + 1;
   endfunction
 
+  // clk_dfi rising edges at or before a time, as simulated: every edge
+  // lands on the 1 ps grid, and an edge in the same time step as a write
+  // samples the old value
+  function automatic longint dfi_edges_at_step(realtime moment);
+    longint step  = longint'(moment * 1000.0);
+    longint count = dfi_edges_at(moment);
+    while (count > 0 && longint'(dfi_edge(count) * 1000.0) > step) count--;
+    while (longint'(dfi_edge(count + 1) * 1000.0) <= step) count++;
+    return count;
+  endfunction
+
   function automatic real edge_distance(realtime moment, real phase, real period);
     real offset = (moment - phase) / period;
     real part   = offset - $floor(offset);
@@ -374,6 +398,10 @@ module normanby_arb_tb;
     else begin
       sid  = p.sid[pc_bit] >= 0 ? p.sid[pc_bit] : below(4);
       bank = (between(p.group_low, p.group_high) << 2) | sid;
+    end
+    if (p.alternate_write) begin
+      next_write[port] = !next_write[port];
+      return make_request(lane, pc_bit, next_write[port], bank, chance(p.parity));
     end
     return make_request(lane, pc_bit, chance(p.reads) ? 0 : 1, bank, chance(p.parity));
   endfunction
@@ -892,7 +920,7 @@ module normanby_arb_tb;
   task automatic wait_safe(int which);
     real phase  = which == 0 ? dfi_phase  : which == 1 ? noc_phase  : apb_phase;
     real period = which == 0 ? dfi_period : which == 1 ? noc_period : apb_period;
-    while (edge_distance($realtime, phase, period) < 0.15) #0.13;
+    while (edge_distance($realtime, phase, period) < EDGE_CLEARANCE) #0.13;
   endtask
 
   task automatic set_reset(int which, bit value);
@@ -969,6 +997,79 @@ module normanby_arb_tb;
     while (!scoreboard.settled()) @(posedge clk_dfi);
   endtask
 
+  // With +skip_grade_writes the model alone takes the grade's values, so
+  // the design keeps its reset values and must break a bound
+  task automatic grade_registers();
+    if (!at_grade) return;
+    if (grade_writes_skipped) begin
+      scoreboard.apb_write(ADDR_TURNAROUND, GRADE_TURNAROUND_WORD);
+      scoreboard.apb_write(ADDR_REFRESH, GRADE_REFRESH_WORD);
+    end
+    else begin
+      apb_write_word(ADDR_TURNAROUND, GRADE_TURNAROUND_WORD);
+      apb_write_word(ADDR_REFRESH, GRADE_REFRESH_WORD);
+    end
+    if (grade_writes_skipped)
+      $display("8000 grade registers at %0.3f ns: TURNAROUND %08h and REFRESH %08h given to the model only",
+               $realtime, GRADE_TURNAROUND_WORD, GRADE_REFRESH_WORD);
+    else
+      $display("8000 grade registers at %0.3f ns: TURNAROUND %08h and REFRESH %08h written",
+               $realtime, GRADE_TURNAROUND_WORD, GRADE_REFRESH_WORD);
+    settle();
+  endtask
+
+  // At the grade presetn comes only with the ports held, until the grade's
+  // values are back in the registers
+  task automatic hold_for_presetn();
+    if (!at_grade) return;
+    ports_held    = 1'b1;
+    ready_in_hold = 1'b0;
+    wait_noc(2);
+    wait_dfi(2);
+  endtask
+
+  task automatic resume_after_presetn();
+    if (!at_grade) return;
+    grade_registers();
+    ports_held = 1'b0;
+  endtask
+
+  // test_mode changes while pclk is low, because the pclk domain then
+  // moves to the idle scan_clk, and away from every PLL edge
+  task automatic set_test_mode(bit value);
+    @(negedge pclk);
+    while (edge_distance($realtime, dfi_phase, dfi_period) < EDGE_CLEARANCE
+           || edge_distance($realtime, noc_phase, noc_period) < EDGE_CLEARANCE) #0.07;
+    test_mode = value;
+  endtask
+
+  // Longest wait for a port's next offer with egN_ready low: its bank
+  // blocked by a refresh that has just transferred, the release slack,
+  // the spacing from the last transfer and the path from the lane
+  function automatic int held_offer_bound();
+    arb_settings limit   = scoreboard.ceiling();
+    int          rfcpb   = limit.t_rfcpb;
+    int          spacing = limit.t_rtw;
+    foreach (scoreboard.ports[port]) begin
+      if (scoreboard.ports[port].rfcpb_ceiling > rfcpb) rfcpb = scoreboard.ports[port].rfcpb_ceiling;
+    end
+    if (limit.t_wtr_l > spacing) spacing = limit.t_wtr_l;
+    if (limit.t_sid > spacing) spacing = limit.t_sid;
+    return rfcpb + RELEASE_SLACK + spacing + LATENCY_MAX + BOUND_MARGIN;
+  endfunction
+
+  // Every port, or at least one, offers within the bound
+  task automatic wait_for_offers(bit every, string episode);
+    int bound  = held_offer_bound();
+    int waited = 0;
+    while ((every ? eg_valid.and() : eg_valid.or()) !== 1'b1 && waited < bound) begin
+      wait_dfi(1);
+      waited++;
+    end
+    if ((every ? eg_valid.and() : eg_valid.or()) !== 1'b1)
+      fail($sformatf("%s: %s egress port offered within %0d clk_dfi cycles", episode, every ? "not every" : "no", bound));
+  endtask
+
   function automatic lane_profile_t quiet_profile();
     lane_profile_t p;
     p.enable     = 1'b0;
@@ -984,6 +1085,7 @@ module normanby_arb_tb;
     p.parity     = 0;
     p.withdraw   = 0;
     p.hot        = 0;
+    p.alternate_write = 1'b0;
     return p;
   endfunction
 
@@ -1113,6 +1215,7 @@ module normanby_arb_tb;
     join
     wait_pclk(4);
     apb_expect(ADDR_CTRL, 32'h1);
+    grade_registers();
     settle();
   endtask
 
@@ -1143,8 +1246,18 @@ module normanby_arb_tb;
   // Settings for the tests
   // ----------------------------------------------------------------------
 
-  function automatic arb_settings random_settings();
+  // Reset values, or the grade's timing values at the 8000 grade
+  function automatic arb_settings base_settings();
     arb_settings s = new();
+    if (at_grade) begin
+      s.write(ADDR_TURNAROUND, GRADE_TURNAROUND_WORD);
+      s.write(ADDR_REFRESH, GRADE_REFRESH_WORD);
+    end
+    return s;
+  endfunction
+
+  function automatic arb_settings random_settings();
+    arb_settings s = base_settings();
     s.t_rtw          = between(2, 24);
     s.t_wtr_s        = between(2, 16);
     s.t_wtr_l        = between(s.t_wtr_s, 28);
@@ -1179,6 +1292,8 @@ module normanby_arb_tb;
   task automatic test_workload();
     int pc_rate   = 1000;
     int lane_rate = 100000;
+    int quiet_edges = 0;
+    int waited      = 0;
     logic [31:0] data;
 
     // Steady read stream, one stack ID per PC, PCs alternating on each lane
@@ -1188,8 +1303,20 @@ module normanby_arb_tb;
       profile[lane].sid[0] = (2 * lane) % 4;
       profile[lane].sid[1] = (2 * lane + 1) % 4;
     end
+
+    // Each lane feeds its two PCs at exactly their egress rate, so a PC
+    // with a short queue loses a slot to a read held by a refresh, and the
+    // queue grows only by such losses. The queues and FIFOs are therefore
+    // filled behind stalled ports first, and the window starts from them.
+    for (int port = 0; port < 8; port++) stall(port, 100000);
+    while (quiet_edges < 32 && waited < 3000) begin
+      wait_noc(1);
+      waited++;
+      quiet_edges = ig_ready.or() === 1'b0 ? quiet_edges + 1 : 0;
+    end
+    if (quiet_edges < 32) fail("the lane FIFOs did not fill behind the stalled egress ports");
     ready_all(READY_ALWAYS, 1000);
-    wait_dfi(600);
+    wait_dfi(200);
 
     // Measurement window
     for (int port = 0; port < 8; port++) pc_measure_state[port] = 1;
@@ -1241,21 +1368,31 @@ module normanby_arb_tb;
   // ----------------------------------------------------------------------
 
   task automatic test_latency();
-    arb_settings s = new();
+    localparam int ROUNDS           = 32;
+    localparam int ROUND_CYCLES_MAX = 300 + 80;
+    arb_settings s = base_settings();
     arb_request  batch [$];
-    int          worst = 0;
+    int          worst      = 0;
+    int          first_bank = 0;
 
-    // Refresh far apart, banks away from the first refreshes
+    // Refresh far apart, and banks above every bank that can gain a due
+    // count before the last round, so that no request meets a refresh
     start_up();
     s.ref_interval = 1023;
     write_settings(s);
     settle();
     ready_all(READY_ALWAYS, 1000);
+    foreach (scoreboard.ports[port]) begin
+      int gains = (scoreboard.cycle - scoreboard.ports[port].epoch_start) / scoreboard.ports[port].interval_floor + 1;
+      if (gains > first_bank) first_bank = gains;
+    end
+    first_bank += ROUNDS * (ROUND_CYCLES_MAX + 1) / s.ref_interval + 1;
+    if (first_bank > 48) fail($sformatf("latency banks would start at %0d", first_bank));
 
-    for (int round = 0; round < 32; round++) begin
+    for (int round = 0; round < ROUNDS; round++) begin
       batch.delete();
       for (int lane = 0; lane < 4; lane++) begin
-        arb_request request = make_request(lane, below(2), below(2), (between(2, 15) << 2) | below(4), 1'b0);
+        arb_request request = make_request(lane, below(2), below(2), between(first_bank, 63), 1'b0);
         send(lane, request, noc_edges + between(0, 7));
         batch.push_back(request);
       end
@@ -1638,7 +1775,7 @@ module normanby_arb_tb;
   endtask
 
   task automatic test_resets();
-    arb_settings s = new();
+    arb_settings s = base_settings();
     int          order [8];
     logic [31:0] data;
 
@@ -1674,6 +1811,7 @@ module normanby_arb_tb;
     wait_dfi(400);
 
     // presetn alone, a read set up in the first cycle after it
+    hold_for_presetn();
     set_reset(2, 1'b0);
     wait_pclk(between(4, 8));
     @(negedge pclk);
@@ -1683,6 +1821,7 @@ module normanby_arb_tb;
     join
     if (data !== DEFAULT_TURNAROUND_WORD)
       fail($sformatf("TURNAROUND read %08h after presetn, expected the default %08h", data, DEFAULT_TURNAROUND_WORD));
+    resume_after_presetn();
     wait_dfi(300);
     write_settings(s);
     settle();
@@ -1735,9 +1874,9 @@ module normanby_arb_tb;
   task automatic capture_without_trigger();
     longint stopped_from;
     ports_held = 1'b1;
-    wait_dfi(30);
-    @(negedge pclk);
-    test_mode    = 1'b1;
+    wait_dfi(4);
+    wait_for_offers(1'b0, "capture without a trigger");
+    set_test_mode(1'b1);
     stopped_from = dfi_edges;
     wait_dfi(10);
     for (int port = 0; port < 8; port++) begin
@@ -1754,8 +1893,7 @@ module normanby_arb_tb;
     ready_in_hold = 1'b0;
     wait_dfi(3);
     frozen = 1'b0;
-    @(negedge pclk);
-    test_mode = 1'b0;
+    set_test_mode(1'b0);
     scoreboard.clocks_stopped(int'(dfi_edges - stopped_from) + 2);
     wait_dfi(10);
     ports_held = 1'b0;
@@ -1780,13 +1918,12 @@ module normanby_arb_tb;
         send(port / 2, make_request(port / 2, port % 2, 0, bank_index(entry, 0, 1), 1'b0), 0);
     end
     while (!lanes_idle()) wait_noc(1);
-    wait_dfi(30);
+    wait_for_offers(1'b1, "shift mode");
     ports_held  = 1'b1;
     offers_kept = 1'b1;
 
     // Into shift mode
-    @(negedge pclk);
-    test_mode    = 1'b1;
+    set_test_mode(1'b1);
     stopped_from = dfi_edges;
     #20.0;
     scan_en = 1'b1;
@@ -1821,8 +1958,7 @@ module normanby_arb_tb;
     frozen  = 1'b0;
     scan_en = 1'b0;
     #20.0;
-    @(negedge pclk);
-    test_mode = 1'b0;
+    set_test_mode(1'b0);
     scoreboard.clocks_stopped(int'(dfi_edges - stopped_from) + 2);
     wait_dfi(10);
     ports_held = 1'b0;
@@ -1917,13 +2053,17 @@ module normanby_arb_tb;
   // the rate in three windows from the end of the stall. A PC that switches
   // back after one request gives about two transfers per t_rtw + t_wtr_l.
   // Batches of at least four requests each way give 2B transfers per
-  // 4B + t_rtw + t_wtr_l, which every window must reach.
+  // 4B + t_rtw + t_wtr_l, which every window must reach. A batch takes the
+  // requests waiting at its switch, so each PC gets reads and writes in
+  // turn, and its cap keeps a lane from waiting on the other PC's full
+  // queue, which would let this one run low.
   task automatic stall_recovery(arb_settings s, int stall_cycles);
     localparam int SPAN = 200;
     int threshold = 1000 * 8 / (16 + s.t_rtw + s.t_wtr_l);
     write_settings(s);
     settle();
-    stream(500, -1, 0, PC_ALTERNATE);
+    stream(500, -1, STREAM_CAP, PC_RANDOM);
+    for (int lane = 0; lane < 4; lane++) profile[lane].alternate_write = 1'b1;
     wait_dfi(400);
     for (int port = 0; port < 8; port++) stall(port, stall_cycles);
     wait_dfi(stall_cycles);
@@ -2057,7 +2197,7 @@ module normanby_arb_tb;
             wait_noc(1);
             for (int lane = 0; lane < 4; lane++) begin
               if (other[lane].accepted && !set[lane]) begin
-                eligible[lane] = int'(dfi_edges_at(other[lane].accept_time + noc_period)) + 5;
+                eligible[lane] = int'(dfi_edges_at_step(other[lane].accept_time + noc_period)) + 5;
                 stall_until[2 * lane + pc_bit] = eligible[lane] + shift;
                 set[lane] = 1'b1;
                 pending--;
@@ -2088,7 +2228,7 @@ module normanby_arb_tb;
   endtask
 
   task automatic test_starvation();
-    arb_settings s = new();
+    arb_settings s = base_settings();
     int          bound;
 
     start_up();
@@ -2162,7 +2302,7 @@ module normanby_arb_tb;
   // ----------------------------------------------------------------------
 
   task automatic test_refresh();
-    arb_settings s = new();
+    arb_settings s = base_settings();
     arb_request  batch [$];
     int          first;
     int          seen_before [8];
@@ -2278,6 +2418,15 @@ module normanby_arb_tb;
       apb_write_word(ADDR_CTRL, 32'h1);
       phase_start = scoreboard.cycle;
       wait_dfi(1200);
+
+      // A request meets a release only by chance, so the phase runs on
+      // until every PC has sent one within RELEASE_SLACK of a release
+      for (int waited = 0; waited < 3 * 1200; waited++) begin
+        bit every = 1'b1;
+        foreach (scoreboard.ports[port]) if (scoreboard.ports[port].near == 0) every = 1'b0;
+        if (every) break;
+        wait_dfi(1);
+      end
       for (int port = 0; port < 8; port++) begin
         int made = scoreboard.ports[port].refresh_transfers - refreshes[port];
         int want = forced ? 4 * ((scoreboard.cycle - phase_start) / (s.t_rfcpb + RELEASE_SLACK) - 1) : 4;
@@ -2388,7 +2537,7 @@ module normanby_arb_tb;
   // each switches the mode at once, with no starvation needed. The bound
   // allows for a refresh of its bank, and starve_limit lies far beyond it.
   task automatic lone_after_full();
-    arb_settings s = new();
+    arb_settings s = base_settings();
     int          bound;
     s.starve_limit = 1023;
     write_settings(s);
@@ -2417,7 +2566,7 @@ module normanby_arb_tb;
     logic [11:0] addresses [12];
     logic [11:0] unmapped  [4];
     logic [31:0] data;
-    arb_settings s = new();
+    arb_settings s = base_settings();
 
     // Defaults and access rules
     start_up();
@@ -2505,6 +2654,7 @@ module normanby_arb_tb;
 
     // presetn with an access pending across it
     traffic(600, 500, PC_RANDOM);
+    hold_for_presetn();
     set_reset(2, 1'b0);
     fork
       apb_read_word(ADDR_MODE, data);
@@ -2513,6 +2663,7 @@ module normanby_arb_tb;
         set_reset(2, 1'b1);
       end
     join
+    resume_after_presetn();
     wait_dfi(300);
     finish_run();
   endtask
@@ -2584,14 +2735,16 @@ module normanby_arb_tb;
     if (!$value$plusargs("window=%d", window)) window = 2000;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 40000;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 5;
-    noc_period      = 1.0;
+    if (!$value$plusargs("noc_period_ns=%f", noc_period)) noc_period = 1.0;
+    at_grade             = dfi_period < GRADE_PERIOD_MAX;
+    grade_writes_skipped = $test$plusargs("skip_grade_writes");
     apb_period      = 10.0;
     random_state    = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hD1B5_4A32_D192_ED03);
     if (random_state == 0) random_state = 1;
     dfi_phase = 0.3 + real'(below(1000)) / 1000.0 * dfi_period;
     noc_phase = 0.3 + real'(below(1000)) / 1000.0 * noc_period;
     apb_phase = 1.0 + real'(below(1000)) / 1000.0 * apb_period;
-    $display("test %s, seed %0d, clk_dfi %0.3f ns", test_name, seed, dfi_period);
+    $display("test %s, seed %0d, clk_dfi %0.3f ns, clk_noc %0.3f ns", test_name, seed, dfi_period, noc_period);
 
     // Pins at power-up
     clk_dfi      = 1'b0;
@@ -2644,6 +2797,7 @@ module normanby_arb_tb;
       pc_window_start[port]  = 0;
       pc_window_end[port]    = 0;
       hot_bank[port]         = -1;
+      next_write[port]       = 1'b0;
     end
     middle_seen         = 1'b0;
     dfi_edges           = 0;
