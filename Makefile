@@ -22,6 +22,7 @@ include tools/eco.mk
 include grade/grade.mk
 include grade/checks.mk
 include grade/views.mk
+include scripts/sweep.mk
 include scripts/bad_designs.mk
 
 # ----------------------------------------------------------------------
