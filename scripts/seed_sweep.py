@@ -637,6 +637,28 @@ def summarize(args):
 
 
 # ----------------------------------------------------------------------
+# Per-seed table for the run record
+# ----------------------------------------------------------------------
+
+TABLE_COLUMNS = ("configuration", "kind", "entry", "seed", "clk_dfi", "clk_noc", "start", "verdict", "pulses",
+                 "seconds")
+
+
+def per_seed(args):
+    rows, broken = read_tsv(args.runs, RUN_COLUMNS)
+    if broken:
+        raise SetupError(f"the run table cannot be read: {broken[0]}")
+    with open(args.out, "w") as handle:
+        handle.write(f"# {args.title}\n")
+        handle.write("# Written by scripts/seed_sweep.py table from the run table of make seed-sweep.\n")
+        handle.write("\t".join(TABLE_COLUMNS) + "\n")
+        for row in rows:
+            handle.write("\t".join(row[column] for column in TABLE_COLUMNS) + "\n")
+    print(f"seed sweep: {len(rows)} runs written to {args.out}")
+    return 0
+
+
+# ----------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------
 
@@ -753,6 +775,11 @@ def main():
     summary_command.add_argument("--misses", help="listed misses: failures read to a cause that stays open")
     summary_command.add_argument("--examples", type=int, default=8, help="kinds of first failure shown")
 
+    table_command = commands.add_parser("table", help="write the per-seed table of a run table")
+    table_command.add_argument("--runs", required=True)
+    table_command.add_argument("--out", required=True)
+    table_command.add_argument("--title", required=True)
+
     doctor_command = commands.add_parser("doctor", help="write a plan with good and bad run tables")
     doctor_command.add_argument("--out", required=True)
     doctor_command.add_argument("--design", default="design.json")
@@ -760,7 +787,7 @@ def main():
 
     args = parser.parse_args()
     try:
-        return {"run": sweep, "summarize": summarize, "doctor": doctor}[args.command](args)
+        return {"run": sweep, "summarize": summarize, "table": per_seed, "doctor": doctor}[args.command](args)
     except (SetupError, netlist_sim.SetupError, OSError) as error:
         print(f"seed sweep: {error}", file=sys.stderr)
         return 2
