@@ -76,10 +76,19 @@ SIGNOFF_FLAGS ?=
 # the 8000 grade of the release 1.2 layout
 ECO_SIGNOFF_CFG = signoff/$(DESIGN)_eco.toml
 
-signoff: final-checks eco-final-checks grade-checks
+signoff: final-checks eco-final-checks grade-checks bench-checks
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 	signoff run $(ECO_SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
 	signoff run $(GRADE_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/grade
+
+# The testbench's own checks, after both layouts: the seed sweep on the
+# RTL and the final netlists, the sweep's bad inputs, and the planted
+# faults and skipped grade registers that the testbench must catch
+.PHONY: bench-checks
+
+bench-checks: $(FINAL_DEF) $(ECO_FINAL_DEF)
+	$(MAKE) seed-sweep seed-sweep-bad
+	$(MAKE) bad-designs grade-writes-bad
 
 clean:
 	rm -rf $(BUILD)/*

@@ -39,6 +39,11 @@ step eco-function make eco-function
 step grade-sdc make grade-sdc-check grade-sdc-bad
 step grade-function make grade-function
 
+# Seed sweep at four seeds, its bad inputs, and the faults that the
+# testbench must catch
+step seed-sweep make seed-sweep-ci seed-sweep-bad
+step bad-designs make bad-designs grade-writes-bad
+
 # Layout through global placement, with its own checks
 step place make place
 step place-checks make place-checks
