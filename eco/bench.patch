@@ -587,7 +587,7 @@ Release 1.2: capture with a trigger and handshakes across test_mode in the stall
      traffic(1000, 550, PC_RANDOM);
  
      // Ready toggling every cycle
-@@ -2810,11 +3261,46 @@
+@@ -2819,11 +3270,46 @@
      noc_high_edges      = 0;
      apb_low_edges       = 0;
      apb_high_edges      = 0;

@@ -2054,16 +2054,23 @@ module normanby_arb_tb;
   // back after one request gives about two transfers per t_rtw + t_wtr_l.
   // Batches of at least four requests each way give 2B transfers per
   // 4B + t_rtw + t_wtr_l, which every window must reach. A batch takes the
-  // requests waiting at its switch, so each PC gets reads and writes in
-  // turn, and its cap keeps a lane from waiting on the other PC's full
-  // queue, which would let this one run low.
-  task automatic stall_recovery(arb_settings s, int stall_cycles);
+  // requests waiting at its switch, so for the judged rate each PC gets
+  // reads and writes in turn, and its cap keeps a lane from waiting on the
+  // other PC's full queue, which would let this one run low. Unjudged, the
+  // lanes alternate their PCs with random directions and no cap, so a
+  // queue also fills with one direction alone.
+  task automatic stall_recovery(arb_settings s, int stall_cycles, bit judged);
     localparam int SPAN = 200;
     int threshold = 1000 * 8 / (16 + s.t_rtw + s.t_wtr_l);
     write_settings(s);
     settle();
-    stream(500, -1, STREAM_CAP, PC_RANDOM);
-    for (int lane = 0; lane < 4; lane++) profile[lane].alternate_write = 1'b1;
+    if (judged) begin
+      stream(500, -1, STREAM_CAP, PC_RANDOM);
+      for (int lane = 0; lane < 4; lane++) profile[lane].alternate_write = 1'b1;
+    end
+    else begin
+      stream(500, -1, 0, PC_ALTERNATE);
+    end
     wait_dfi(400);
     for (int port = 0; port < 8; port++) stall(port, stall_cycles);
     wait_dfi(stall_cycles);
@@ -2078,7 +2085,7 @@ module normanby_arb_tb;
         int rate = pc_window_count[port] * 1000 / SPAN;
         $display("PC %0d: %0d data transfers per 1,000 cycles in window %0d after a %0d-cycle stall (starve_limit %0d)",
                  port, rate, span, stall_cycles, s.starve_limit);
-        if (rate < threshold)
+        if (judged && rate < threshold)
           fail($sformatf("PC %0d rate %0d per 1,000 cycles in window %0d after a long stall, below %0d for batches of four",
                          port, rate, span, threshold));
       end
@@ -2279,12 +2286,14 @@ module normanby_arb_tb;
     s.t_wtr_s      = 8;
     s.wm_low       = 4;
     s.wm_high      = 16;
-    stall_recovery(s, 200);
+    stall_recovery(s, 200, 1'b1);
+    stall_recovery(s, 200, 1'b0);
     s.starve_limit = 200;
     s.t_rtw        = 8;
     s.t_wtr_l      = 14;
     s.t_wtr_s      = 14;
-    stall_recovery(s, 200);
+    stall_recovery(s, 200, 1'b1);
+    stall_recovery(s, 200, 1'b0);
 
     // A read behind a starved write
     s.starve_limit = 48;
