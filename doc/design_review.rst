@@ -28,6 +28,13 @@ clocking and rate measurement, the register defaults, the sign-off
 configurations and the run records, and ran nothing. Its findings are in
 section 5.
 
+Release 1.2.1 corrects two faults of the testbench that run R22 found,
+and it sets the rule for the ports around a change of test_mode. Its plan
+had one review, which read the requirements, the plan, the testbench and
+its release 1.2 patch, the Block and Interface Specifications, the trace
+of run R22 and the sign-off's bench rules, and ran nothing. Its findings
+are in section 6.
+
 A row stays open until the test or run that covers it exists and passes.
 Run names are those of the testbench (Block, section 17.1).
 
@@ -435,14 +442,13 @@ SG-3 and SG-4, are listed below.
        the lanes go idle, while a request to a bank under refresh is
        rightly held for up to t_rfcpb.
      - serious
-     - None in this release. The testbench and its release 1.2 patch are
-       locked, so the failing runs are listed in tb/pending and the
-       grade's bench, coverage, mutant and netlist runs of the stalls test
-       stay open. The design took nothing: igL_ready stayed high and the
-       clk_noc tree had no edge.
-     - the grade's sign-off (R23), and the seed sweep of the run record
-       of release 1.3
-     - open
+     - None in release 1.3's candidate, whose testbench was locked, so
+       the failing runs stood in tb/pending. The design took nothing:
+       igL_ready stayed high and the clk_noc tree had no edge. Corrected
+       in release 1.2.1, rows TB-6 and TB-7 (section 6).
+     - the grade's sign-off (R23), its bench, coverage, mutant and netlist
+       checks on the corrected testbench (R29), and the seed sweep (R27)
+     - passed (R29)
 
 The minor points below were taken into the grade as they were raised:
 
@@ -462,3 +468,336 @@ The minor points below were taken into the grade as they were raised:
 * The Liberty timing models hold no period, so the grade's hand-off views
   are its constraints and a manifest of the layout views that both grades
   use (Block 18.4).
+
+======================
+6 Release 1.2.1 review
+======================
+
+Release 1.2.1 corrects the two faults of the testbench behind SG-4. Both
+are in the bench, and the design was right in each case. The release also
+gives the rule for the ports around a change of test_mode (Interface 3.4).
+The review's findings, TB-1 to TB-5, and the two faults that run R22
+found, TB-6 and TB-7, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - TB-1
+     - The capture episode's pulse detection accepts whatever the design
+       takes. On RTL both double_pulse flops start at 0. A scratch pulse
+       gate that passes one edge too many passes the third and fourth
+       clk_noc edges after the trigger. Lane 0 takes at the third and lane
+       1 at the fourth, the detection records two pulses in a row, the
+       same in both captures, and the stalls run passes.
+     - serious
+     - Every take in a capture is judged against the edges that the
+       testbench predicts from the trigger for the largest pulse count,
+       and a take at any other edge fails. The exact count stays with the
+       pulse tests, which load it.
+     - make bad-designs, leaking_gate (a scratch gate that passes one PLL
+       edge between the capture pulses and the reopening), which must
+       fail the stalls run
+     - passed (R28, leaking_gate and leaking_gate_dfi)
+   * - TB-2
+     - The rule cannot start when test_mode rises, because the gate shuts
+       later. Lane 0 offers with ig0_ready high, and test_mode rises 0.2 ns
+       after clk_noc edge k. The gate's test enable falls only after edge
+       k+2 or k+3, so the lane takes the descriptor at k+1. A rule that
+       calls this handshake no transfer makes the fabric offer the
+       descriptor again, and it leaves twice.
+     - serious
+     - The fabric holds igL_valid low and the sequencer egN_ready low from
+       before test_mode rises until after the fourth edge of the port's
+       clock that follows its fall (Interface 3.4 and the Integration
+       Notes, section 7.4). The testbench withdraws its offers before each change of
+       test_mode, and in simulation it keeps every change of test_mode
+       0.15 ns from every PLL edge, as it does the resets. A block that
+       held igL_ready and egN_valid low with its clock stopped would need
+       no such rule, but that is a change of the base layers and is left
+       to a later revision.
+     - the stalls run, with an episode that drives a handshake across each
+       change of test_mode and checks that the descriptor is neither lost
+       nor duplicated. make bad-designs, with a scratch lane that takes a
+       second copy, must fail it.
+     - passed (R27, R28 double_take)
+   * - TB-3
+     - Counting resumes one edge early after test_mode falls. After a
+       one-pulse capture lane 1 is left offering with ig1_ready high.
+       test_mode falls between clk_noc edges m and m+1, stage 2 of the
+       synchronizer changes at m+2, and the gate first passes m+3, or m+4
+       when stage 1 resolves late. A monitor that resumes after two edges
+       counts m+2, where nothing is taken (as in TB-6). On RTL the gate
+       always opens at m+3, so the m+4 case is never simulated.
+     - serious
+     - The first transferring edge after the fall, the third or fourth, is
+       given for each clock (Interface 3.4). The testbench restores its
+       offers and egN_ready in each domain only after the fourth edge.
+     - the stalls run at every clock pair of the seed sweep (make
+       seed-sweep), which prints the restore edge
+     - passed (R27, R28 leaking_gate_reopen)
+   * - TB-4
+     - The seed sweep never reaches the second pulse count. Every RTL run
+       starts both double_pulse flops at 0, so every planned stalls run
+       captures one pulse on each clock.
+     - serious
+     - The sweep starts its RTL and netlist runs with the flops at zero,
+       at all ones and at random values, so each double_pulse flop starts
+       at 0 and at 1.
+     - the seed sweep (make seed-sweep), whose table counts the runs of
+       each pair of pulse counts. Every pair must be present.
+     - passed (R27, every pair)
+   * - TB-5
+     - The testbench runs the 8000 grade outside its integration rules.
+       At 1.000 ns every run offers traffic with the reset values (t_rfcpb
+       of 144 cycles, 144 ns against the memory's 160 ns) and never writes
+       TURNAROUND with 0x050E0709 or REFRESH with 0x80A0003D. The capture
+       episode holds presetn low with traffic queued. Rules 1 and 2 of
+       Interface 8.3 forbid both.
+     - serious
+     - At clk_dfi 1.000 ns the testbench writes the grade's values before
+       the first offer, and again after every presetn before traffic
+       resumes. It derives its bounds from the values it wrote.
+     - the grade's runs, which print the register values they wrote. A run
+       at 1.000 ns that skips the writes must break a bound.
+     - passed (R27, R28 skipped registers)
+   * - TB-6
+     - Found by run R22, not by the review (SG-4). In the capture with a
+       trigger of the release 1.2 patch, the monitors leave their capture
+       branch one clk_dfi cycle after the trigger, while test_mode stays
+       high until the next falling pclk edge. A lane offer still driven,
+       with igL_ready held high by a lane whose clock is stopped, is then
+       counted as a transfer at the next clk_noc edge. The design took
+       nothing, the descriptor is never offered again, and the run ends
+       with a request outstanding. Whether it happens depends on the phase
+       of clk_dfi against clk_noc, and with both clocks at 1.000 ns seed 1
+       always fails. 18 of the 24 failures of the seed probes of run R22
+       have this signature.
+     - serious
+     - The testbench keeps the port rule of Interface 3.4. It withdraws
+       its offers before test_mode rises, judges every take in between
+       against the capture edges and restores its offers only after the
+       fourth edge after the fall (TB-1 to TB-3).
+     - the stalls run across the seed sweep (make seed-sweep)
+     - passed (R26 fails, R27 passes)
+   * - TB-7
+     - Found by run R22, not by the review (SG-4). The shift-mode episode,
+       there since release 1.0, and the capture episode wait 30 clk_dfi
+       cycles and then expect every egress port to offer. A request to a
+       bank under refresh is held until t_rfcpb cycles after the
+       refresh's transfer (Block 7), about 150 cycles at the reset values,
+       so the design was right and the wait too short. In the capture
+       episode the wait also runs after test_mode has risen, when both
+       pulse gates have shut within three edges, and most of it passes
+       with the clocks stopped. 6 of the 24 failures were of this kind.
+       With TB-6, 13 of 24 seeds of the stalls run fail at 1.111 ns, so
+       the bench results of releases 1.0 to 1.2 rested on seed 1.
+     - serious
+     - Each such wait becomes a wait for every port (or, without a
+       trigger, any port) to offer, with a time-out derived from the
+       programmed values: the t_rfcpb ceiling, the release slack of 24
+       cycles, the largest of t_rtw, t_wtr_l and t_sid, 12 cycles of
+       latency and a margin of 32 (Block 6.5, 7). The wait ends before
+       test_mode rises.
+     - the stalls run across the seed sweep (make seed-sweep). make
+       bad-designs, stuck_blocked, must fail it.
+     - passed (R26 fails, R27 passes, R28 stuck_blocked)
+   * - TB-8
+     - Found by a seed probe. The workload run measures the PC rate over
+       2,000 cycles from cycle 913, while each lane feeds its two PCs at
+       exactly their egress rate. A PC's queue grows only when a read to a
+       bank under refresh costs it a slot, so an early window can still
+       lose one (497 to 499 in about 1 of 200 seeds at every clock pair).
+     - serious
+     - The queues and FIFOs are filled behind stalled ports first, and the
+       window starts from them, in steady state (Block 17.2).
+     - the workload run across the seed sweep, and 300 seeds at each pair
+       (500 in every one)
+     - passed (R27)
+   * - TB-9
+     - Found by a reading of the bench's waits and a seed probe. The stack ID 1
+       read's expected place takes its eligible edge from unrounded edge
+       times, while the simulator puts every edge on the 1 ps grid. A
+       clk_dfi edge less than 1 ps after the FIFO write lands in the same
+       time step, samples the old pointer, and the read leaves one place
+       later than expected.
+     - minor
+     - The eligible edge is counted on the 1 ps grid, with an edge in the
+       same time step as the write counted before it.
+     - the starvation run across the seed sweep
+     - passed (R27)
+   * - TB-10
+     - Found by a seed probe. The latency run takes banks 8 to 63 as
+       away from the refreshes, but the refresh order reaches bank 8 in
+       the last rounds once the grade's register writes lengthen the
+       start. A read then waits 135 cycles for its bank.
+     - minor
+     - The banks start above every bank that can gain a refresh due count
+       before the last round, derived from the programmed interval.
+     - the latency run across the seed sweep
+     - passed (R27)
+   * - TB-11
+     - Found by a seed probe. The refresh run expects every PC to send a
+       request within 24 cycles of a bank's release in a phase of 1,200
+       cycles, which the random traffic meets only by chance.
+     - minor
+     - The phase runs on until every PC has done so, with a time-out of
+       three more phases, so a late release still fails.
+     - the refresh run across the seed sweep
+     - passed (R27)
+   * - TB-12
+     - Found by a seed probe. The stall recovery's bound assumes batches of
+       four each way, but a PC whose lane waits on the other PC's full
+       queue runs short of one direction, and its batch takes only the
+       requests waiting at the switch (Block 6.1). One window gave 180
+       against 181.
+     - minor
+     - Each PC gets reads and writes in turn, and a cap of 15 outstanding
+       keeps the lane from waiting on the other PC.
+     - the starvation run across the seed sweep
+     - passed (R27)
+   * - TB-13
+     - Found by the seed sweep. The queue RAM's collision assertion has no
+       reset condition, and from a random start it fires at the first
+       clk_dfi edges, before the synchronous reset has acted (12 of 2,304
+       RTL runs of R27).
+     - minor
+     - The assertion needs a reset condition, which is an RTL change and a
+       job of its own. The failure stands in tb/sweep_misses.
+     - the seed sweep, which reports it as a listed miss
+     - open
+
+=====================================
+7 Waits and exact checks of the bench
+=====================================
+
+Every place where the testbench of release 1.2.1 waits and then expects an
+offer, a transfer or a ready, and every check of exact timing, is listed
+below with its bound and the section that gives it. The list comes from a
+reading of the whole testbench and its release 1.2 patch. The held-offer
+bound is the t_rfcpb ceiling, the release slack of 24 cycles, the largest
+of t_rtw, t_wtr_l and t_sid, 12 cycles of latency and a margin of 32, at
+the values that the run programmed (242 cycles at the 8000 grade's values,
+224 at the reset values).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 26 12
+
+   * - Episode
+     - Wait or check
+     - Bound
+     - From
+   * - Shift mode (stalls)
+     - Every port offers before test_mode rises
+     - event, time-out at the held-offer bound
+     - Block 6.5, 7
+   * - Capture without a trigger (stalls)
+     - Some port offers before test_mode rises
+     - event, time-out at the held-offer bound
+     - Block 6.5, 7
+   * - Capture with a trigger (stalls, release 1.2)
+     - Every port offers before presetn falls and test_mode rises
+     - event, time-out at the held-offer bound
+     - Block 6.5, 7
+   * - Capture with a trigger
+     - The gates have shut before the ports are driven
+     - 10 clk_dfi and 4 clk_noc edges, against the third edge
+     - Block 10.4
+   * - Capture with a trigger
+     - A take or a change of the outputs only on the trigger's edges or
+       after the reopening
+     - third to fifth edge after the trigger, third edge after the fall
+     - Interface 3.4, 7.2
+   * - Capture with a trigger, handshakes across test_mode
+     - Ports restored only after the fourth edge after the fall, printed
+     - checked on each clock
+     - Interface 3.4
+   * - Handshake across the fall of test_mode
+     - The lane takes on the third or fourth clk_noc edge after the fall
+     - exact
+     - Block 10.4
+   * - Handshake across the rise of test_mode
+     - The lane takes on the first clk_noc edge of its offer
+     - exact, the gate passes at least two edges after the rise
+     - Block 10.4
+   * - Lanes left with one free word (stalls, release 1.2)
+     - Each grant waits for its port's offer, then igL_ready rises
+     - held-offer bound, then 40 cycles against a path of about 10
+     - Block 4.1, 7
+   * - Capture without a trigger, shift mode
+     - Outputs and igL_ready hold while the clocks are stopped
+     - judged from 10 clk_dfi cycles after the rise
+     - Block 10.4
+   * - Workload
+     - Rate window starts in steady state
+     - event, every FIFO full behind stalled ports for 32 clk_noc edges,
+       time-out 3,000
+     - Block 17.2
+   * - Latency
+     - At most 12 cycles
+     - banks above every bank that can gain a refresh due count
+     - Block 4.1, 7
+   * - Stack ID 1 read on arrival (starvation)
+     - Its place among the reads
+     - exact, eligible edge counted on the simulator's 1 ps grid
+     - Block 4.1, 6.2
+   * - Spacing probes (resets)
+     - Read-to-write distance equals t_rtw
+     - exact at every phase, every probe in the lane first
+     - Block 6.3
+   * - Write-read history (latency)
+     - t_wtr_l reached in the order of arrival
+     - exact, clk_noc never slower than clk_dfi
+     - Block 6.3, 18.1
+   * - Refresh while blocked (refresh)
+     - Every PC sends a request within 24 cycles of a release
+     - event, time-out three phases of 1,200 cycles
+     - Block 7
+   * - Stall recovery (starvation)
+     - Rate in each 200-cycle window after a stall
+     - 8,000 / (16 + t_rtw + t_wtr_l) per 1,000, with reads and writes in
+       turn on each PC and a cap of 15 outstanding
+     - Block 6.1, 6.3
+   * - Overlapping resets (resets)
+     - igL_ready rises after the later reset
+     - 32 clk_noc edges, the slowest case 26 at 7200 and 25 at the grade
+     - Interface 6.3
+   * - Every reset
+     - Outputs at their reset values
+     - third edge, two more at power-up in release 1.2
+     - Block 10.4, 11.1
+   * - Drain at the end of each episode
+     - Every request departed
+     - 1,000 to 6,000 cycles against about 2,300 at worst
+     - Block 7
+   * - Latency and saturated timers
+     - Departure
+     - 300 and 200 cycles against 196
+     - Block 4.1, 7
+   * - Lone requests (starvation)
+     - Departure within the bound
+     - the section 6.5 formula at the programmed values
+     - Block 6.5
+   * - Lone request after a full queue (fullqueue)
+     - Departure
+     - t_rfcpb + 24 + 12 at the programmed values
+     - Block 7
+   * - Idle refresh window (every run)
+     - Refreshes made
+     - from the programmed t_rfcpb and the release slack
+     - Block 7
+   * - Parity counts (parity, random)
+     - PERR_COUNTL and IRQ_STATUS
+     - 10 pclk against two copy rounds and a write
+     - Interface 4.2
+   * - CTRL.enable low (parity)
+     - No transfer after the settling time
+     - 128 cycles against 126 at the 8000 grade's values
+     - Interface 4.2

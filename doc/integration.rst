@@ -554,6 +554,25 @@ Hold on the scan inputs in shift is repaired after routing on extracted
 wires, against the tester's own minimum delay of 0 ps. The worst is
 +21.3 ps, from scan_in[7] into the first flop of chain 7 (run R11).
 
+7.4 Ports around test modes
+---------------------------
+
+A handshake on a lane or an egress port is a transfer only where the pulse
+gate of its clock passes the edge. In release 1.2 the gate shuts two or
+three edges after test_mode rises and first passes the third or fourth
+edge after it falls, and in release 1.1 it follows test_mode at any phase
+(Normanby-ARB Interface Specification, section 3.4). The top must keep
+the rules below in both releases.
+
+* The fabric holds igL_valid low on every lane from before test_mode rises
+  until after the fourth clk_noc edge that follows its fall.
+* The bank sequencer holds egN_ready low on every port from before
+  test_mode rises until after the fourth clk_dfi edge that follows its
+  fall.
+* igL_ready and egN_valid carry nothing in that time. Only a capture
+  pattern drives the ports then, and it expects transfers on the capture
+  pulses alone.
+
 =====================
 8 Supplies and power
 =====================
@@ -924,10 +943,11 @@ the bottom of the spread, which the lane FIFOs cover. The two clocks are
 asynchronous. A chip that locks the two PLLs at exactly 1:1 must first
 derive the synchronizers' MTBF at a fixed phase and 1.000 ns.
 
-The testbench runs clk_noc at 1.0 ns, within the sign-off's 1% of the
-0.995 ns described, so the lane rate of 1,000 per 1,000 cycles that it
-measures at the grade is the case of equal clocks only. It does not
-measure the rate with clk_noc above clk_dfi, nor the shortfall below it.
+The testbench runs clk_noc at 0.995 ns at the grade, except in the
+stalls run, which keeps equal clocks of 1.000 ns. Its lane window runs
+with the FIFO full, so it measures the FIFO's read rate of 1,000 per 1,000
+clk_dfi cycles there, not the burst rate of the faster clk_noc. It does
+not measure the shortfall with clk_noc below clk_dfi.
 
 12.2 Budgets and slack
 ----------------------
@@ -1026,12 +1046,13 @@ The top must keep the two rules of the Interface Specification, section
 12.5 Verification at the grade
 ------------------------------
 
-The grade's sign-off (R23) is open. Every check of timing, layout, decks,
-crossings, equivalence, power and drop passed, and 17 of the 18 checks of
-the bench. The stalls run fails at 1.000 ns for a fault of the release 1.2
-testbench, which is locked: its capture with a trigger counts an offer as
-taken after the capture window while the lane's clock is still stopped, so
-one descriptor is never sent again (run record of R22, section 4). The
-design took nothing. Coverage, mutants and the netlist runs of that test
-rest on it and are open too. The same run fails at 1.111 ns for 13 of 24
-seeds, while the seed that the 7200 sign-off uses passes.
+The grade's sign-off of record (R23) is open. Every check of timing,
+layout, decks, crossings, equivalence, power and drop passed, and 17 of
+the 18 checks of the bench. The stalls run failed at 1.000 ns for a fault
+of the release 1.2 testbench: its capture with a trigger counted an offer
+as taken after the capture window while the lane's clock was still
+stopped (run record of R22, section 4). The design took nothing. The
+testbench of release 1.2.1 corrects it, writes the register values of
+section 12.4 before any traffic and after every presetn, and runs clk_noc
+at 0.995 ns. On it the grade's bench, coverage, mutant and netlist checks
+pass (R29), and the seed sweep passes at both grades (R27).

@@ -180,6 +180,61 @@ apb_addr[1:0] are ignored. apb_slverr is high for an unmapped address and
 for a write to a read-only register. Such a write is ignored, and a read of
 an unmapped address returns 0.
 
+3.4 Ports around test modes
+---------------------------
+
+A handshake on an ingress lane or an egress port is a transfer exactly
+when the pulse gate of the port's clock passes that edge. In capture the
+gate passes only the capture pulses (section 7.2). Around a change of
+test_mode it passes the edges given in the tables below, which count the
+rising edges of the port's clock after the change, with edge 1 the first.
+In release 1.2 the gate follows test_mode through a synchronizer (section
+7.3). In release 1.1 its test enable follows the pin asynchronously, so
+the gate shuts at the rise and opens at the fall, at any phase of the
+clock.
+
+A handshake near either change of test_mode may therefore be taken or
+not. In release 1.2 an offer still driven when test_mode rises may be
+taken up to edge 3, and a handshake at edge 1 or 2 after the fall
+transfers nothing, although igL_ready or egN_valid may be high. The rules
+below apply in both releases.
+
+* The fabric holds igL_valid low on every lane, and the bank sequencer
+  holds egN_ready low on every port, from before test_mode rises until
+  after the fourth edge of the port's clock that follows its fall.
+* igL_ready and egN_valid carry nothing in that time. A lane or port whose
+  clock is stopped keeps its last value, which may be high.
+* Only a capture pattern drives the ports in that time, and it expects
+  transfers on the capture pulses alone.
+
+The edges of the lanes on clk_noc are listed below.
+
+=======  ==========================  ======================  ============================
+Release  Gate shuts after the rise   First transfer after    igL_valid held low
+                                     the fall
+=======  ==========================  ======================  ============================
+1.1      at the rise, at any phase   edge 1                  from before the rise to after
+                                                             edge 4 after the fall
+1.2      after edge 2 or 3           edge 3 or 4             from before the rise to after
+                                                             edge 4 after the fall
+=======  ==========================  ======================  ============================
+
+The edges of the egress ports on clk_dfi are listed below.
+
+=======  ==========================  ======================  ============================
+Release  Gate shuts after the rise   First transfer after    egN_ready held low
+                                     the fall
+=======  ==========================  ======================  ============================
+1.1      at the rise, at any phase   edge 1                  from before the rise to after
+                                                             edge 4 after the fall
+1.2      after edge 2 or 3           edge 3 or 4             from before the rise to after
+                                                             edge 4 after the fall
+=======  ==========================  ======================  ============================
+
+A block that held igL_ready and egN_valid low while its clock is stopped
+would need no such rule. That is a change of the base layers and is left
+to a later revision.
+
 ===========
 4 Registers
 ===========
@@ -419,9 +474,10 @@ From release 1.2 each clock controller passes test_mode through a two-stage
 synchronizer on its switched clock before the pulse gate (Normanby-ARB Block
 Specification, section 10.4). test_mode may then change with clk_dfi and
 clk_noc running, and each pulse gate follows two to three edges of its PLL
-clock later. In release 1.1 test_mode must rise with both PLL clocks
-stopped, or be followed by a full shift before the first capture
-(Normanby-ARB Integration Notes, section 7.1).
+clock later. The ports around a change of test_mode are given in section
+3.4. In release 1.1 test_mode must rise with both PLL clocks stopped, or
+be followed by a full shift before the first capture (Normanby-ARB
+Integration Notes, section 7.1).
 
 Two rules stay in release 1.2, as listed below.
 

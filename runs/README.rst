@@ -67,6 +67,19 @@ R25    r23-grade-release.rst       10ff3b8   Release 1.3: make signoff with --re
                                              clean clone in 3 h 15 min: PASS for releases 1.1
                                              and 1.2, FAIL for the grade on its open items,
                                              both layouts bit for bit
+R26    r26-seed-sweep.rst          6cd1f8a   Seed sweep of the testbench as it stood: the
+                                             stalls run fails for 1 and 15 of 32 seeds of
+                                             releases 1.1 and 1.2 at 1.111 ns
+R27    r26-seed-sweep.rst          1e57707   Seed sweep of the corrected testbench: 2,448
+                                             runs pass, 12 listed misses of the RAM assertion
+R28    r26-seed-sweep.rst          80ddf1f   Planted faults: 12 runs caught, and the skipped
+                                             grade registers break t_rfcpb
+R29    r29-release-121.rst         1e57707   The 8000 grade's function checks on the corrected
+                                             testbench: all pass, mutants 28 of 30
+R30    r29-release-121.rst         1e57707   Release 1.1 with --record on the corrected
+                                             testbench: SIGNOFF PASS, 29 checks
+R31    r29-release-121.rst         1e57707   Release 1.2 with --record on the corrected
+                                             testbench: SIGNOFF PASS, 30 checks
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -109,11 +122,18 @@ R22    timing, 8000    +16.0       0      +12.4      --          not run        
 R23    sign-off, 8000  +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R24    sign-off, 8000  +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R25    GDS, sign-off   +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R26    seed sweep      --          --     --         --          --                  --
+R27    seed sweep      --          --     --         --          --                  --
+R28    planted faults  --          --     --         --          --                  --
+R29    function, 8000  --          --     --         --          --                  --
+R30    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R31    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
-runs/signoff.csv holds the figures of the runs of record, R12 for release
-1.1 (R07 for release 1.0), R17 for release 1.2 (rows normanby_arb_eco)
-and R23 for the 8000 grade (rows normanby_arb_8000),
+runs/signoff.csv holds the figures of the runs of record, R30 for release
+1.1 (R12 before release 1.2.1, R07 for release 1.0), R31 for release 1.2
+(rows normanby_arb_eco, R17 before) and R23 for the 8000 grade (rows
+normanby_arb_8000),
 which the sign-off command's record check compares each later run with.
 R16's figures are the ECO script's own timing after the change, on its own
 extraction; the release 1.2 layout was routed incrementally, so it has no

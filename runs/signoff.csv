@@ -10,7 +10,7 @@ normanby_arb,exceptions,42
 normanby_arb,hold_slack_ns,0.01243
 normanby_arb,max_delays_ns,2.111
 normanby_arb,period_ns,1.111
-normanby_arb,power_mw,91.8869
+normanby_arb,power_mw,91.8728
 normanby_arb,setup_slack_ns,0.127016
 normanby_arb,synth_cells,52238
 normanby_arb,timed_endpoints,65114
@@ -42,7 +42,7 @@ normanby_arb_eco,exceptions,42
 normanby_arb_eco,hold_slack_ns,0.01243
 normanby_arb_eco,max_delays_ns,2.111
 normanby_arb_eco,period_ns,1.111
-normanby_arb_eco,power_mw,91.8788
+normanby_arb_eco,power_mw,91.8638
 normanby_arb_eco,setup_slack_ns,0.127011
 normanby_arb_eco,synth_cells,51855
 normanby_arb_eco,timed_endpoints,65136

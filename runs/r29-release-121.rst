@@ -1,0 +1,56 @@
+.. ----------------------------------------------------------------------
+.. r29-release-121.rst: release 1.2.1 sign-off, R29 to R34
+.. ----------------------------------------------------------------------
+
+=====================================
+R29 to R34: release 1.2.1 sign-off
+=====================================
+
+1 The 8000 grade's function checks (R29)
+========================================
+
+`signoff run signoff/normanby_arb_8000.toml --only
+lock,design,bench,coverage,mutants,gatesim` ran on commit 1e57707 with
+its own folder. grade/design_8000.json runs every entry with clk_noc at
+0.995 ns except the stalls run, which keeps equal clocks of 1.000 ns.
+tb/pending was already gone.
+
+.. code-block:: text
+
+   PASS  bench        18 of 18 items passed
+   PASS  coverage     99.71 % lines, 98.039 % branches
+   PASS  mutants      28 of 30 caught, 19 of 20 control
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PARTIAL normanby_arb_8000 (not signed off): 6 passed
+
+The survivors are 14 and 107, as at 7200, and 3 (bit 4 of PC 7's count of
+reads waiting stuck at 0). Mutant 3 changes the mode only when 16 reads
+wait, which needs a queue full of reads. A first attempt of this run, on
+the bench of 223fd54 whose judged stall recovery caps each PC at 15
+outstanding, had the same three survivors. Commit 1e57707 added the
+former uncapped stimulus as an unjudged phase. Release 1.2's function
+checks at 7200 on that bench leave mutant 14 alone (29 of 30, as in R17),
+and at the grade's clocks mutant 3 still survives. It stays listed for
+the grade.
+
+2 Records of releases 1.1 and 1.2 (R30, R31)
+============================================
+
+`signoff run --record` ran on commit 1e57707 for each configuration, one
+after the other.
+
+==============================  =========================  =========================
+Item                            normanby_arb (R30)         normanby_arb_eco (R31)
+==============================  =========================  =========================
+Verdict                         SIGNOFF PASS, 29 passed    SIGNOFF PASS, 30 passed
+Time                            23 min 2 s                 16 min 47 s
+Bench                           18 of 18                   18 of 18
+Coverage, lines and branches    99.419%, 97.351%           99.710%, 98.039%
+Mutants, all and control        30 of 30, 19 of 20         29 of 30, 19 of 20
+Netlist runs                    24 of 24                   24 of 24
+Power at TT                     91.873 mW (91.887 in R12)  91.864 mW (91.879 in R17)
+Setup, hold                     +127.0 ps, +12.4 ps        +127.0 ps, +12.4 ps
+==============================  =========================  =========================
+
+The figures moved only in power, by 0.015%, since the workload run now
+fills the queues behind stalled ports before its window.

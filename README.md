@@ -42,6 +42,47 @@ logic at the west edge. The picture is made by `make eco-layer-diff`
 
 ## Status
 
+The releases are listed below. Release 1.2.1 signs off the layouts of
+releases 1.1 and 1.2 again, bit for bit unchanged, on a corrected
+testbench.
+
+| Release | Commit | Content | Signed off |
+|---|---|---|---|
+| 1.0 | bc214d2 | first routed layout | R07 to R09 |
+| 1.1 | 3a85f31 | spare cell clusters and decap | R12 to R14, again in R17, R18 and R20 |
+| 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20 |
+| 1.2.1 | RELEASE_121 | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
+| 1.3 candidate | 10ff3b8 | the 8000 MT/s grade of the release 1.2 layout | not signed off |
+
+The bench results of releases 1.0 to 1.2 rested on seed 1. The sign-off
+runs each entry of the bench list once, from a zero start, and the stalls
+run with seed 1 passes at 1.111 ns. A sweep of that testbench over 32
+seeds and three start states (R26, runs/r26-seed-sweep.rst) failed the
+stalls run at the sign-off's own clocks for 1 of 32 seeds on release 1.1's
+RTL and 15 of 32 on release 1.2's (6 of 12 on its final netlist), and for
+7 and 18 of 32 with both clocks at 1.000 ns. Two faults of the bench
+caused it. The release 1.2 capture episode counted an offer as taken
+while the lane's clock was stopped (TB-6), and the shift-mode episode,
+there since release 1.0, waited 30 cycles for every port to offer while a
+request to a bank under refresh is rightly held for up to t_rfcpb (TB-7).
+The design was right in both.
+
+Release 1.2.1 corrects the testbench and its release 1.2 patch
+(Normanby-ARB Design Review, section 6). The ports are held around every
+change of test_mode, as the Interface Specification (section 3.4) now
+requires of the fabric and the sequencer, every take in a capture is
+judged against the edges that the trigger predicts, a new episode drives
+one handshake across each change of test_mode, and every wait before an
+expected offer, transfer or ready is derived from the specification or
+waits for the event (Design Review, section 7). At clk_dfi 1.000 ns the
+bench writes the 8000 grade's register values before any traffic and
+after every presetn. Five more faults of the bench that seed probes found
+were corrected at their cause (TB-8 to TB-12). The mutant draw and its
+seed stayed, and mutants and coverage equal those of R17. A seed sweep
+(`make seed-sweep`, 2,448 runs) is now an own check of `make signoff`,
+and planted faults show that the corrected checks still fail
+(`make bad-designs`, R28). The RTL and both layouts are unchanged.
+
 Release 1.3 adds the 8000 MT/s speed grade: the release 1.2 layout,
 unchanged, graded a second time with clk_dfi at 1.000 ns and clk_noc at
 0.995 ns (Block Specification, section 18). Its constraints are written
@@ -52,16 +93,17 @@ scan chain's passage from a clk_noc lockup latch to a pclk flop, which at
 Timed that way, the released layout meets the grade in every mode and
 corner: setup +16.0 ps at SS on clk_dfi (+127.0 at 7200), hold +12.4 ps,
 IR drop 1.36%, 99.4 mW at TT. No cell or wire changed. The grade is
-**not signed off**: its sign-off (signoff/normanby_arb_8000.toml) ends
-SIGNOFF OPEN, because the locked testbench's stalls run fails at 1.000 ns
-for a fault of the testbench (its release 1.2 capture episode counts an
-offer as taken while the lane's clock is stopped), and coverage, mutants
-and the netlist runs of that test rest on it. Those items stand in
-tb/pending. Every other check passed in the run of record, R23 (26
-checks).
+**not signed off**. Its sign-off (signoff/normanby_arb_8000.toml) ended
+SIGNOFF OPEN in the run of record, R23 (26 checks passed), because the
+testbench of release 1.2 failed its stalls run at 1.000 ns (TB-6), and
+coverage, mutants and the netlist runs rest on that run. On the corrected
+testbench of release 1.2.1, with clk_noc at 0.995 ns in every run but the
+stalls run, the grade's bench, coverage, mutant and netlist checks pass
+(R29), and tb/pending is gone. The grade is signed off as release 1.3
+once the corrected testbench is locked.
 
-Release 1.3 is commit 10ff3b8, and later commits add records and
-documents only. R24 ran the grade's sign-off with the
+The grade's candidate is commit 10ff3b8, and later commits up to 6cd1f8a
+add records and documents only. R24 ran the grade's sign-off with the
 release bars in the project folder: SIGNOFF FAIL on those four checks
 only, 27 passed, record 18 of 18. From a clean clone of 10ff3b8 with an
 empty build folder, `make signoff SIGNOFF_FLAGS=--release` (R25, 3 h 15
@@ -150,7 +192,7 @@ and spares are those of the shared layout.
 | IR drop | at most 3% per rail | 1.36% VDD, 1.34% VSS | R23 |
 | Power, workload at TT | reported | 99.4 mW | R23 |
 | Egress rate, lane rate, latency | 500, 1,000, 12 | 500, 1,000 (equal clocks only), 9 | R23 |
-| Bench, coverage, mutants, netlist runs | every run passes | 17 of 18 bench runs; stalls fails on a testbench fault, so coverage, mutants and 2 of 24 netlist runs are open | R23 |
+| Bench, coverage, mutants, netlist runs | every run passes | 18 of 18 bench runs on the corrected testbench (17 of 18 in R23, on the release 1.2 testbench); 99.7% lines, 98.0% branches; mutants 28 of 30 (survivors 3 and 14) and 19 of 20; 24 of 24 netlist runs | R29 |
 | Pulse tests and scan capture at 1.000 ns | pass | zero delay on RTL, synthesized and routed netlists, routed SS and FF, scan shift and capture: all pass | R22 |
 | Same layout as release 1.2 | no cell or wire changed | DEF, netlist, SPEF and GDS equal to R20's checksums; frozen against release 1.1 as release 1.2 | R23 |
 
@@ -171,7 +213,12 @@ with the one miss traced and bounded, its pulse tests and scan capture at
 configuration, in which every check but those resting on the stalls run
 passes; the reference model;
 the full RTL, frozen, and the release 1.2 patch; the testbench, with the
-capture test and the power-up allowance of release 1.2 as a patch; the
+capture test and the power-up allowance of release 1.2 as a patch,
+corrected in release 1.2.1 (the ports held around test_mode, waits from
+the specification, the grade's registers at 1.000 ns) and swept over 32
+seeds, three clock pairs and three start states on the RTL and 12 seeds
+on both final netlists, with the five planted faults and the skipped
+grade registers caught; the
 constraints of the three modes; the layout through routing, the repair in
 every mode after routing, fill and GDS; the spare cell clusters and the
 decap of release 1.1; the metal-only change of release 1.2 as a script on
@@ -200,21 +247,21 @@ them; R18 compared them.
 
 Open, and the weaknesses known:
 
-- The 8000 grade is not signed off. The release 1.2 testbench, locked for
-  this grade, counts an offer as taken at the first clk_noc edge after its
-  capture window closes, while test_mode is still high and the lane's
-  clock stopped. At 1.000 ns its two clocks keep one phase and the stalls
-  run always meets that edge, so one descriptor is never sent again and
-  the run fails; the design took nothing (runs/r22-grade-timing.rst,
-  section 4). The bench, coverage, mutant and netlist runs of that test
-  stand in tb/pending, and the grade's sign-off ends SIGNOFF OPEN, so its
-  release bars cannot pass (R24, R25).
-- The same fault, and a second one in the same bench's shift-mode
-  episode (it expects every egress port to offer 30 clk_dfi cycles after
-  the lanes go idle, while a request to a bank under refresh is rightly
-  held for up to t_rfcpb), fail the release 1.2 stalls run at 1.111 ns for
-  13 of 24 seeds. The 7200 sign-off runs seed 1, which passes, so release
-  1.2's bench result rests on that seed.
+- The 8000 grade is not signed off. Its function checks pass on the
+  corrected testbench (R29), and it is signed off as release 1.3 once that
+  testbench is locked.
+- The ports carry nothing between test_mode's rise and the fourth edge
+  after its fall, so the fabric and the sequencer must hold igL_valid and
+  egN_ready low then (Interface Specification, section 3.4). A block that
+  held igL_ready and egN_valid low while its clock is not running would
+  need no such rule. That is a change of the base layers, listed for a
+  later revision.
+- The queue RAM's collision assertion (arb_ram_32x46) has no reset
+  condition. From a random start it fires at the first clk_dfi edges,
+  before the synchronous reset has acted (12 of 2,304 RTL runs of the
+  sweep, R27). The design is not at fault, but the sign-off's runs start
+  from zero and never see it. It stands in tb/sweep_misses, and its
+  reset condition is an RTL change of its own (TB-13).
 - The sign-off command refuses a frozen table whose start is the layout
   that it judges, so the grade's table starts from release 1.1, as release
   1.2's does, and the identity with release 1.2 is shown by the checksums
@@ -223,9 +270,15 @@ Open, and the weaknesses known:
   clocks keep one phase in them and the crossings between the two domains
   are not swept at the grade. Each gate's sweep against its own clock is
   complete.
-- The testbench measures the lane rate at the grade with equal clocks
-  only, not with clk_noc above clk_dfi as the grade runs it.
+- The grade's sign-off keeps equal clocks of 1.000 ns in its stalls run,
+  where the release 1.2 testbench had failed, and runs every other entry
+  with clk_noc at 0.995 ns. The seed sweep runs every entry at both.
 
+- At the 8000 grade's clocks mutant 3 of the release 1.2 draw (bit 4 of
+  PC 7's count of reads waiting stuck at 0) survives as well, so the grade
+  has 28 of 30 (R29). It changes the mode only when 16 reads wait. The
+  runs at 7200 reach such a queue and catch it, and those at the grade's
+  clocks did not.
 - Mutant 14 of the release 1.2 draw (bit 0 of the clk_noc pulse count
   inverted) survives, so release 1.2 has 29 of 30 against the 30 of 30 of
   release 1.1. The capture test added for it catches it when the
@@ -280,8 +333,15 @@ Open, and the weaknesses known:
   transistor netlists, since the kit's Liberty has no decap cells, and its
   target rests on a stated droop allowance (Block Specification, section
   15.5).
-- The t_rtw probe and the stack-ID-on-arrival check of the testbench still
-  compare exact pipeline timing.
+- The t_rtw probe and the stack-ID-on-arrival check of the testbench
+  compare exact pipeline timing. Both hold at every phase of the two
+  clocks by the specification (Design Review, section 7), the second with
+  its edges counted on the simulator's 1 ps grid. A run with routed delays
+  would need the specification's bound instead.
+- The workload's PC rate window starts from queues filled behind stalled
+  ports, since a lane feeds its two PCs at exactly their egress rate and
+  a shorter queue can lose a slot to a refresh (TB-8). The rate from an
+  empty start is not judged.
 - The clock report reads copies of the sequential Liberty without the
   clock gate's fall-arc condition, as sign-off does.
 - The release 1.2 pulse test's traffic only loads the block during the
@@ -296,7 +356,10 @@ The test command, which continuous integration runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the lock, design and bench checks of release 1.2 on the patched
 copy, the 8000 grade's constraint check with its bad cases and its lock,
-design and bench checks (which end open on the stalls run of tb/pending), synthesis, the layout through placement with its checks (legal
+design and bench checks, the seed sweep at four seeds of each entry and
+clock pair on the RTL of both releases (288 runs) with the bad inputs of
+its summary, the planted faults and the skipped grade registers that the
+testbench must catch, synthesis, the layout through placement with its checks (legal
 placement, check_setup clean, supplies connected), equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout, the
 floorplan and scan check, the netlist checks, and the bad case of each own
@@ -306,8 +369,11 @@ makes the change of release 1.2 on it (`make eco-layout`), runs the own
 checks and views of release 1.2 (`make eco-final-checks`), runs the own
 checks of the 8000 grade on that layout (`make grade-checks`: identity
 with release 1.2, constraints, timing by path class at both grades, pulse
-tests and scan capture at 1.000 ns, views), and then runs the whole
-sign-off of the three configurations;
+tests and scan capture at 1.000 ns, views), runs the testbench's own
+checks (`make bench-checks`: the seed sweep of 2,448 runs on the RTL and
+both final netlists, its bad inputs, the planted faults and the skipped
+grade registers), and then runs the whole sign-off of the three
+configurations;
 `make signoff SIGNOFF_FLAGS=--release` runs them with the release bars.
 The DRC draws over the windows of the change are made by
 `make eco-drc-draws` and listed by `make eco-drc-windows`.
