@@ -80,6 +80,10 @@ R30    r29-release-121.rst         1e57707   Release 1.1 with --record on the co
                                              testbench: SIGNOFF PASS, 29 checks
 R31    r29-release-121.rst         1e57707   Release 1.2 with --record on the corrected
                                              testbench: SIGNOFF PASS, 30 checks
+R32    r29-release-121.rst         d0c019f   Release 1.1: signoff run --release, SIGNOFF PASS
+                                             with the records compared, 30 checks
+R33    r29-release-121.rst         d0c019f   Release 1.2: signoff run --release, SIGNOFF PASS
+                                             with the records compared, 31 checks
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -128,6 +132,8 @@ R28    planted faults  --          --     --         --          --             
 R29    function, 8000  --          --     --         --          --                  --
 R30    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R31    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R32    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R33    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the runs of record, R30 for release

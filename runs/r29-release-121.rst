@@ -54,3 +54,17 @@ Setup, hold                     +127.0 ps, +12.4 ps        +127.0 ps, +12.4 ps
 
 The figures moved only in power, by 0.015%, since the workload run now
 fills the queues behind stalled ports before its window.
+
+3 Release bars in the project folder (R32, R33)
+================================================
+
+`signoff run --release` ran on commit d0c019f, which holds the records of
+R30 and R31, for each configuration in turn in the project's folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS normanby_arb: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS normanby_arb_eco: 31 passed; not applicable: antenna, levels, faults
+
+R32 took 22 min 48 s and R33 20 min 27 s, beside the clean build of R34.
+The record check compared every figure with runs/signoff.csv and passed.

@@ -51,7 +51,7 @@ testbench.
 | 1.0 | bc214d2 | first routed layout | R07 to R09 |
 | 1.1 | 3a85f31 | spare cell clusters and decap | R12 to R14, again in R17, R18 and R20 |
 | 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20 |
-| 1.2.1 | RELEASE_121 | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
+| 1.2.1 | d0c019f | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
 | 1.3 candidate | 10ff3b8 | the 8000 MT/s grade of the release 1.2 layout | not signed off |
 
 The bench results of releases 1.0 to 1.2 rested on seed 1. The sign-off
@@ -145,9 +145,9 @@ each for a failing test named in it, and left the synthesized netlist bit
 for bit the same. Release 1.2 changes the RTL only in its patch
 (eco/rtl.patch: arb_clock_controller and arb_sync), for the routed pulse
 test of R06 and R11 and its sweep in R15, and for the equivalence check of
-R17. Release 1.3 changes no RTL. Nothing stands in signoff/pending, and
-tb/pending holds the 8000 grade's five rows, all resting on the stalls
-run.
+R17. Neither release 1.2.1 nor release 1.3 changes the RTL. Nothing
+stands in signoff/pending or tb/pending. tb/sweep_misses lists the one
+failure of the seed sweep whose cause stays open (TB-13).
 
 The figures below are those of release 1.2 and come from the runs named in
 the last column. Where release 1.1 differs, its figure is given too. Run
@@ -168,10 +168,11 @@ records are in [runs/](runs/README.rst).
 | Skew | at most 80 ps | 31.4 ps | R16 |
 | IR drop | at most 3% per rail | 1.24% VDD (8.7 mV at the queue RAM of PC 3), 1.23% VSS | R17 |
 | SLVT share | at most 25% | 2.42% (1,408 of 58,123 logic cells) | R16 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 14), 19 of 20 (survivor 107); 30 of 30 and 19 of 20 in release 1.1 | R17 |
-| Coverage | 90% of lines and branches | 99.7% lines, 98.0% branches (99.4%, 97.4% in release 1.1) | R17 |
-| Netlist runs | every run on both netlists | 24 of 24 | R17 |
-| Power, workload at TT | reported | 91.9 mW | R17 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 14), 19 of 20 (survivor 107); 30 of 30 and 19 of 20 in release 1.1; on the corrected testbench of release 1.2.1, as in R17 | R31, R30 |
+| Coverage | 90% of lines and branches | 99.7% lines, 98.0% branches (99.4%, 97.4% in release 1.1) | R31, R30 |
+| Netlist runs | every run on both netlists | 24 of 24 | R31 |
+| Seed sweep | every run passes, every pair of pulse counts | 2,448 runs at three clock pairs and three start states, 12 listed misses of the RAM assertion (TB-13); pulse pairs 40, 6, 6, 44 on the RTL | R27 |
+| Power, workload at TT | reported | 91.9 mW (91.864) | R31 |
 | Leakage at SS | reported | 1.80 mW (RAMs 1.55 mW, typical view) | R11 |
 | Spare cells | every logic cell within 25 um of a cluster | 42 clusters, 1,022 cells, 119.9 um2; worst 23.1 um | R16 |
 | Decap | 60 pF at TT (Block Specification, section 15.5) | 60.0 pF at TT, 49.2 pF at SS, 28,124 cells, 5,243 um2 | R11 |
@@ -378,12 +379,12 @@ configurations;
 The DRC draws over the windows of the change are made by
 `make eco-drc-draws` and listed by `make eco-drc-windows`.
 
-On a clean clone of commit 10ff3b8 with an empty HOME, `.ci/run` passed
-its 13 steps in 22 minutes 41 seconds on 15 cores, beside the release
-sign-off of R24 and the clean build of R25. The two steps of the 8000
-grade took 116 seconds of it, and release 1.2's step (eco-function) 105
-seconds. Alone, on commit d1efc16 with 11 steps, it had taken 13 minutes
-13 seconds.
+On a clean clone of commit d0c019f with an empty HOME, `.ci/run` passed
+its 15 steps in 14 minutes 2 seconds on 15 cores, beside the clean
+release build of R34. The seed sweep at four seeds took 34 seconds of it,
+the planted faults 33 seconds, and the function checks of release 1.1
+(with coverage and mutants) 256 seconds. The full seed sweep of
+`make signoff` took 9 min 40 s alone on 13 jobs (R27's first run).
 
 `make views` writes the hand-off views of the routed block (abstract,
 timing models, constraints, scan chains, spare cells and manifest) into
