@@ -84,6 +84,10 @@ R32    r29-release-121.rst         d0c019f   Release 1.1: signoff run --release,
                                              with the records compared, 30 checks
 R33    r29-release-121.rst         d0c019f   Release 1.2: signoff run --release, SIGNOFF PASS
                                              with the records compared, 31 checks
+R34    r29-release-121.rst         d0c019f   Release 1.2.1: make signoff with --release from a
+                                             clean clone in 3 h 0 min: PASS for releases 1.1
+                                             and 1.2, and for the grade as evidence,
+                                             both layouts bit for bit
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -134,6 +138,7 @@ R30    sign-off        +127.0      0      +12.4      --          0, 41 windows  
 R31    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R32    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R33    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R34    GDS, sign-off   +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the runs of record, R30 for release

@@ -2,9 +2,9 @@
 .. r26-seed-sweep.rst: seed sweeps of the testbench, R26 to R28
 .. ----------------------------------------------------------------------
 
-==============================================
+===============================================
 R26 to R28: seed sweeps and the corrected bench
-==============================================
+===============================================
 
 1 Sweep of the release 1.2 testbench as it stood (R26)
 =======================================================
@@ -55,18 +55,18 @@ dev copy of the corrected bench, found five more faults of the bench, each
 read to its cause and corrected in 223fd54 (Normanby-ARB Design Review,
 section 6, TB-8 to TB-12).
 
-==========  ======================================  ==========================  =======
-Test        First failure                           Seeds failing               Row
-==========  ======================================  ==========================  =======
-workload    pc_rate_permille 497 to 499             1 of 200 at 1.111/1.000,    TB-8
-                                                    2 of 200 at each 1.000 pair
-starvation  stack ID 1 read one place late          1 of 300 at 1.111/1.000,    TB-9
-                                                    4 of 300 at 1.000/0.995
-latency     latency 135 cycles                      1 of 32 at 1.000/1.000      TB-10
-refresh     no request within 24 cycles of a        1 of 32 at 1.000/0.995      TB-11
+==========  ======================================  ============================  =====
+Test        First failure                           Seeds failing                 Row
+==========  ======================================  ============================  =====
+workload    pc_rate_permille 497 to 499             1 of 200 at 1.111/1.000, 2    TB-8
+                                                    of 200 at each 1.000 pair
+starvation  stack ID 1 read one place late          1 of 300 at 1.111/1.000, 4    TB-9
+                                                    of 300 at 1.000/0.995
+latency     latency 135 cycles                      1 of 32 at 1.000/1.000        TB-10
+refresh     no request within 24 cycles of a        1 of 32 at 1.000/0.995        TB-11
             release
-starvation  rate 180 against 181 after a stall      1 of 300 at 1.000/0.995     TB-12
-==========  ======================================  ==========================  =======
+starvation  rate 180 against 181 after a stall      1 of 300 at 1.000/0.995       TB-12
+==========  ======================================  ============================  =====
 
 The workload case is the most telling. Each lane feeds its two PCs at
 exactly their egress rate, so a PC's queue only grows when a read to a

@@ -68,3 +68,35 @@ R30 and R31, for each configuration in turn in the project's folder.
 
 R32 took 22 min 48 s and R33 20 min 27 s, beside the clean build of R34.
 The record check compared every figure with runs/signoff.csv and passed.
+
+4 Clean clone (R34)
+===================
+
+`make signoff SIGNOFF_FLAGS=--release` ran on a clean clone of d0c019f
+with an empty build folder. It built both layouts, ran the own checks of
+the three configurations, the testbench's own checks and the three
+sign-offs.
+
+.. code-block:: text
+
+   seed sweep: 2448 runs, 12 listed misses (TB-13)   seed sweep: PASS
+   bad designs: 12 passed, 0 failed
+   SIGNOFF PASS normanby_arb: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS normanby_arb_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS normanby_arb_8000: 31 passed; not applicable: antenna, levels, faults
+
+Both layouts were rebuilt bit for bit, as listed below by the first eight
+hex digits of each file's SHA-256 (the GDS with its dates cleared).
+
+=======  ============  ==========  ============  ========
+Release  6_final.def   6_final.v   6_final.gds   R20, R25
+=======  ============  ==========  ============  ========
+1.1      b9aa2784      ed54ec81    30d3e2b1      equal
+1.2      4289d27c      c3ffdd9c    46717eff      equal
+=======  ============  ==========  ============  ========
+
+The run took 3 h 0 min, the seed sweep 8 min of it. The 8000 grade's
+configuration passed too, with its bench on the corrected testbench and
+its records of R23 compared (18 of 18). It is reported as evidence: the
+grade is signed off as release 1.3 once the corrected testbench is
+locked.

@@ -83,6 +83,21 @@ seed stayed, and mutants and coverage equal those of R17. A seed sweep
 and planted faults show that the corrected checks still fail
 (`make bad-designs`, R28). The RTL and both layouts are unchanged.
 
+Release 1.2.1 is commit d0c019f, and later commits add records and
+documents only. Both configurations were recorded again on the corrected
+testbench (R30, R31) and passed the release bars in the project folder
+(R32, R33: 30 and 31 checks). From a clean clone of d0c019f with an empty
+build folder, `make signoff SIGNOFF_FLAGS=--release` (R34, 3 h 0 min) rebuilt
+both layouts bit for bit (DEF b9aa2784 and 4289d27c, netlists ed54ec81
+and c3ffdd9c, date-cleared GDS 30d3e2b1 and 46717eff, as in R20 and R25),
+passed the seed sweep (2,448 runs, 12 listed misses) and the planted
+faults, and ended in SIGNOFF PASS for release 1.1 (30 checks) and
+release 1.2 (31 checks). The 8000 grade's configuration, run by the
+same make on the corrected testbench, ended in SIGNOFF PASS too (31
+checks, its records of R23 compared). It is reported as evidence, and the
+grade is signed off as release 1.3 once the corrected testbench is
+locked. runs/r29-release-121.rst has the figures.
+
 Release 1.3 adds the 8000 MT/s speed grade: the release 1.2 layout,
 unchanged, graded a second time with clk_dfi at 1.000 ns and clk_noc at
 0.995 ns (Block Specification, section 18). Its constraints are written
@@ -249,8 +264,9 @@ them; R18 compared them.
 Open, and the weaknesses known:
 
 - The 8000 grade is not signed off. Its function checks pass on the
-  corrected testbench (R29), and it is signed off as release 1.3 once that
-  testbench is locked.
+  corrected testbench (R29), and its whole sign-off with the release bars
+  passed in the clean build of R34 as evidence. It is signed off as
+  release 1.3 once that testbench is locked.
 - The ports carry nothing between test_mode's rise and the fourth edge
   after its fall, so the fabric and the sequencer must hold igL_valid and
   egN_ready low then (Interface Specification, section 3.4). A block that
