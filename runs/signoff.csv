@@ -26,7 +26,7 @@ normanby_arb_8000,exceptions,44
 normanby_arb_8000,hold_slack_ns,0.01243
 normanby_arb_8000,max_delays_ns,1.995
 normanby_arb_8000,period_ns,1
-normanby_arb_8000,power_mw,99.3657
+normanby_arb_8000,power_mw,99.0634
 normanby_arb_8000,setup_slack_ns,0.016011
 normanby_arb_8000,synth_cells,51855
 normanby_arb_8000,timed_endpoints,65136
