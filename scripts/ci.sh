@@ -44,6 +44,9 @@ step grade-function make grade-function
 step seed-sweep make seed-sweep-ci seed-sweep-bad
 step bad-designs make bad-designs grade-writes-bad
 
+# The survivor of the grade's mutant check, and the probe's bad inputs
+step mutant-probe make mutant-probe mutant-probe-bad
+
 # Layout through global placement, with its own checks
 step place make place
 step place-checks make place-checks

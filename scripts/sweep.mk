@@ -63,3 +63,35 @@ seed-sweep-bad:
 	grep -q 'line 1: 1 runs' $(SWEEP_BAD)/listed.txt
 	$(EXPECT_MISS) $(SWEEP_BAD)/unlisted.txt 'runs did not pass \(1 FAIL\)' \
 	  $(call sweep_bad,unlisted) --misses $(SWEEP_BAD)/misses.tsv
+
+# ----------------------------------------------------------------------
+# Mutant 3 of the sign-off's draw
+# ----------------------------------------------------------------------
+
+# The full-queue run at both grades, fault-free and with bit 4 of PC 7's
+# count of reads waiting held at 0, over seeds, clock pairs and register
+# values. Outside make signoff: it explains a survivor and judges nothing
+# of the design.
+MUTANT_PROBE      = $(PYTHON) scripts/mutant_probe.py
+MUTANT_PROBE_WORK = build/mutant_probe
+
+.PHONY: mutant-probe mutant-probe-bad
+
+mutant-probe: eco-source
+	$(MUTANT_PROBE) run --design eco/design.json --out $(MUTANT_PROBE_WORK) --seeds 16 --jobs 8 --threads 3
+	$(MUTANT_PROBE) summarize --runs $(MUTANT_PROBE_WORK)/runs.tsv > $(MUTANT_PROBE_WORK)/summary.txt \
+	  || { cat $(MUTANT_PROBE_WORK)/summary.txt; exit 1; }
+	cat $(MUTANT_PROBE_WORK)/summary.txt
+
+# A table with one verdict turned must break the rule, and one without a
+# fill count must fail
+mutant-probe-bad:
+	rm -rf $(MUTANT_PROBE_WORK)/bad && mkdir -p $(MUTANT_PROBE_WORK)/bad
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 2 { $$8 = ($$8 == "PASS") ? "FAIL" : "PASS" } { print }' \
+	  $(MUTANT_PROBE_WORK)/runs.tsv > $(MUTANT_PROBE_WORK)/bad/turned.tsv
+	$(EXPECT_MISS) $(MUTANT_PROBE_WORK)/bad/turned.txt 'stuck bit (caught|not caught).*' \
+	  $(MUTANT_PROBE) summarize --runs $(MUTANT_PROBE_WORK)/bad/turned.tsv
+	awk -F'\t' 'BEGIN { OFS = "\t" } NR == 3 { $$7 = "-" } { print }' \
+	  $(MUTANT_PROBE_WORK)/runs.tsv > $(MUTANT_PROBE_WORK)/bad/unread.tsv
+	$(EXPECT_MISS) $(MUTANT_PROBE_WORK)/bad/unread.txt 'no fill count for PC 7' \
+	  $(MUTANT_PROBE) summarize --runs $(MUTANT_PROBE_WORK)/bad/unread.tsv
