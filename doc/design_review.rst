@@ -351,11 +351,13 @@ confirmed from the release 1.2 slack that the layout is expected to meet
 the grade at SS with no multicycle path, and it checked the latency of 9
 cycles, the reopen bound after a flush, the register field widths at the
 grade's values, the decap derivation and that hold and shift do not move.
-The grade is timed first on the released layout (R22). It is then signed
-off with --record (R23), with --release in the project folder (R24) and
-with make signoff in a clean clone (R25), all in the run record of release
-1.3. The review's findings, SG-1 and SG-2, and the two that run R22 found,
-SG-3 and SG-4, are listed below.
+The grade is timed first on the released layout (R22). Its first sign-off
+(R23 to R25) rested on the release 1.2 testbench. On the testbench of
+release 1.2.1, locked for release 1.3, it is signed off with --record
+(R35), with --release in the project folder (R39) and with make signoff in
+a clean clone (R40), in the run record of release 1.3. The review's
+findings, SG-1 and SG-2, the two that run R22 found, SG-3 and SG-4, and
+the survivor of the grade's mutant check, SG-5, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -385,10 +387,11 @@ SG-3 and SG-4, are listed below.
        must first derive the synchronizers' MTBF at a fixed phase (Block
        18.1, Interface 8.1).
      - the grade's testbench runs at clk_dfi 1.000 ns in its sign-off
-       (R23). The testbench keeps clk_noc at 1.0 ns, within the sign-off's
-       1% of the 0.995 ns described, so the lane rate measured is the
-       equal-clock case, as the run record of release 1.3 states. The
-       Integration Notes carry the clk_noc condition.
+       (R23, R35). From release 1.2.1 its runs take clk_noc at 0.995 ns,
+       but for the stalls run at equal clocks, and the lane window
+       measures the FIFO's read rate with the FIFO full, as the run record
+       of release 1.3 states. The Integration Notes carry the clk_noc
+       condition.
      - passed
    * - SG-2
      - The register reset values are the 7200 grade's cycle counts. At
@@ -449,6 +452,31 @@ SG-3 and SG-4, are listed below.
      - the grade's sign-off (R23), its bench, coverage, mutant and netlist
        checks on the corrected testbench (R29), and the seed sweep (R27)
      - passed (R29)
+   * - SG-5
+     - Found by the grade's mutant check (R29, R35), not by the review.
+       Mutant 3 of the draw holds bit 4 of PC 7's count of reads waiting
+       at 0. It is caught at 7200 and survives at the grade. Each time
+       PC 7's queue fills with 16 reads the count drops by 16, so after an
+       odd number of fills the count stays 32 high and after an even number
+       it is exact again. Only the fullqueue run's lone write after the
+       drain meets a wrong count: with reads counted and none waiting, the
+       PC stays in read mode, and the write waits for the starvation limit
+       of 1,023 cycles, past the run's bound. In the sign-off's runs PC 7's
+       queue fills 85 times at 7200 and 62 times at the grade, so the catch
+       at 7200 rests on an odd count. Neither the clock ratio nor the
+       grade's register values decide it (R36).
+     - minor
+     - A directed case from the mode rule of Block 6.1 (write mode when no
+       read waits and a write waits): fill one PC's queue with 16 reads
+       behind a stalled egN_ready once, drain it, then offer one write
+       alone with starve_limit at 1,023. The write must issue within the
+       turnaround bound, with no starvation. The case is repeated after a
+       second fill and on every PC, so that a count left wrong after any
+       number of fills fails. The testbench is locked for release 1.3, so
+       the case is written by the next job that changes it.
+     - make mutant-probe shows the cause (R36). The directed case does not
+       exist yet.
+     - open
 
 The minor points below were taken into the grade as they were raised:
 

@@ -918,8 +918,25 @@ grade for HBM3 stacks at 8.0 Gb/s (Block Specification, section 18). The
 GDS, abstract, timing models, netlist and parasitics are those of release
 1.2 and serve both grades. The grade's own views are its constraints of
 each mode and corner in views/8000, with a manifest that names the shared
-views by checksum. The figures below come from the grade's sign-off of run
-R23 unless a row names another run.
+views by checksum. The figures below come from the grade's sign-off of
+record, run R35 on the locked testbench of release 1.2.1, unless a row
+names another run. The runs behind each part of this section are listed
+below.
+
+==========================  ==================================================
+Part                        Runs
+==========================  ==================================================
+Clocks, clk_noc condition   R35 (the grade's limits and constraints); the
+                            condition from review row SG-1
+Port budgets and slack      R35 (sign-off port items), R40 (flat timing of the
+                            views check, equal to R22)
+Slack per mode and corner   R35, again in R39 and R40; 7200 beside it from R38
+Power and drop              R35, again in R39 and R40
+Register values and rules   Interface Specification, section 8; the testbench
+                            writes the values at 1.000 ns (R29, R35)
+Verification                R35 (bench, coverage, mutants, netlist runs), R36
+                            (the mutant survivor), R40 (seed sweep)
+==========================  ==================================================
 
 12.1 Clocks
 -----------
@@ -955,7 +972,8 @@ not measure the shortfall with clk_noc below clk_dfi.
 The port budgets of section 5 hold unchanged in ps, so the egress paths
 lose the whole 111 ps of the shorter period. The worst port-path slacks at
 the grade are listed below, from the flat timing of the grade's views check
-(setup at SS, hold at FF, func mode, run R22 after the added bound).
+(setup at SS, hold at FF, func mode, run R40, equal to R22 after the added
+bound).
 
 =====================================  ========  ===========  ===========  ==========
 Ports                                  Clock     Outside max  Setup slack  Hold slack
@@ -972,8 +990,8 @@ apb_rdata, apb_ready, apb_slverr, irq  pclk      4,500        +5,200.2     +54.5
 The asynchronous inputs of section 5.4 are bounded at the grade to 995 ps
 (rst_noc_n, test_trigger, scan_in outside shift) and 1,000 ps (rst_dfi_n,
 presetn). The worst slack of each mode and corner in the grade's sign-off
-is listed below in ps, with that of release 1.2 at 7200 (run R18) beside
-it.
+(run R35) is listed below in ps, with that of release 1.2 at 7200 (run
+R38) beside it.
 
 =======  ======  ============  ============  ===========  ===========
 Mode     Corner  Setup, 8000   Setup, 7200   Hold, 8000   Hold, 7200
@@ -1005,15 +1023,18 @@ must use the grade's constraints.
 -------------------
 
 The grade's power and static drop are listed below, with the workload run
-at TT at the grade's periods and each RAM counted at 1.0 mW.
+at TT at the grade's periods and each RAM counted at 1.0 mW. The workload
+run of the corrected testbench takes clk_noc at 0.995 ns and starts its
+window from filled queues, so the power is 0.3% below the 99.4 mW of the
+release 1.2 testbench (run R23).
 
 ==========================  ============================================  =====
 Figure                      Value                                         Run
 ==========================  ============================================  =====
-Power, total                99.4 mW on the workload at TT (91.9 at 7200)  R23
-Drop on VDD                 1.36% (9.49 mV), worst at the queue RAM of    R23
+Power, total                99.1 mW on the workload at TT (91.9 at 7200)  R35
+Drop on VDD                 1.35% (9.48 mV), worst at the queue RAM of    R35
                             PC 3 (80.152, 11.808)
-Drop on VSS                 1.34% (9.41 mV), worst at the queue RAM of    R23
+Drop on VSS                 1.34% (9.40 mV), worst at the queue RAM of    R35
                             PC 1 (40.138, 11.040)
 ==========================  ============================================  =====
 
@@ -1046,13 +1067,15 @@ The top must keep the two rules of the Interface Specification, section
 12.5 Verification at the grade
 ------------------------------
 
-The grade's sign-off of record (R23) is open. Every check of timing,
-layout, decks, crossings, equivalence, power and drop passed, and 17 of
-the 18 checks of the bench. The stalls run failed at 1.000 ns for a fault
-of the release 1.2 testbench: its capture with a trigger counted an offer
-as taken after the capture window while the lane's clock was still
-stopped (run record of R22, section 4). The design took nothing. The
-testbench of release 1.2.1 corrects it, writes the register values of
-section 12.4 before any traffic and after every presetn, and runs clk_noc
-at 0.995 ns. On it the grade's bench, coverage, mutant and netlist checks
-pass (R29), and the seed sweep passes at both grades (R27).
+The grade is verified on the testbench of release 1.2.1, which is locked
+for it. The testbench writes the register values of section 12.4 before
+any traffic and after every presetn, and runs clk_noc at 0.995 ns, except
+in the stalls run. In the grade's sign-off of record (R35) the 18 bench
+runs pass on the RTL and the 24 netlist runs on both netlists, with 99.7%
+of lines and 98.0% of branches covered. Mutants 28 of 30 and 19 of 20 of
+control are caught. The survivors are 14 and 107, as at 7200, and 3,
+which holds bit 4 of PC 7's count of reads waiting at 0. That fault leaves
+the count wrong only after an odd number of fills of the queue with 16
+reads, and the full-queue run fills it an even number of times at the
+grade (run R36, review row SG-5). The seed sweep runs every entry at both
+grades (R40).

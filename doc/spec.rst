@@ -1245,10 +1245,11 @@ gradings. The layout is signed off once for each grade, each time with that
 grade's own constraints. The grade's constraints are made from the same
 source as the 7200 ones and differ from them only in the two periods and
 the crossing bounds of section 18.3. Its design description differs only
-in the periods, so the testbench runs clk_dfi at 1.000 ns. The testbench
-keeps clk_noc at 1.0 ns, within the sign-off's 1% of the 0.995 ns
-described, so the lane rate that it measures at the grade is the case of
-equal clocks.
+in the periods, so the testbench runs clk_dfi at 1.000 ns. Its runs
+take clk_noc at 0.995 ns, except the stalls run, which keeps equal clocks
+of 1.000 ns. The lane window runs with the FIFO full, so the lane rate
+that it measures at the grade is the FIFO's read rate of one descriptor per
+clk_dfi cycle, and a clk_noc below clk_dfi is not measured.
 
 The grade has its own locked limits and its own sign-off configuration,
 which names the release 1.2 design, netlist and layout. The sign-off

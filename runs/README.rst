@@ -88,6 +88,20 @@ R34    r29-release-121.rst         d0c019f   Release 1.2.1: make signoff with --
                                              clean clone in 3 h 0 min: PASS for releases 1.1
                                              and 1.2, and for the grade as evidence,
                                              both layouts bit for bit
+R35    r35-release-13.rst          a55a531   The 8000 grade with --record on the locked
+                                             testbench: SIGNOFF PASS, 30 checks, the run of
+                                             record of release 1.3
+R36    r35-release-13.rst          c12cb03   Mutant 3 at both grades: caught exactly where
+                                             PC 7's queue filled an odd number of times
+R37    r35-release-13.rst          69e6ccd   Release 1.1: signoff run --release, SIGNOFF PASS,
+                                             30 checks
+R38    r35-release-13.rst          69e6ccd   Release 1.2: signoff run --release, SIGNOFF PASS,
+                                             31 checks
+R39    r35-release-13.rst          69e6ccd   The 8000 grade: signoff run --release, SIGNOFF
+                                             PASS, 31 checks
+R40    r35-release-13.rst          69e6ccd   Release 1.3: make signoff with --release from a
+                                             clean clone: cut off by the machine's
+                                             replacement, runs again
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -139,12 +153,18 @@ R31    sign-off        +127.0      0      +12.4      --          0, 41 windows  
 R32    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R33    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R34    GDS, sign-off   +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R35    sign-off, 8000  +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R36    mutant probe    --          --     --         --          --                  --
+R37    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R38    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R39    sign-off, 8000  +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R40    GDS, sign-off   runs again  --     --         --          --                  --
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the runs of record, R30 for release
 1.1 (R12 before release 1.2.1, R07 for release 1.0), R31 for release 1.2
-(rows normanby_arb_eco, R17 before) and R23 for the 8000 grade (rows
-normanby_arb_8000),
+(rows normanby_arb_eco, R17 before) and R35 for the 8000 grade (rows
+normanby_arb_8000, R23 before),
 which the sign-off command's record check compares each later run with.
 R16's figures are the ECO script's own timing after the change, on its own
 extraction; the release 1.2 layout was routed incrementally, so it has no

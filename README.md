@@ -42,127 +42,85 @@ logic at the west edge. The picture is made by `make eco-layer-diff`
 
 ## Status
 
-The releases are listed below. Release 1.2.1 signs off the layouts of
-releases 1.1 and 1.2 again, bit for bit unchanged, on a corrected
-testbench.
+The releases are listed below. Release 1.3 grades the release 1.2 layout
+a second time, for HBM3 stacks at 8.0 Gb/s, on the testbench of release
+1.2.1, which is now locked.
 
 | Release | Commit | Content | Signed off |
 |---|---|---|---|
 | 1.0 | bc214d2 | first routed layout | R07 to R09 |
-| 1.1 | 3a85f31 | spare cell clusters and decap | R12 to R14, again in R17, R18 and R20 |
-| 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20 |
+| 1.1 | 3a85f31 | spare cell clusters and decap | R12 to R14; again in R17, R18, R20, R30 to R34, R37 |
+| 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20; again in R31 to R34, R38 |
 | 1.2.1 | d0c019f | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
-| 1.3 candidate | 10ff3b8 | the 8000 MT/s grade of the release 1.2 layout | not signed off |
+| 1.3 | 69e6ccd | the 8000 MT/s grade of the release 1.2 layout, on the locked testbench | R35, R39 |
 
-The bench results of releases 1.0 to 1.2 rested on seed 1. The sign-off
-runs each entry of the bench list once, from a zero start, and the stalls
-run with seed 1 passes at 1.111 ns. A sweep of that testbench over 32
-seeds and three start states (R26, runs/r26-seed-sweep.rst) failed the
-stalls run at the sign-off's own clocks for 1 of 32 seeds on release 1.1's
-RTL and 15 of 32 on release 1.2's (6 of 12 on its final netlist), and for
-7 and 18 of 32 with both clocks at 1.000 ns. Two faults of the bench
-caused it. The release 1.2 capture episode counted an offer as taken
-while the lane's clock was stopped (TB-6), and the shift-mode episode,
-there since release 1.0, waited 30 cycles for every port to offer while a
-request to a bank under refresh is rightly held for up to t_rfcpb (TB-7).
-The design was right in both.
+Release 1.3 is commit 69e6ccd, and it is signed off. It adds no cell,
+wire or line of RTL. The grade is the release 1.2 layout timed with
+clk_dfi at 1.000 ns and clk_noc at 0.995 ns (Block Specification, section
+18), with its own constraints, which scripts/grade_sdc.py writes from the
+7200 ones, and its own sign-off configuration,
+signoff/normanby_arb_8000.toml. Its DEF, netlist, parasitics and GDS equal
+those of release 1.2 as signed off in R20, and constraints/8000, views/8000
+and the grade's configuration are those of its candidate, 10ff3b8. On the
+locked testbench the grade's sign-off with --record ended in SIGNOFF PASS
+(R35, 30 checks) with the timing of R23: setup +16.0 ps at SS, hold +12.4
+ps at FF, shift +750.9 ps. Only power moved, to 99.1 mW from the 99.4 mW
+of the release 1.2 testbench. `signoff run --release` of the three
+configurations in the project folder passed (R37 to R39). The run of
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of 69e6ccd with
+an empty build folder (R40) was cut off when its machine was replaced,
+before its sign-offs, and runs again; its result is not in this commit. Later commits add the probe of
+R36, records and documents, and change no input of make signoff.
+[runs/r35-release-13.rst](runs/r35-release-13.rst) has the figures and a
+table of both grades.
 
-Release 1.2.1 corrects the testbench and its release 1.2 patch
-(Normanby-ARB Design Review, section 6). The ports are held around every
-change of test_mode, as the Interface Specification (section 3.4) now
-requires of the fabric and the sequencer, every take in a capture is
-judged against the edges that the trigger predicts, a new episode drives
-one handshake across each change of test_mode, and every wait before an
-expected offer, transfer or ready is derived from the specification or
-waits for the event (Design Review, section 7). At clk_dfi 1.000 ns the
-bench writes the 8000 grade's register values before any traffic and
-after every presetn. Five more faults of the bench that seed probes found
-were corrected at their cause (TB-8 to TB-12). The mutant draw and its
-seed stayed, and mutants and coverage equal those of R17. A seed sweep
-(`make seed-sweep`, 2,448 runs) is now an own check of `make signoff`,
-and planted faults show that the corrected checks still fail
-(`make bad-designs`, R28). The RTL and both layouts are unchanged.
+The locked files are the limits of both grades
+(signoff/normanby_arb.limits.toml and signoff/normanby_arb_8000.limits.toml)
+and the testbench of release 1.2.1 (tb/normanby_arb_tb.sv,
+tb/arb_ref_model.sv and eco/bench.patch), with a locked pending list of
+the one row `*`. The testbench is locked for release 1.3 and for every
+later job that pushes speed, power or area, so a bench, coverage, mutant
+or netlist item that fails at a grade is listed in tb/pending with its
+figure and cause and never worked round. Nothing fails, so there is no
+tb/pending. `signoff lock` compares the files, and CI runs the lock check
+of each configuration in its function steps.
 
-Release 1.2.1 is commit d0c019f, and later commits add records and
-documents only. Both configurations were recorded again on the corrected
-testbench (R30, R31) and passed the release bars in the project folder
-(R32, R33: 30 and 31 checks). From a clean clone of d0c019f with an empty
-build folder, `make signoff SIGNOFF_FLAGS=--release` (R34, 3 h 0 min) rebuilt
-both layouts bit for bit (DEF b9aa2784 and 4289d27c, netlists ed54ec81
-and c3ffdd9c, date-cleared GDS 30d3e2b1 and 46717eff, as in R20 and R25),
-passed the seed sweep (2,448 runs, 12 listed misses) and the planted
-faults, and ended in SIGNOFF PASS for release 1.1 (30 checks) and
-release 1.2 (31 checks). The 8000 grade's configuration, run by the
-same make on the corrected testbench, ended in SIGNOFF PASS too (31
-checks, its records of R23 compared). It is reported as evidence, and the
-grade is signed off as release 1.3 once the corrected testbench is
-locked. runs/r29-release-121.rst has the figures.
+Mutant 3 of the draw (bit 4 of PC 7's count of reads waiting stuck at 0)
+is caught at 7200 and survives at the grade. `make mutant-probe` (R36)
+shows the cause. Each time PC 7's queue fills with 16 reads, the count's
+error turns from 0 to 32 or back, so it ends 32 high after an odd number
+of fills and right after an even number, and only the fullqueue run's
+lone write after the drain sees it. In the sign-off's runs the queue fills 85 times at 7200 and 62 times
+at the grade. The clock ratio and the grade's register values do not
+decide it. The directed case that catches it after any number of fills
+is review row SG-5, open while the testbench is locked.
 
-Release 1.3 adds the 8000 MT/s speed grade: the release 1.2 layout,
-unchanged, graded a second time with clk_dfi at 1.000 ns and clk_noc at
-0.995 ns (Block Specification, section 18). Its constraints are written
-from the 7200 ones by scripts/grade_sdc.py and differ in the periods and
-the crossing bounds only, one of them a bound that the grade adds: the
-scan chain's passage from a clk_noc lockup latch to a pclk flop, which at
-7200 meets as a half cycle and at 0.995 ns met a 2.5 ps edge window (R22).
-Timed that way, the released layout meets the grade in every mode and
-corner: setup +16.0 ps at SS on clk_dfi (+127.0 at 7200), hold +12.4 ps,
-IR drop 1.36%, 99.4 mW at TT. No cell or wire changed. The grade is
-**not signed off**. Its sign-off (signoff/normanby_arb_8000.toml) ended
-SIGNOFF OPEN in the run of record, R23 (26 checks passed), because the
-testbench of release 1.2 failed its stalls run at 1.000 ns (TB-6), and
-coverage, mutants and the netlist runs rest on that run. On the corrected
-testbench of release 1.2.1, with clk_noc at 0.995 ns in every run but the
-stalls run, the grade's bench, coverage, mutant and netlist checks pass
-(R29), and tb/pending is gone. The grade is signed off as release 1.3
-once the corrected testbench is locked.
-
-The grade's candidate is commit 10ff3b8, and later commits up to 6cd1f8a
-add records and documents only. R24 ran the grade's sign-off with the
-release bars in the project folder: SIGNOFF FAIL on those four checks
-only, 27 passed, record 18 of 18. From a clean clone of 10ff3b8 with an
-empty build folder, `make signoff SIGNOFF_FLAGS=--release` (R25, 3 h 15
-min) rebuilt both layouts bit for bit, ran the own checks of all three
-configurations, and gave SIGNOFF PASS for releases 1.1 and 1.2 (30 and 31
-checks) and SIGNOFF FAIL for the grade on the same four checks.
-runs/r23-grade-release.rst compares the two grades. Releases 1.1 and 1.2
-are signed off as before.
-
-Release 1.2 is commit 64700df, and it is signed off. It makes the test
+Release 1.2.1 (d0c019f) corrected two faults of the testbench that the
+grade's first sign-off had found (TB-6, TB-7) and five that seed probes
+found (TB-8 to TB-12), added a seed sweep as an own check of make signoff,
+and signed off the layouts of releases 1.1 and 1.2 again, bit for bit
+(R30 to R34). The bench results of releases 1.0 to 1.2 had rested on
+seed 1 (runs/r26-seed-sweep.rst). Release 1.2 (64700df) made the test
 enable of each clock controller's pulse gate synchronous to its PLL clock,
 as a metal-only change on the signed-off layout of release 1.1: two spare
 scan flops and a spare inverter of each controller cluster, no cell added,
-removed, moved or resized, and V5 and every layer above unchanged. The RTL
-and test changes are patches in eco/ that make applies to a copy, and the
-change is a script (eco/eco.tcl) on the release 1.1 database, so that make
-still rebuilds release 1.1 bit for bit beside it. Each release has its own
-sign-off configuration: signoff/normanby_arb.toml for release 1.1 and
-signoff/normanby_arb_eco.toml for release 1.2, with the same locked limits
-and a frozen table against release 1.1. From a clean clone of 64700df
-with an empty build folder, `make signoff SIGNOFF_FLAGS=--release`
-rebuilt both layouts bit for bit, ran the own checks of both, and ended in
-SIGNOFF PASS for both with the limits and the records compared (run R20:
-30 and 31 checks passed, 2 hours). On commit 86e0740, which has the same
-sign-off inputs, `signoff run --release` of both configurations in the
-project's folder had passed too (R18), equal to the runs of record, R17,
-whose figures are in runs/signoff.csv. runs/r18-release.rst compares the
-two releases. A first clean-clone run on 86e0740 (R19) had stopped on a
-make recursion in the release 1.2 checks; commit a2e04fe fixed it without
-touching an input of the sign-off, and 64700df adds records only.
-
-Release 1.1 is commit 3a85f31, signed off in runs R12 to R14, and again in
-R17, R18 and R20 beside release 1.2, on a layout bit for bit the same. Release 1.0 is commit bc214d2, signed off
-in runs R07 to R09 on the layout of R06.
+removed, moved or resized. Its RTL and test changes are patches in eco/
+that make applies to a copy, and the change is a script (eco/eco.tcl) on
+the release 1.1 database, so that make rebuilds release 1.1 bit for bit
+beside it. Each release has its own sign-off configuration with the same
+locked limits: signoff/normanby_arb.toml for release 1.1 and
+signoff/normanby_arb_eco.toml for release 1.2, with a frozen table
+against release 1.1. The run records in [runs/](runs/README.rst) give the
+history of each release.
 
 The RTL is frozen at commit afd91d9. Its last functional change is
 f3de906. Commits 1a578ac and 962c042 changed only simulation assertions,
 each for a failing test named in it, and left the synthesized netlist bit
 for bit the same. Release 1.2 changes the RTL only in its patch
-(eco/rtl.patch: arb_clock_controller and arb_sync), for the routed pulse
-test of R06 and R11 and its sweep in R15, and for the equivalence check of
-R17. Neither release 1.2.1 nor release 1.3 changes the RTL. Nothing
-stands in signoff/pending or tb/pending. tb/sweep_misses lists the one
-failure of the seed sweep whose cause stays open (TB-13).
+(eco/rtl.patch: arb_clock_controller and arb_sync). Releases 1.2.1 and
+1.3 change no RTL. Nothing stands in signoff/pending or tb/pending.
+tb/sweep_misses lists the one failure of the seed sweep whose cause stays
+open (TB-13).
 
 The figures below are those of release 1.2 and come from the runs named in
 the last column. Where release 1.1 differs, its figure is given too. Run
@@ -200,17 +158,19 @@ and spares are those of the shared layout.
 
 | Target at the 8000 grade | Limit | Measured | Run |
 |---|---|---|---|
-| Clocks | clk_dfi 1.000 ns, clk_noc 0.995 ns (never slower than clk_dfi) | timed at those periods in func and capture | R23 |
-| Setup, func and capture | met at SS, TT, FF | +16.0 ps at SS, +171.3 TT, +252.3 FF, TNS 0 | R23 |
-| Setup, shift | met | +750.9 ps at SS | R23 |
-| Hold, every mode | met at SS, TT, FF with 8 ps | +12.4 ps at FF | R23 |
-| egN_ready input | 450 ps outside | +15.0 ps at SS (flat timing of the views check) | R22 |
-| IR drop | at most 3% per rail | 1.36% VDD, 1.34% VSS | R23 |
-| Power, workload at TT | reported | 99.4 mW | R23 |
-| Egress rate, lane rate, latency | 500, 1,000, 12 | 500, 1,000 (equal clocks only), 9 | R23 |
-| Bench, coverage, mutants, netlist runs | every run passes | 18 of 18 bench runs on the corrected testbench (17 of 18 in R23, on the release 1.2 testbench); 99.7% lines, 98.0% branches; mutants 28 of 30 (survivors 3 and 14) and 19 of 20; 24 of 24 netlist runs | R29 |
-| Pulse tests and scan capture at 1.000 ns | pass | zero delay on RTL, synthesized and routed netlists, routed SS and FF, scan shift and capture: all pass | R22 |
-| Same layout as release 1.2 | no cell or wire changed | DEF, netlist, SPEF and GDS equal to R20's checksums; frozen against release 1.1 as release 1.2 | R23 |
+| Clocks | clk_dfi 1.000 ns, clk_noc 0.995 ns (never slower than clk_dfi) | timed at those periods in func and capture | R35 |
+| Setup, func and capture | met at SS, TT, FF | +16.0 ps at SS, +171.3 TT, +252.3 FF, TNS 0 | R35 |
+| Setup, shift | met | +750.9 ps at SS | R35 |
+| Hold, every mode | met at SS, TT, FF with 8 ps | +12.4 ps at FF | R35 |
+| egN_ready input | 450 ps outside | +15.0 ps at SS (flat timing of the views check) | R22, again on R35's build folder |
+| IR drop | at most 3% per rail | 1.35% VDD, 1.34% VSS | R35 |
+| Power, workload at TT | reported | 99.1 mW (99.063; 99.4 on the release 1.2 testbench in R23) | R35 |
+| Egress rate, lane rate, latency | 500, 1,000, 12 | 500, 1,000 (the FIFO's read rate, clk_noc at 0.995 ns), 9 | R35 |
+| Bench, coverage, netlist runs | every run passes, 90% of lines and branches | 18 of 18 on the locked testbench; 99.7% lines, 98.0% branches; 24 of 24 netlist runs | R35 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30 (survivors 3 and 14), 19 of 20 (survivor 107) | R35 |
+| Seed sweep | every run passes | 2,448 runs, 12 listed misses (TB-13), at 7200 and the grade | R34; R40 runs again |
+| Pulse tests and scan capture at 1.000 ns | pass | zero delay on RTL, synthesized and routed netlists, routed SS and FF, scan shift and capture: all pass | R22, R34 |
+| Same layout as release 1.2 | no cell or wire changed | DEF, netlist, SPEF and GDS equal to R20's checksums; frozen against release 1.1 as release 1.2 | R35 |
 
 Insertion delay, skew, SLVT share, utilization, the spare check and the
 pulse tests come from the own checks of `make final-checks` and
@@ -221,13 +181,14 @@ off unchanged. Leakage and decap were not measured again, since release
 ## Closed and open
 
 Closed: the specification, interface and review table with every row
-passed, the release 1.2 rows ECO-1 to ECO-3 and the 8000 grade's rows
-SG-1 to SG-3 included (SG-4 stays open, below); the 8000 grade's
-constraints from the 7200 source, its timing by path class at both grades
-with the one miss traced and bounded, its pulse tests and scan capture at
-1.000 ns, its views (views/8000) and their check, and its sign-off
-configuration, in which every check but those resting on the stalls run
-passes; the reference model;
+passed but SG-5 and TB-13 (below), the release 1.2 rows ECO-1 to ECO-3,
+the 8000 grade's rows SG-1 to SG-4 and the testbench rows TB-1 to TB-12
+included; the 8000 grade, signed off as release 1.3 on the locked
+testbench (R35, R39), with its constraints from the 7200 source, its
+timing by path class at both grades with the one miss traced and bounded,
+its pulse tests and scan capture at 1.000 ns, its views (views/8000) and
+their check, and the cause of its mutant survivor (make mutant-probe,
+R36); the reference model;
 the full RTL, frozen, and the release 1.2 patch; the testbench, with the
 capture test and the power-up allowance of release 1.2 as a patch,
 corrected in release 1.2.1 (the ports held around test_mode, waits from
@@ -238,8 +199,8 @@ grade registers caught; the
 constraints of the three modes; the layout through routing, the repair in
 every mode after routing, fill and GDS; the spare cell clusters and the
 decap of release 1.1; the metal-only change of release 1.2 as a script on
-the release 1.1 database; the whole sign-off of both releases, with the
-release bars from a clean clone (R20); the own
+the release 1.1 database; the whole sign-off of both releases and of the
+grade, with the release bars from a clean clone (R20, R34); the own
 checks on the final netlist and layout of both (floorplan, scan and spare
 cells with the used spares of release 1.2, clock insertion and skew, pulse
 test with zero delay and with routed delays at SS and FF, the test_mode
@@ -257,16 +218,12 @@ The checks that printed N/A had nothing to judge: antenna (the kit has no
 antenna rules), frozen in release 1.1 (its configuration freezes nothing;
 release 1.2's frozen check passed), levels (the block is flat, with no
 hardened block inside), faults (no project-special fault is listed; the
-general ones were tried on the sign-off command itself). In R17, record
-printed N/A because `--record` writes the figures instead of comparing
-them; R18 compared them.
+general ones were tried on the sign-off command itself). In R17 and R35,
+record printed N/A because `--record` writes the figures instead of
+comparing them; R18 and R39 compared them.
 
 Open, and the weaknesses known:
 
-- The 8000 grade is not signed off. Its function checks pass on the
-  corrected testbench (R29), and its whole sign-off with the release bars
-  passed in the clean build of R34 as evidence. It is signed off as
-  release 1.3 once that testbench is locked.
 - The ports carry nothing between test_mode's rise and the fourth edge
   after its fall, so the fabric and the sequencer must hold igL_valid and
   egN_ready low then (Interface Specification, section 3.4). A block that
@@ -290,12 +247,15 @@ Open, and the weaknesses known:
 - The grade's sign-off keeps equal clocks of 1.000 ns in its stalls run,
   where the release 1.2 testbench had failed, and runs every other entry
   with clk_noc at 0.995 ns. The seed sweep runs every entry at both.
-
 - At the 8000 grade's clocks mutant 3 of the release 1.2 draw (bit 4 of
   PC 7's count of reads waiting stuck at 0) survives as well, so the grade
-  has 28 of 30 (R29). It changes the mode only when 16 reads wait. The
-  runs at 7200 reach such a queue and catch it, and those at the grade's
-  clocks did not.
+  has 28 of 30 (R35). The stuck bit leaves the count 32 high after an odd
+  number of fills of PC 7's queue with 16 reads and right after an even
+  number, and the sign-off's fullqueue run fills it 85 times at 7200 and
+  62 times at the grade (R36). The catch at 7200 therefore rests on the
+  parity of that count, which any change of event order can turn. The
+  directed case of review row SG-5 catches it after any number of fills,
+  and waits for the next job that changes the testbench.
 - Mutant 14 of the release 1.2 draw (bit 0 of the clk_noc pulse count
   inverted) survives, so release 1.2 has 29 of 30 against the 30 of 30 of
   release 1.1. The capture test added for it catches it when the
@@ -376,7 +336,9 @@ copy, the 8000 grade's constraint check with its bad cases and its lock,
 design and bench checks, the seed sweep at four seeds of each entry and
 clock pair on the RTL of both releases (288 runs) with the bad inputs of
 its summary, the planted faults and the skipped grade registers that the
-testbench must catch, synthesis, the layout through placement with its checks (legal
+testbench must catch, the probe of mutant 3 (`make mutant-probe`, 37
+full-queue runs) with its bad inputs, synthesis, the layout through
+placement with its checks (legal
 placement, check_setup clean, supplies connected), equivalence of the
 placed netlist with the RTL, the early sign-off of the placed layout, the
 floorplan and scan check, the netlist checks, and the bad case of each own
@@ -395,12 +357,13 @@ configurations;
 The DRC draws over the windows of the change are made by
 `make eco-drc-draws` and listed by `make eco-drc-windows`.
 
-On a clean clone of commit d0c019f with an empty HOME, `.ci/run` passed
-its 15 steps in 14 minutes 2 seconds on 15 cores, beside the clean
-release build of R34. The seed sweep at four seeds took 34 seconds of it,
-the planted faults 33 seconds, and the function checks of release 1.1
-(with coverage and mutants) 256 seconds. The full seed sweep of
-`make signoff` took 9 min 40 s alone on 13 jobs (R27's first run).
+On a clean clone of commit c12cb03 with an empty HOME, `.ci/run` passed
+its 16 steps in 25 minutes 48 seconds on 15 cores, beside the clean build
+of R40 and the release run of R38 (function checks of release 1.1 431 s,
+early sign-off 369 s, placement 238 s, probe of mutant 3 17 s). Alone on
+commit d0c019f it had taken 14 minutes 2 seconds for 15 steps. The full
+seed sweep of `make signoff` took 9 min 40 s alone on 13 jobs (R27's first
+run).
 
 `make views` writes the hand-off views of the routed block (abstract,
 timing models, constraints, scan chains, spare cells and manifest) into
