@@ -930,7 +930,7 @@ Clocks, clk_noc condition   R35 (the grade's limits and constraints); the
                             condition from review row SG-1
 Port budgets and slack      R35 (sign-off port items), R40 (flat timing of the
                             views check, equal to R22)
-Slack per mode and corner   R35, again in R39 and R40; 7200 beside it from R38
+Slack per mode and corner   R35, again in R39 and R40; 7200 beside it from R40
 Power and drop              R35, again in R39 and R40
 Register values and rules   Interface Specification, section 8; the testbench
                             writes the values at 1.000 ns (R29, R35)
@@ -991,7 +991,7 @@ The asynchronous inputs of section 5.4 are bounded at the grade to 995 ps
 (rst_noc_n, test_trigger, scan_in outside shift) and 1,000 ps (rst_dfi_n,
 presetn). The worst slack of each mode and corner in the grade's sign-off
 (run R35) is listed below in ps, with that of release 1.2 at 7200 (run
-R38) beside it.
+R40) beside it.
 
 =======  ======  ============  ============  ===========  ===========
 Mode     Corner  Setup, 8000   Setup, 7200   Hold, 8000   Hold, 7200

@@ -100,8 +100,9 @@ R38    r35-release-13.rst          69e6ccd   Release 1.2: signoff run --release,
 R39    r35-release-13.rst          69e6ccd   The 8000 grade: signoff run --release, SIGNOFF
                                              PASS, 31 checks
 R40    r35-release-13.rst          69e6ccd   Release 1.3: make signoff with --release from a
-                                             clean clone: cut off by the machine's
-                                             replacement, runs again
+                                             clean clone in 3 h 58 min: PASS for the
+                                             three configurations, both layouts bit
+                                             for bit
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -158,7 +159,7 @@ R36    mutant probe    --          --     --         --          --             
 R37    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R38    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R39    sign-off, 8000  +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
-R40    GDS, sign-off   runs again  --     --         --          --                  --
+R40    GDS, sign-off   +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the runs of record, R30 for release

@@ -120,7 +120,7 @@ seed stay, and no design file changed.
 =================================================
 
 ``signoff run --release`` ran for each configuration in turn in the project
-folder, on commit 69e6ccd, beside the clean build of R40.
+folder, on commit 69e6ccd, beside the first, cut-off run of R40.
 
 .. code-block:: text
 
@@ -137,12 +137,149 @@ machine was replaced; the verdicts above are those that the runs printed.
 4 Clean clone (R40)
 ===================
 
-The first run of `make signoff SIGNOFF_FLAGS=--release` from a clean
+The first run of ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 clone of 69e6ccd was cut off, before its sign-offs, when its machine was
-replaced. It runs again from a new clone with an empty build folder.
+replaced. R40 ran it again from a new clone of 69e6ccd with an empty
+build folder, beside two CI runs (section 6). It built both layouts, ran
+the own checks of the three configurations, the testbench's own checks and
+the three sign-offs, and exited 0.
+
+.. code-block:: text
+
+   seed sweep: 2448 of 2448 runs, 12 not passed, 511 s
+   seed sweep: PASS
+   bad designs: 12 passed, 0 failed
+   SIGNOFF PASS normanby_arb: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS normanby_arb_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS normanby_arb_8000: 31 passed; not applicable: antenna, levels, faults
+
+The 12 runs not passed are the sweep's listed misses (tb/sweep_misses,
+TB-13), 6 on the RTL of each release: the random run once at 1.111/1.000
+ns, and the resets run once at 1.111/1.000, once at 1.000/1.000 and three
+times at 1.000/0.995. Every netlist run passed. Both layouts were rebuilt
+bit for bit, as listed below by the first eight hex digits of each file's
+SHA-256 (the GDS with its dates cleared).
+
+=======  ============  ==========  ============  =============
+Release  6_final.def   6_final.v   6_final.gds   R20, R25, R34
+=======  ============  ==========  ============  =============
+1.1      b9aa2784      ed54ec81    30d3e2b1      equal
+1.2      4289d27c      c3ffdd9c    46717eff      equal
+=======  ============  ==========  ============  =============
+
+``make grade-identity`` checked the grade's DEF, netlist, SPEF and GDS
+against grade/release_1.2.sha256 (all OK) and its bad copy failed. The
+views check of each configuration passed with 0 failures. The grade's
+flat port timing at SS equals R22's: egN_ready +15.0 ps, egN outputs
++282.6, igL inputs +138.8, igL_ready +288.9. The record check of each
+sign-off compared its figures with runs/signoff.csv and passed (18 of 18).
+
+The run took 3 h 58 min (14:02:40 to 18:00:47), the seed sweep 8 min 31 s
+of it; R34 had taken 3 h 0 min alone.
 
 5 The two grades
 ================
 
-The table of both grades comes from the sign-offs of R40, which runs
-again.
+The figures of both grades from the sign-offs of R40, on the same
+layout, are listed below (slack in ps, worst over every clock). Port
+paths come from the flat timing of each configuration's views check in
+R40, setup at SS and hold at FF in func mode.
+
+=================================  ================================  ===========================
+Figure                             8000 grade (normanby_arb_8000)    7200, release 1.2 (eco)
+=================================  ================================  ===========================
+Verdict, with --release            SIGNOFF PASS, 31 checks           SIGNOFF PASS, 31 checks
+clk_dfi, clk_noc (ns)              1.000, 0.995                      1.111, 1.000
+Setup func, SS TT FF               +16.0, +171.3, +252.3             +127.0, +237.7, +284.4
+Setup capture, SS TT FF            +16.0, +171.3, +252.3             +127.0, +237.7, +284.4
+Setup shift, SS TT FF              +750.9, +831.9, +874.9            +755.9, +836.9, +879.9
+Hold, each mode, SS TT FF          +47.3, +27.0, +12.4               +47.3, +27.0, +12.4
+igL_valid, igL_desc in             +138.8, hold +33.9                +143.8, hold +33.9
+igL_ready out                      +288.9, hold +57.5                +293.9, hold +57.5
+egN_ready in                       +15.0, hold +24.8                 +126.0, hold +24.8
+egN outputs                        +282.6, hold +54.8                +393.6, hold +54.8
+APB in, APB out                    +4,468.5, +5,200.2                +4,468.5, +5,200.2
+Power, workload at TT              99.063 mW                         91.864 mW
+IR drop VDD, VSS                   1.35% (9.48 mV), 1.34%            1.24% (8.70 mV), 1.23%
+PC rate, lane rate (per 1,000)     500, 1,000                        500, 1,000
+Latency (clk_dfi cycles)           9                                 9
+Mutants, all                       28 of 30 (survivors 3, 14)        29 of 30 (survivor 14)
+Mutants, control                   19 of 20 (survivor 107)           19 of 20 (survivor 107)
+Lines, branches covered            99.71%, 98.04%                    99.71%, 98.04%
+=================================  ================================  ===========================
+
+The worst slack of each mode, corner and clock is listed below in ps at
+the grade, with 7200 in parentheses. It comes from the tables of the
+grade's timing check (``make grade-timing``) in R40, which times the
+release 1.2 layout at both grades with the flow's parasitics. A path is
+put under a clock when both its ends are on it; paths between two clocks
+and from the bounded asynchronous inputs (the resets, test_trigger and
+scan_in) are under bounds, which have no hold check. This timing reads
+clk_dfi 9.6 ps lower than the sign-off, which extracts the parasitics
+afresh (+6.4 against +16.0 at SS, as in R22); the change between the
+grades is the same in both. clk_dfi loses the 111 ps of the shorter period
+at every corner and mode, clk_noc the 5 ps of its own, pclk's worst path
+starts at presetn, whose bound follows the clk_dfi period (1,111 ps to
+1,000 ps), and hold does not move.
+
+.. code-block:: text
+
+   mode     corner  clock     setup 8000 (7200)    hold 8000 (7200)
+   func     SS      clk_dfi   +6.4 (+117.4)        +47.5 (+47.5)
+   func     SS      clk_noc   +138.8 (+143.8)      +50.2 (+50.2)
+   func     SS      pclk      +939.2 (+1050.2)     +52.5 (+52.5)
+   func     SS      scan_clk  +9744.3 (+9744.3)    +93.4 (+93.4)
+   func     SS      bounds    +437.8 (+308.9)      -- (+569.1)
+   func     TT      clk_dfi   +166.6 (+277.6)      +27.5 (+27.5)
+   func     TT      clk_noc   +233.5 (+238.5)      +29.3 (+29.3)
+   func     TT      pclk      +961.5 (+1072.5)     +31.4 (+31.4)
+   func     TT      scan_clk  +9817.6 (+9817.6)    +61.7 (+61.7)
+   func     TT      bounds    +623.4 (+362.7)      -- (+540.2)
+   func     FF      clk_dfi   +248.3 (+359.3)      +13.2 (+13.2)
+   func     FF      clk_noc   +280.6 (+285.6)      +15.3 (+15.3)
+   func     FF      pclk      +969.9 (+1080.9)     +16.5 (+16.5)
+   func     FF      scan_clk  +9861.8 (+9861.8)    +41.4 (+41.4)
+   func     FF      bounds    +729.0 (+389.8)      -- (+523.5)
+   shift    SS      clk_dfi   +817.9 (+928.9)      +71.2 (+71.2)
+   shift    SS      clk_noc   +849.0 (+854.0)      +50.2 (+50.2)
+   shift    SS      scan_clk  +4444.5 (+4444.5)    +47.5 (+47.5)
+   shift    SS      bounds    +746.0 (+751.0)      -- (--)
+   shift    TT      clk_dfi   +869.6 (+980.6)      +43.5 (+43.5)
+   shift    TT      clk_noc   +888.5 (+893.5)      +29.3 (+29.3)
+   shift    TT      scan_clk  +4793.5 (+4793.5)    +27.5 (+27.5)
+   shift    TT      bounds    +829.0 (+834.0)      -- (--)
+   shift    FF      clk_dfi   +896.0 (+1007.0)     +24.8 (+24.8)
+   shift    FF      clk_noc   +911.0 (+916.0)      +15.3 (+15.3)
+   shift    FF      scan_clk  +4844.2 (+4844.2)    +11.1 (+11.1)
+   shift    FF      bounds    +872.5 (+877.5)      -- (--)
+   capture  SS      clk_dfi   +6.4 (+117.4)        +47.5 (+47.5)
+   capture  SS      clk_noc   +138.8 (+143.8)      +50.2 (+50.2)
+   capture  SS      scan_clk  +4457.8 (+4457.8)    +50.5 (+50.5)
+   capture  SS      bounds    +437.8 (+442.8)      -- (--)
+   capture  TT      clk_dfi   +166.6 (+277.6)      +27.5 (+27.5)
+   capture  TT      clk_noc   +233.5 (+238.5)      +29.3 (+29.3)
+   capture  TT      scan_clk  +4803.6 (+4803.6)    +28.0 (+28.0)
+   capture  TT      bounds    +623.4 (+628.4)      -- (--)
+   capture  FF      clk_dfi   +248.3 (+359.3)      +13.2 (+13.2)
+   capture  FF      clk_noc   +280.6 (+285.6)      +15.3 (+15.3)
+   capture  FF      scan_clk  +4916.2 (+4916.2)    +14.0 (+14.0)
+   capture  FF      bounds    +729.0 (+734.0)      -- (--)
+
+   ports (func): class, setup SS 8000 (7200), hold FF 8000 (7200)
+   port:ingress_in      +138.8 (+143.8)   +33.9 (+33.9)
+   port:egress_in       +15.0 (+126.0)   +24.8 (+24.8)
+   port:apb_in          +4468.5 (+4468.5)   +20.3 (+20.3)
+   port:ingress_out     +288.9 (+293.9)   +57.5 (+57.5)
+   port:egress_out      +282.6 (+393.6)   +54.8 (+54.8)
+   port:apb_out         +5200.2 (+5200.2)   +54.5 (+54.5)
+   port:scan_out        -- (--)   -- (--)
+
+6 CI on the release commit
+==========================
+
+On a clean clone of 69e6ccd with an empty HOME, ``.ci/run`` passed its 15
+steps in 26 min 58 s, beside R40 (function checks of release 1.1 368 s,
+early sign-off 509 s, placement 209 s). On commit 129f30d, which adds the
+probe of mutant 3 as a 16th step and changes no other input, it passed 16
+steps in 21 min 44 s, also beside R40. Alone on d0c019f, CI had taken 14
+min 2 s.

@@ -49,10 +49,10 @@ a second time, for HBM3 stacks at 8.0 Gb/s, on the testbench of release
 | Release | Commit | Content | Signed off |
 |---|---|---|---|
 | 1.0 | bc214d2 | first routed layout | R07 to R09 |
-| 1.1 | 3a85f31 | spare cell clusters and decap | R12 to R14; again in R17, R18, R20, R30 to R34, R37 |
-| 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20; again in R31 to R34, R38 |
+| 1.1 | 3a85f31 | spare cell clusters and decap | R12 to R14; again in R17, R18, R20, R30 to R34, R37 and R40 |
+| 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20; again in R31 to R34, R38 and R40 |
 | 1.2.1 | d0c019f | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
-| 1.3 | 69e6ccd | the 8000 MT/s grade of the release 1.2 layout, on the locked testbench | R35, R39 |
+| 1.3 | 69e6ccd | the 8000 MT/s grade of the release 1.2 layout, on the locked testbench | R35, R39, R40 |
 
 Release 1.3 is commit 69e6ccd, and it is signed off. It adds no cell,
 wire or line of RTL. The grade is the release 1.2 layout timed with
@@ -66,10 +66,14 @@ locked testbench the grade's sign-off with --record ended in SIGNOFF PASS
 (R35, 30 checks) with the timing of R23: setup +16.0 ps at SS, hold +12.4
 ps at FF, shift +750.9 ps. Only power moved, to 99.1 mW from the 99.4 mW
 of the release 1.2 testbench. `signoff run --release` of the three
-configurations in the project folder passed (R37 to R39). The run of
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of 69e6ccd with
-an empty build folder (R40) was cut off when its machine was replaced,
-before its sign-offs, and runs again; its result is not in this commit. Later commits add the probe of
+configurations in the project folder passed (R37 to R39), and from a
+clean clone of 69e6ccd with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt both layouts bit for bit (DEF b9aa2784
+and 4289d27c, netlists ed54ec81 and c3ffdd9c, date-cleared GDS 30d3e2b1
+and 46717eff, as in R20, R25 and R34), passed the seed sweep with its 12
+listed misses only, and ended in SIGNOFF PASS for all three
+configurations (R40, 3 h 58 min beside two CI runs; a first attempt had
+been cut off by a machine replacement). Later commits add the probe of
 R36, records and documents, and change no input of make signoff.
 [runs/r35-release-13.rst](runs/r35-release-13.rst) has the figures and a
 table of both grades.
@@ -162,15 +166,15 @@ and spares are those of the shared layout.
 | Setup, func and capture | met at SS, TT, FF | +16.0 ps at SS, +171.3 TT, +252.3 FF, TNS 0 | R35 |
 | Setup, shift | met | +750.9 ps at SS | R35 |
 | Hold, every mode | met at SS, TT, FF with 8 ps | +12.4 ps at FF | R35 |
-| egN_ready input | 450 ps outside | +15.0 ps at SS (flat timing of the views check) | R22, again on R35's build folder |
+| egN_ready input | 450 ps outside | +15.0 ps at SS (flat timing of the views check, as in R22) | R40 |
 | IR drop | at most 3% per rail | 1.35% VDD, 1.34% VSS | R35 |
 | Power, workload at TT | reported | 99.1 mW (99.063; 99.4 on the release 1.2 testbench in R23) | R35 |
 | Egress rate, lane rate, latency | 500, 1,000, 12 | 500, 1,000 (the FIFO's read rate, clk_noc at 0.995 ns), 9 | R35 |
 | Bench, coverage, netlist runs | every run passes, 90% of lines and branches | 18 of 18 on the locked testbench; 99.7% lines, 98.0% branches; 24 of 24 netlist runs | R35 |
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30 (survivors 3 and 14), 19 of 20 (survivor 107) | R35 |
-| Seed sweep | every run passes | 2,448 runs, 12 listed misses (TB-13), at 7200 and the grade | R34; R40 runs again |
-| Pulse tests and scan capture at 1.000 ns | pass | zero delay on RTL, synthesized and routed netlists, routed SS and FF, scan shift and capture: all pass | R22, R34 |
-| Same layout as release 1.2 | no cell or wire changed | DEF, netlist, SPEF and GDS equal to R20's checksums; frozen against release 1.1 as release 1.2 | R35 |
+| Seed sweep | every run passes | 2,448 runs at 7200 and the grade, 12 not passed, all listed misses (TB-13) | R40 |
+| Pulse tests and scan capture at 1.000 ns | pass | zero delay on RTL, synthesized and routed netlists, routed SS and FF, scan shift and capture: all pass | R22, R40 |
+| Same layout as release 1.2 | no cell or wire changed | DEF, netlist, SPEF and GDS equal to R20's checksums; frozen against release 1.1 as release 1.2 | R35, R40 |
 
 Insertion delay, skew, SLVT share, utilization, the spare check and the
 pulse tests come from the own checks of `make final-checks` and
@@ -184,7 +188,7 @@ Closed: the specification, interface and review table with every row
 passed but SG-5 and TB-13 (below), the release 1.2 rows ECO-1 to ECO-3,
 the 8000 grade's rows SG-1 to SG-4 and the testbench rows TB-1 to TB-12
 included; the 8000 grade, signed off as release 1.3 on the locked
-testbench (R35, R39), with its constraints from the 7200 source, its
+testbench (R35, R39, R40), with its constraints from the 7200 source, its
 timing by path class at both grades with the one miss traced and bounded,
 its pulse tests and scan capture at 1.000 ns, its views (views/8000) and
 their check, and the cause of its mutant survivor (make mutant-probe,
@@ -200,7 +204,7 @@ constraints of the three modes; the layout through routing, the repair in
 every mode after routing, fill and GDS; the spare cell clusters and the
 decap of release 1.1; the metal-only change of release 1.2 as a script on
 the release 1.1 database; the whole sign-off of both releases and of the
-grade, with the release bars from a clean clone (R20, R34); the own
+grade, with the release bars from a clean clone (R20, R34, R40); the own
 checks on the final netlist and layout of both (floorplan, scan and spare
 cells with the used spares of release 1.2, clock insertion and skew, pulse
 test with zero delay and with routed delays at SS and FF, the test_mode
@@ -357,11 +361,13 @@ configurations;
 The DRC draws over the windows of the change are made by
 `make eco-drc-draws` and listed by `make eco-drc-windows`.
 
-On a clean clone of commit c12cb03 with an empty HOME, `.ci/run` passed
-its 16 steps in 25 minutes 48 seconds on 15 cores, beside the clean build
-of R40 and the release run of R38 (function checks of release 1.1 431 s,
-early sign-off 369 s, placement 238 s, probe of mutant 3 17 s). Alone on
-commit d0c019f it had taken 14 minutes 2 seconds for 15 steps. The full
+On a clean clone of the release commit, 69e6ccd, with an empty HOME,
+`.ci/run` passed its 15 steps in 26 minutes 58 seconds on 15 cores, beside
+the clean release build of R40. On commit 129f30d, which adds the probe of
+mutant 3 as a 16th step, it passed 16 steps in 21 minutes 44 seconds, also
+beside R40 (function checks of release 1.1 333 s, early sign-off 376 s,
+placement 167 s, probe of mutant 3 15 s). Alone on commit d0c019f it had
+taken 14 minutes 2 seconds for 15 steps. The full
 seed sweep of `make signoff` took 9 min 40 s alone on 13 jobs (R27's first
 run).
 
