@@ -173,6 +173,10 @@ views check of each configuration passed with 0 failures. The grade's
 flat port timing at SS equals R22's: egN_ready +15.0 ps, egN outputs
 +282.6, igL inputs +138.8, igL_ready +288.9. The record check of each
 sign-off compared its figures with runs/signoff.csv and passed (18 of 18).
+The grade's views that R40 wrote again (constraints of each mode and
+corner and the manifest, which names the shared views of views/eco by
+checksum) equal views/8000 file for file (``diff -r``, no difference), and
+their check passed.
 
 The run took 3 h 58 min (14:02:40 to 18:00:47), the seed sweep 8 min 31 s
 of it; R34 had taken 3 h 0 min alone.
