@@ -285,5 +285,7 @@ On a clean clone of 69e6ccd with an empty HOME, ``.ci/run`` passed its 15
 steps in 26 min 58 s, beside R40 (function checks of release 1.1 368 s,
 early sign-off 509 s, placement 209 s). On commit 129f30d, which adds the
 probe of mutant 3 as a 16th step and changes no other input, it passed 16
-steps in 21 min 44 s, also beside R40. Alone on d0c019f, CI had taken 14
-min 2 s.
+steps in 21 min 44 s, also beside R40. Alone, on commit 219844d (records
+only since 129f30d) on the same machine, it passed 16 steps in 23 min 18
+s: function checks of release 1.1 360 s, early sign-off 384 s, placement
+184 s. On d0c019f, on an earlier machine, CI had taken 14 min 2 s.

@@ -366,8 +366,10 @@ On a clean clone of the release commit, 69e6ccd, with an empty HOME,
 the clean release build of R40. On commit 129f30d, which adds the probe of
 mutant 3 as a 16th step, it passed 16 steps in 21 minutes 44 seconds, also
 beside R40 (function checks of release 1.1 333 s, early sign-off 376 s,
-placement 167 s, probe of mutant 3 15 s). Alone on commit d0c019f it had
-taken 14 minutes 2 seconds for 15 steps. The full
+placement 167 s, probe of mutant 3 15 s). Alone, on commit 219844d and
+the machine that ran R40, it passed 16 steps in 23 minutes 18 seconds
+(function checks 360 s, early sign-off 384 s, placement 184 s), against
+14 minutes 2 seconds for 15 steps on d0c019f on an earlier machine. The full
 seed sweep of `make signoff` took 9 min 40 s alone on 13 jobs (R27's first
 run).
 
