@@ -35,6 +35,10 @@ its release 1.2 patch, the Block and Interface Specifications, the trace
 of run R22 and the sign-off's bench rules, and ran nothing. Its findings
 are in section 6.
 
+Release 1.4, a base-layer revision that moves the release 1.2 change into
+the RTL and quiets the ports while their logic holds test state, was
+reviewed like the plan. Its findings are in section 8.
+
 A row stays open until the test or run that covers it exists and passes.
 Run names are those of the testbench (Block, section 17.1).
 
@@ -829,3 +833,468 @@ the values that the run programmed (242 cycles at the 8000 grade's values,
      - No transfer after the settling time
      - 128 cycles against 126 at the 8000 grade's values
      - Interface 4.2
+
+====================
+8 Release 1.4 review
+====================
+
+Release 1.4 is a base-layer revision. The test_mode synchronizer of
+release 1.2 becomes RTL, each fast domain gets a port enable that keeps
+igL_ready and egN_valid low while its logic holds test state, and the
+power-up reset after every test mode replaces the release 1.3 rules on the
+neighbours' handshakes and on pclk (Block 10.4 to 10.7 and 11.4, Interface
+3.4, 6.4, 7.3 and 7.4). The plan was reviewed from the requirements and
+the plan alone, against mode changes, resets and the budgets. Row RB-6
+was found later, with no outside review, while the failure rate of Block
+10.6 was derived. The findings are listed below. None has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RB-1
+     - A reset of one domain alone ends the quiet period while the FIFOs
+       hold scan state. A shift loads lane 0's Gray pointers 17 words
+       apart, test_mode falls, and then rst_noc_n and rst_dfi_n are
+       asserted one after the other without overlapping. The pointers
+       clear only in an overlapping reset, so the read side drains 17
+       stale descriptors with good parity, which leave as repeated writes.
+       Without presetn the clk_dfi copy reloads shifted register values
+       (t_wtr_l = 0).
+     - serious
+     - After every test mode the power-up reset is required, with
+       rst_dfi_n and rst_noc_n overlapping for at least 16 clk_dfi cycles
+       and presetn asserted, all counted after the fall. Each port enable
+       rises only at the first edge after a reset of its domain that
+       overlapped the other domain's, so a reset of one domain alone
+       leaves the ports of both domains quiet (Block 11.4, Interface 6.4).
+     - the testbench episode in which a reset of one domain alone after a
+       shift leaves the ports quiet, and the full power-up reset then
+       brings them up from an empty reference model
+     - open
+   * - RB-2
+     - Every enable source of the plan's first draft fails at the change.
+       An enable held low by the raw test_mode drops igL_ready at any
+       phase. With test_mode 250 ps before edge e1 the lane takes nothing
+       at e1, while the fabric, sampling within its 500 ps budget, counts
+       a transfer. An enable on the gated clock that takes the second
+       synchronizer stage never falls, since the gate blocks e3, and one
+       on the switched clock falls after e3, which the gate blocks, so the
+       fabric sees a handshake that the block never takes. A scan flop can
+       be unloaded at 1.
+     - serious
+     - Each enable is an off-chain flop on its domain's gated tree clock,
+       cleared at every edge at which the controller's first synchronizer
+       stage or the switch's scan select is high. The first form also took
+       the raw test_mode, which row RB-6 removes. It falls at e2 or e3,
+       never after the last edge that the gate passes, and the lane and the
+       egress count only the gated handshake. No shift, capture or load can
+       set it, and every shift clears it (Block 10.5).
+     - the testbench's handshakes held high across test_mode's rise and
+       fall at phase steps finer than the gate's setup window, and planted
+       faults that must fail it: an enable one edge late, an enable held
+       by the raw test_mode, an enable that rises after a reset of one
+       domain alone, and an internal handshake on the ungated valid
+     - open
+   * - RB-3
+     - A glitch-free pclk switch either reopens the release 1.2 fault or
+       cannot leave a stopped clock. With pclk stopped low when test_mode
+       rises, as testers of release 1.3 do, a synchronized switch never
+       deselects pclk and the register file's chain gets no shift clock.
+       A switch that restores pclk asynchronously at the fall gives a 4 ns
+       pulse 1 ns into pclk's high phase, and a latch form that takes
+       test_mode unsynchronized is the fault of Block 10.4 again.
+     - serious
+     - No pclk switch is added, and the pclk mux stays the static AO22 on
+       the raw test_mode. Under the reset rule of RB-1 the pclk rule is
+       derived again case by case, and no case keeps it (Block 10.7,
+       Interface 7.3).
+     - the pulse tests' pclk monitor at every phase step, with the power-up
+       reset after every test mode, and the case table of Interface 7.3
+     - open
+   * - RB-4
+     - The port slack figures and the enable's bound of the first draft
+       were wrong. It said the ports lose nothing at the 8000 grade, but
+       egN_valid's absolute 400 ps budget loses the full 111 ps (+395.0 to
+       about +284 ps). One clock cycle is not the enable's bound either. At
+       the grade igL_ready has 995 - 500 - 30 = 465 ps from the clock pin,
+       about 190 ps after 276 ps of insertion, and a single enable at the
+       controller reaching lane 3 in 400 ps would fail.
+     - medium
+     - Figures corrected. The enable's bound is the port budget less the
+       insertion delay at the enable, about 190 ps for igL_ready and
+       290 ps for egN_valid at the grade. There is one enable per domain,
+       placed at the middle of its edge and driving its ports through
+       buffers, with no replica fed from a synchronizer stage (Block
+       10.5).
+     - the sign-off's port budgets at both grades, and the worst
+       enable-to-port path listed in the run record
+     - open
+   * - RB-5
+     - The 8000 configuration could not pass on the new layout. It names
+       the release 1.2 design, netlist and layout and a frozen table with
+       goals of zero change against release 1.1. The main line no longer
+       builds release 1.2, so the check cannot run, and the new layout
+       changes every layer in any case.
+     - medium
+     - Both configurations name the release 1.4 design, netlist and
+       layout. The grade's frozen table and its goals of zero change stay
+       at the commit of release 1.3 (69e6ccd).
+     - SIGNOFF PASS of both configurations on the release 1.4 layout, with
+       --record, with --release and from a clean clone
+     - open
+   * - RB-6
+     - The enable sampled the raw test_mode and drove the port AND gates
+       directly, so a metastable sample at the rise had only the slack of
+       the port path to resolve in, about 190 ps for igL_ready at the 8000
+       grade. The neighbour and the block could then see the handshake at
+       e2 differently. The estimate was 2.4 x 10^-6 failures per rise of
+       test_mode, against about 1 x 10^-21 for the synchronizer.
+     - medium
+     - test_active is the controller's first synchronizer stage or the
+       switch's scan select, and the raw test_mode is no longer sampled
+       (commit 02084fe). It reads stage 1 one edge after stage 1 sampled
+       test_mode and falls at e2 or e3, the edge at which stage 2 sets, in
+       the RTL and in the routed pulse tests alike. The path is untimed;
+       the estimate is about 1e-21 failures per change, as for stage 2,
+       less the part of stage 1's route that the enable's later clock does
+       not cover (Block 10.6). scan_selected
+       clears it at every shift clock, and in capture stage 1 takes
+       test_mode again at the first PLL edge (Block 10.5 and 10.6).
+     - the testbench's handshakes across test_mode at fine phase steps,
+       the planted fault of an enable held by the raw test_mode, and the
+       pulse test's port monitors
+     - open
+
+The release 1.4 RTL also gives the queue RAM's collision check its reset
+condition (row TB-13 of section 6). The check now sits in each PC and waits
+until the domain's reset has been high at eight edges. The seed sweep of
+release 1.4 (1,224 runs on the RTL and the final netlist) passed with no
+listed miss, so TB-13 is passed.
+
+9 Testbench of release 1.4
+==========================
+
+Release 1.4 drops the rule of release 1.2.1 that the fabric and the bank
+sequencer withdraw igL_valid and egN_ready around every change of
+test_mode (Interface 3.4). The stalls run now keeps every lane offering and
+every egN_ready high across both changes, mid-traffic, and follows every
+test mode with the power-up reset of Interface 6.4. Its test_mode steps put
+each rise and fall at 10 ps steps from 150 ps before to 150 ps after an edge
+of clk_dfi and of clk_noc (62 steps a run), in capture without a trigger,
+shift with scan_clk stopped and capture with a trigger in turn, with pclk
+low at half of the changes and high at the other half. scan_en rises no
+earlier than 20 ns after test_mode (Interface 7.3). Seven steps reset one
+domain alone after the fall, and eight assert the resets of the power-up
+reset before it. With the RTL of 02084fe the enables fall at edge 2, and a
+run of the stalls test shows about 260 ingress and 200 to 300 egress
+handshakes at edges 1 and 2 after its 67 rises, half of them at edge 2.
+
+The checks that changed are listed below. A bad design is a patch of
+tests/bad, run by make bad-designs, or a case of tests/bench. Some checks
+read names inside the design. They stand in tests/probe/port_takes.sv, which
+the seed sweep's RTL builds and make bad-designs compile with the bench,
+because the sign-off's bench may not reach inside the design and the
+netlists lose those names. The sign-off's runs and the netlist runs of the
+sweep rest on the port checks alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 26 22 18 6
+
+   * - ID
+     - Old check
+     - New check
+     - Reason
+     - Seen to fail on
+     - Status
+   * - TB-14
+     - Capture without a trigger and shift mode: egN_valid, egN_desc,
+       egN_refresh and igL_ready keep the values that they had when the
+       clocks stopped, judged from 10 clk_dfi cycles after the rise.
+     - In every test mode igL_ready and egN_valid are low from the third
+       edge of their own clock after the rise until the domain's reset of
+       the power-up reset ends, and no handshake there counts as a
+       transfer. An edge in the same time step as the rise counts as
+       before it.
+     - The port enables hold the handshake outputs low (Interface 3.4). At
+       zero delay the enable falls at edge 2 and the synchronizer is never
+       late, so a handshake is a transfer at edge 1 or 2 only. Interface
+       3.4 also allows edge 3 when the synchronizer is late, which needs
+       routed delays, and no run of this bench has them.
+     - enable_late (eg0_valid high at edge 3), enable_at_fall and
+       lone_reset_enable (high before the power-up reset)
+     - passed
+   * - TB-15
+     - As TB-14, for the descriptors.
+     - egN_desc and egN_refresh stand still from the fourth clk_dfi edge
+       after the rise until the third after the fall, but for the third to
+       fifth edge after a trigger and the eight edges after each change of
+       scan_en. An edge in the same time step as the fall counts as after
+       it.
+     - The descriptors are not held at the port, but they come from flops
+       on the gated tree, so they still show an edge that the gate should
+       not pass. In a netlist the synchronizer stages are chain flops and
+       shift on the PLL edges that each switch passes around a change of
+       scan_en. The bench loads nothing, so test_mode_synced can be left
+       at 0, and the gate then passes up to two edges once the switch is
+       back on the PLL clock (Interface 7.4). Without the eight edges 13
+       of 72 netlist runs of the sweep failed here, each a few edges after
+       scan_en fell. The probe judges every tree edge of the RTL without
+       that window.
+     - tests/bench capture_gate_open (gate open in capture)
+     - passed
+   * - TB-16
+     - Capture with a trigger: lane L takes its offer on pulse L+1 and
+       igL_ready counts the clk_noc pulses, every egress port transfers on
+       the clk_dfi pulses, one or two pulses on consecutive edges from the
+       third or fourth after the trigger, the same counts at the second
+       capture, and nothing moves outside those edges or before the third
+       edge after the fall. All judged at the ports.
+     - The ports are low in capture (TB-14). The probe counts the pulses on
+       each domain's tree clock and judges the same counts, edges and
+       repeat at every capture of the run, and fails any tree edge in a
+       test mode after the third edge of the rise, outside the trigger's
+       edges and before the third edge after the fall. It prints the
+       capture line that the seed sweep reads, so the sweep's pulse pairs
+       now come from its RTL runs only.
+     - With the enables low a capture pulse moves nothing at the ports, and
+       the power-up reset clears what it moved inside.
+     - leaking_gate, leaking_gate_dfi (edge outside the trigger's edges),
+       leaking_gate_reopen (edge before the reopening)
+     - passed
+   * - TB-17
+     - Handshake across the fall: the lane takes the descriptor offered
+       with the clocks stopped on the third or fourth clk_noc edge after
+       the fall.
+     - The lane takes nothing until the power-up reset has ended, and
+       then takes the same offer within the reopening bound (32 clk_noc
+       edges and 8 more). The descriptor taken across the rise is lost in
+       that reset and must never leave.
+     - The enable stays low after the fall until the power-up reset
+       (Interface 3.4, 6.4).
+     - enable_at_fall
+     - passed
+   * - TB-18
+     - Shift mode with scan_clk stopped: every port offers and a lane has
+       igL_ready high while the outputs hold, and a stray trigger moves
+       nothing.
+     - The ports are low (TB-14), the descriptors stand still (TB-15), and
+       the probe fails any tree edge in shift.
+     - As TB-14. The shift keeps the enables clear.
+     - enable_late. tests/bench noc_switch_never_scan is a listed miss: a
+       switch that never selects scan_clk shows neither at the ports nor
+       as a tree edge while scan_clk is stopped.
+     - passed, one listed miss
+   * - TB-19
+     - None.
+     - Probe: a lane takes a descriptor exactly when its port shows the
+       handshake and writes exactly that descriptor into its FIFO input
+       one edge later, and a PC transfers exactly when its port shows the
+       handshake, at every tree edge.
+     - An internal take without a handshake is hidden at the ports by the
+       enable and cleared by the power-up reset.
+     - ungated_transfer (transfer on the ungated valid), double_take (a
+       second FIFO write, which release 1.2.1 saw as a descriptor leaving
+       twice)
+     - passed
+   * - TB-20
+     - None.
+     - Probe: a port handshake at a PLL edge needs a tree edge at the same
+       moment.
+     - A handshake at an edge that the gate did not pass is never taken.
+     - enable_late
+     - passed
+   * - TB-21
+     - None.
+     - igL_ready and egN_valid change only at a rising edge of their own
+       clock, in every run.
+     - The ports come from flops through the enable's AND gate. An enable
+       held by the raw test_mode changes them at any phase (RB-2).
+     - raw_enable (ig0_ready fell 0.493 ns after a clk_noc edge)
+     - passed
+   * - TB-22
+     - None.
+     - After a test mode a reset of rst_noc_n alone, rst_dfi_n alone, or
+       both in turn leaves every port low for 400 clk_dfi cycles, and then
+       the power-up reset opens them (TB-14).
+     - RB-1, Interface 6.4.
+     - lone_reset_enable
+     - passed
+   * - TB-23
+     - Capture with a trigger and the port rule: every wait ends before the
+       rise, and the offers come back after the fourth edge after the fall.
+     - The power-up reset after a test mode empties the model. Every
+       descriptor accepted before it that has not left is lost and may
+       never leave, igL_ready rises on every lane within 32 clk_noc edges
+       of the later reset, and the traffic then runs from an empty block.
+     - Interface 6.4.
+     - not seen on a planted fault. tests/bench flush_keeps_write_pointer
+       covers the flush of an overlapping reset in the resets run.
+     - passed
+   * - TB-24
+     - The egress offer is held until its transfer, except in capture.
+     - Not judged from the rise of test_mode until the power-up reset.
+       The starvation clock stops in the same time.
+     - The enable drops an offer at edge 1 or 2, and nothing can leave
+       while the ports are low.
+     - none, an exemption
+     - passed
+   * - TB-25
+     - apb_ready, irq and the presetn counts judged in every pclk cycle.
+     - Not judged from the rise of test_mode until the power-up reset, and
+       presetn counted only in the pclk cycles after the fall.
+     - The APB outputs carry nothing then (Interface 3.4), the pclk domain
+       runs on the stopped scan_clk while test_mode is high, and the
+       power-up reset may start before the fall (Interface 6.4). Without
+       the exemption the bench fails the good design at every step whose
+       resets fall before test_mode does.
+     - none, an exemption
+     - passed
+   * - TB-26
+     - Each change of test_mode keeps 0.15 ns from every PLL edge.
+     - The test_mode steps put the changes from 150 ps before to 150 ps
+       after an edge, the same time step included. The other episodes
+       keep the clearance.
+     - Steps finer than a gate's setup window. At a zero-delay edge in the
+       same step the simulator may order the two either way, which TB-14
+       and TB-15 allow for.
+     - as TB-14 to TB-21
+     - passed
+   * - TB-27
+     - The stalls run's functional phases end in the first test mode.
+     - Every descriptor accepted in them must leave (a drain of 3,000
+       cycles) before the first test mode.
+     - The power-up reset after a test mode forgives every descriptor in
+       the block, so a request lost before the change must be found
+       before it.
+     - stuck_blocked (48 requests outstanding in the stalls run)
+     - passed
+   * - TB-28
+     - SG-5: mutant 3 (bit 4 of PC 7's count of reads waiting stuck at 0)
+       caught only after an odd number of fills.
+     - The full-queue run starts with a clk_dfi reset and exactly one fill
+       of PC 7's queue with 16 reads, four more in its egress behind a
+       stalled eg7_ready, proved by a write to PC 6 behind them on lane 3
+       leaving within 200 cycles. The reads drain, and a lone write to PC
+       7 must leave within t_rfcpb + 24 + 12 cycles, with starve_limit at
+       1,023 and the refresh interval at 1,023.
+     - The catch must not rest on the parity of the fills (R36).
+     - the probe's stuck bit, in every run of make mutant-probe at both
+       grades (7 conditions, 37 runs), and tests/bench waiting_count_bit
+       (bit 4 of every PC's count), which it now catches first
+     - passed
+   * - TB-29
+     - make mutant-probe: the stuck bit is caught exactly where PC 7's
+       queue filled an odd number of times.
+     - The stuck bit is caught in every run, and the first error is the
+       one of TB-28. The fill counts are still printed.
+     - TB-28.
+     - make mutant-probe-bad (a run turned to PASS, a fill count removed)
+     - passed
+   * - TB-30
+     - Mutant survivor 110 of the release 1.4 draw: the write flag of the
+       queue entry under RAM read stuck at 0 for entry 14 of PC 4, so that
+       a write from that entry entering an empty egress takes the read
+       rules.
+     - The latency run, after a clk_dfi reset with t_rfcpb and the refresh
+       interval at 1,023, fills the entries below each queue entry in turn
+       with reads to the bank that a refresh has just blocked, on every
+       PC. A lone read then leaves, and a write of the same stack ID takes
+       that entry and enters the empty egress. It must keep t_rtw (40)
+       after the read. One waiting write is above the high watermark (1),
+       so it does not wait for the blocked reads, and starve_limit is
+       1,023.
+     - No run had a write from the affected entry enter an empty egress
+       within t_rtw of a read.
+     - mutant 110 itself, rebuilt from the sign-off's mutated design with
+       this bench (PC 4 write 12 cycles after a read at 7200, 11 at the
+       grade)
+     - passed
+   * - TB-31
+     - tb/sweep_misses lists the collision assertion of the queue RAM
+       (TB-13).
+     - The row is gone. The sweep has no listed miss.
+     - The assertion waits for eight reset edges in arb_pc.
+     - make seed-sweep-bad keeps its doctored listed miss
+     - passed
+   * - TB-32
+     - make bad-designs: a run is caught when it fails, on the patched copy
+       of release 1.2.
+     - A run is caught when it fails with an error of the check named for
+       its design, on the RTL with the probe. A failure by another check
+       counts as a miss.
+     - The release 1.2 copy is gone, and each row above names its check.
+     - a pattern that matched no error line counted the run as a miss
+     - passed
+
+The waits and exact checks that release 1.4 adds to the testbench are
+listed below, in the form of section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 26 12
+
+   * - Episode
+     - Wait or check
+     - Bound
+     - From
+   * - Every test mode (stalls)
+     - igL_ready and egN_valid low, no transfer
+     - from the third edge of their clock after the rise to the end of
+       the domain's reset of the power-up reset, exact
+     - Interface 3.4, 6.4
+   * - Every test mode (stalls)
+     - egN_desc and egN_refresh still
+     - fourth clk_dfi edge after the rise to the third after the fall, but
+       for the third to fifth edge after a trigger
+     - Block 10.4, Interface 3.4
+   * - Every run
+     - igL_ready and egN_valid change only at a rising edge of their clock
+     - within 0.6 ps of the edge
+     - Interface 3.4
+   * - Reset of one domain alone after a test mode (stalls)
+     - Every port low
+     - 400 clk_dfi cycles, against 32 clk_noc cycles to reopen and 12 pclk
+       cycles to copy the registers
+     - Interface 6.1, 6.3, 6.4
+   * - Power-up reset after a test mode (stalls)
+     - igL_ready rises on every lane after the later reset
+     - 32 clk_noc edges; the resets overlap for at least four pclk cycles
+       after the fall, against 16 clk_dfi cycles and three pclk cycles
+     - Interface 6.3, 6.4
+   * - Handshake across the fall (stalls)
+     - The offer held through the test mode is taken after the power-up
+       reset
+     - 40 clk_noc edges after the reset episode
+     - Interface 6.3
+   * - Before the first test mode (stalls)
+     - Every request departed
+     - 3,000 cycles, as the other drains
+     - Block 7
+   * - One fill of PC 7's queue (fullqueue, SG-5)
+     - The write to PC 6 behind 20 reads leaves, then the 20 reads drain
+     - 200 cycles each, against 20 lane cycles and 12 of latency, and 20
+       reads at the bus hold
+     - Block 4.1, 6.3
+   * - One fill of PC 7's queue (fullqueue, SG-5)
+     - The lone write leaves
+     - t_rfcpb + 24 + 12 at the programmed values, 400 cycles after the
+       clk_dfi reset for the copy of the registers and the first refreshes
+     - Block 7
+   * - Write in each queue entry (latency)
+     - Each PC refreshes after the clk_dfi reset, each read and write
+       leaves, the blocked reads leave
+     - 600, 300 and 1,500 cycles, against a refresh due after 55 cycles,
+       about 30 cycles of path, and t_rfcpb of 1,023
+     - Block 7
+   * - Write in each queue entry (latency)
+     - The write keeps t_rtw after the read
+     - at least 40 cycles
+     - Block 6.3

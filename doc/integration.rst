@@ -435,7 +435,8 @@ presetn     apb_ready rises at the third or fourth pclk edge
 
 A reset of one domain alone at run time loses the requests held in that
 domain's part of the block, as given in the Interface Specification,
-sections 6.2 and 6.3.
+sections 6.2 and 6.3. The same power-up sequence, counted from the fall of
+test_mode, is required after every test mode (section 7.1).
 
 ======
 7 Test
@@ -476,26 +477,60 @@ timed as data. The 20 ns waits must therefore cover the delay of the
 scan_en tree (512 BUFx4 leaves under 72 BUFx8 in run R11), which is not
 reported.
 
-In release 1.2 each controller takes test_mode through a two-stage
-synchronizer on its switched clock before the pulse gate, so test_mode may
-rise and fall with clk_dfi and clk_noc running (Normanby-ARB Interface
-Specification, section 7.3). Release 1.1 needs test_mode raised with both
-PLL clocks stopped, or a full shift before the first capture, because the
-capture pulse test with routed delays found the clk_noc gate's enable setup
-10 ps short at SS when test_mode rose with clk_noc running (runs R06 and
-R11, and R15 on the release 1.2 test).
+test_mode may rise and fall with clk_dfi, clk_noc and pclk running or
+stopped. Each controller takes it through a two-stage synchronizer before
+its pulse gate, each fast domain's port enable follows the first stage of
+that synchronizer and holds igL_ready and egN_valid low through the test
+mode, and the pclk mux needs no rule
+(Interface Specification, sections 3.4 and 7.3). From release 1.4 the top
+keeps the three rules below around test modes. The first two bind only
+the tester's pins, and none binds the fabric or the bank sequencer.
 
-Two rules stay in release 1.2. test_mode falls only with scan_clk stopped
-low and scan_en lowered at least 20 ns before. test_mode changes only with
-pclk stopped low or presetn held low, followed by a shift or a reset,
-because the pclk mux still selects on the raw test_mode.
+1. scan_en rises at least 20 ns after test_mode, so that each switch
+   passes its PLL clock to the second edge after the rise, where the port
+   enables fall at the latest.
+2. test_mode falls only with scan_clk stopped low and at least 20 ns after
+   scan_en has fallen, so that each switch hands back to its PLL clock on
+   its own edges.
+3. After every test mode, the power-up reset of section 6 is applied
+   before any traffic or APB access. rst_dfi_n and rst_noc_n are low
+   together for at least 16 clk_dfi cycles with both clocks running, and
+   presetn is low together with rst_dfi_n for at least three pclk cycles,
+   each counted after test_mode has fallen (Interface Specification,
+   section 6.4). At the 8000 grade the registers are then written before
+   traffic, as after power-up (section 12.4).
+
+A reset of one domain alone after a test mode does not reopen the ports.
+igL_ready and egN_valid then stay low in both domains until the power-up
+reset. In functional use a reset of one domain alone behaves as before
+(section 6).
+
+The rules of release 1.3 that the top can drop from release 1.4 on are
+listed below.
+
+============================================  ============================================
+Rule of release 1.3                           Release 1.4
+============================================  ============================================
+The fabric holds igL_valid low and the bank   dropped, because the ports are quiet from
+sequencer egN_ready low from before           the last edge that the pulse gate passes
+test_mode rises until after the fourth edge   until the power-up reset, and every
+after its fall                                handshake shown is one that the block takes
+test_mode changes only with pclk stopped low  dropped, because no case of the pclk mux
+or presetn held low                           needs it under the power-up reset
+                                              (Interface Specification, section 7.3)
+A shift or a reset follows every change of    replaced by the power-up reset after every
+test_mode                                     test mode (rule 3)
+============================================  ============================================
+
+The capture sequence with its 20 ns waits stays, and so does the load
+constraint on the test_mode synchronizers (section 7.2).
 
 When scan_en rises in step 5, each switch passes its PLL clock for a few
 more edges before it hands over to scan_clk. The flops on the ungated
-switched clock of each controller (trigger synchronizer, pulse count and,
-in release 1.2, the test_mode synchronizer) take these edges with SE high
-and shift before the unload. Their unloaded bits must be masked, or the
-extra shift modelled, by the pattern generator.
+switched clock of each controller (trigger synchronizer, pulse count and
+test_mode synchronizer) take these edges with SE high and shift before the
+unload. Their unloaded bits must be masked, or the extra shift modelled,
+by the pattern generator.
 
 7.2 Scan chains
 ---------------
@@ -557,21 +592,22 @@ wires, against the tester's own minimum delay of 0 ps. The worst is
 7.4 Ports around test modes
 ---------------------------
 
-A handshake on a lane or an egress port is a transfer only where the pulse
-gate of its clock passes the edge. In release 1.2 the gate shuts two or
-three edges after test_mode rises and first passes the third or fourth
-edge after it falls, and in release 1.1 it follows test_mode at any phase
-(Normanby-ARB Interface Specification, section 3.4). The top must keep
-the rules below in both releases.
+Each fast domain has a port enable that holds igL_ready and egN_valid low
+from the last edge that the pulse gate of the port's clock passes after
+test_mode rises until the power-up reset after the test mode has ended.
+The enable takes test_mode from the first stage of the controller's
+synchronizer, not from the pin. It falls at the second edge after the
+rise, or the third when the synchronizer takes the change one edge late,
+and the gate passes that edge (Normanby-ARB Interface Specification,
+section 3.4). Every
+handshake that a port shows is therefore a transfer that the block takes,
+and the fabric and the bank sequencer may hold igL_valid and egN_ready
+high across every change of test_mode. A capture pattern sees igL_ready
+and egN_valid low and no transfer on the capture pulses.
 
-* The fabric holds igL_valid low on every lane from before test_mode rises
-  until after the fourth clk_noc edge that follows its fall.
-* The bank sequencer holds egN_ready low on every port from before
-  test_mode rises until after the fourth clk_dfi edge that follows its
-  fall.
-* igL_ready and egN_valid carry nothing in that time. Only a capture
-  pattern drives the ports then, and it expects transfers on the capture
-  pulses alone.
+egN_desc, egN_refresh, the APB outputs and irq are not held. They carry
+nothing from the rise of test_mode until the power-up reset has ended, and
+they follow the chain data in shift, as in earlier releases.
 
 =====================
 8 Supplies and power
@@ -896,8 +932,9 @@ The limits known in this release are listed below:
   those paths, it must time them flat with the netlist, parasitics and SDC
   of the views folder.
 * In release 1.1, test_mode rising with clk_noc running can clip one
-  clk_noc pulse, and the tester must follow the rule of section 7.1.
-  Release 1.2 removes that rule. The pclk rule stays in both releases.
+  clk_noc pulse, and the tester must follow that release's rule. Release
+  1.2 removes it, and release 1.4 drops the pclk rule and the rule on the
+  ports around test modes (section 7.1).
 * In release 1.2, a stuck-at-0 fault on the D pin of either synchronizer's
   second stage is not detected. test_mode is high in capture, so the QN
   of stage 1 drives that pin with 0 anyway, and shift uses the scan input.

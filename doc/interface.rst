@@ -128,7 +128,7 @@ full and sustains one per clk_dfi cycle while the queues of its two PCs
 have free entries. A descriptor whose queue is full stops its lane, and
 igL_ready falls once the FIFO has filled behind it. igL_ready is also low
 while the clk_noc domain is in reset and while the lane's FIFO is flushed
-(section 6).
+(section 6), and around test modes (section 3.4).
 
 A descriptor with bad parity transfers normally and is then dropped. It
 never reaches an egress port, and it is counted in PERR_COUNTL.
@@ -139,8 +139,9 @@ never reaches an egress port, and it is counted in PERR_COUNTL.
 A descriptor transfers at a rising clk_dfi edge at which egN_valid and
 egN_ready are both high. egN_valid, egN_desc and egN_refresh come from
 flops. Once egN_valid is high, it and both other outputs hold until the
-transfer. egN_ready may change in any cycle, and no output depends on it
-within the cycle.
+transfer, except at a rise of test_mode, when egN_valid can fall without
+one (section 3.4). egN_ready may change in any cycle, and no output
+depends on it within the cycle.
 
 A data transfer has egN_refresh low, and egN_desc is a descriptor accepted
 on lane N/2 with pc bit N mod 2 and good parity, unchanged. Every such
@@ -183,57 +184,72 @@ an unmapped address returns 0.
 3.4 Ports around test modes
 ---------------------------
 
-A handshake on an ingress lane or an egress port is a transfer exactly
-when the pulse gate of the port's clock passes that edge. In capture the
-gate passes only the capture pulses (section 7.2). Around a change of
-test_mode it passes the edges given in the tables below, which count the
-rising edges of the port's clock after the change, with edge 1 the first.
-In release 1.2 the gate follows test_mode through a synchronizer (section
-7.3). In release 1.1 its test enable follows the pin asynchronously, so
-the gate shuts at the rise and opens at the fall, at any phase of the
-clock.
+Each fast domain holds its ports quiet while its logic holds test state.
+A port enable in each domain gates igL_ready or egN_valid, and these are
+low from the last edge that the pulse gate of the port's clock passes
+after test_mode rises until the power-up reset that follows the test mode
+has ended (section 6.4). Every handshake that a port shows is a transfer
+that the block takes, so the fabric and the bank sequencer need no rule
+around test modes, and they may hold igL_valid and egN_ready high across
+every change of test_mode.
 
-A handshake near either change of test_mode may therefore be taken or
-not. In release 1.2 an offer still driven when test_mode rises may be
-taken up to edge 3, and a handshake at edge 1 or 2 after the fall
-transfers nothing, although igL_ready or egN_valid may be high. The rules
-below apply in both releases.
+The edges are listed below for the lanes and for the egress ports. Edges
+are rising edges of the port's own clock, with edge 1 the first after the
+change of test_mode. The port enable falls at edge 2, or at edge 3 when
+the synchronizer takes the change one edge late, and the pulse gate
+passes every edge up to that one (Normanby-ARB Block Specification,
+sections 10.4 and 10.5). In a zero-delay simulation of the RTL the
+synchronizer takes a change at edge 1, so handshakes are seen at edges 1
+and 2 at most. The routed pulse tests show the same edges, and edge 3 as
+well when the synchronizer is late. The tables hold while scan_en rises at
+least 20 ns after test_mode (section 7.3).
 
-* The fabric holds igL_valid low on every lane, and the bank sequencer
-  holds egN_ready low on every port, from before test_mode rises until
-  after the fourth edge of the port's clock that follows its fall.
-* igL_ready and egN_valid carry nothing in that time. A lane or port whose
-  clock is stopped keeps its last value, which may be high.
-* Only a capture pattern drives the ports in that time, and it expects
-  transfers on the capture pulses alone.
+If test_mode rises with the port's clock stopped, the port keeps its last
+value until the clock runs again. The enable is then cleared by the first
+shift clock, or else at edge 2 of the tables below, counted from the first
+edge after the clock starts.
 
-The edges of the lanes on clk_noc are listed below.
+The lanes on clk_noc behave as below.
 
-=======  ==========================  ======================  ============================
-Release  Gate shuts after the rise   First transfer after    igL_valid held low
-                                     the fall
-=======  ==========================  ======================  ============================
-1.1      at the rise, at any phase   edge 1                  from before the rise to after
-                                                             edge 4 after the fall
-1.2      after edge 2 or 3           edge 3 or 4             from before the rise to after
-                                                             edge 4 after the fall
-=======  ==========================  ======================  ============================
+======  ==========  ============================  ================================  =================
+Change  Edge        Pulse gate                    igL_ready before the edge         A handshake is
+======  ==========  ============================  ================================  =================
+Rise    1           passes                        registered value                  a transfer
+Rise    2           passes                        registered value                  a transfer
+Rise    3           passes when the synchronizer  registered value when the         a transfer when
+                    is late, else shut            synchronizer is late, else low    the synchronizer
+                                                                                    is late, else not
+                                                                                    possible
+Rise    4 onwards   shut but for the shift and    low                               not possible
+                    capture clocks
+Fall    1, 2        shut                          low                               not possible
+Fall    3 onwards   open from edge 3, or 4 when   low until the power-up reset      not possible
+                    the synchronizer is late      has ended
+======  ==========  ============================  ================================  =================
 
-The edges of the egress ports on clk_dfi are listed below.
+The egress ports on clk_dfi behave as below.
 
-=======  ==========================  ======================  ============================
-Release  Gate shuts after the rise   First transfer after    egN_ready held low
-                                     the fall
-=======  ==========================  ======================  ============================
-1.1      at the rise, at any phase   edge 1                  from before the rise to after
-                                                             edge 4 after the fall
-1.2      after edge 2 or 3           edge 3 or 4             from before the rise to after
-                                                             edge 4 after the fall
-=======  ==========================  ======================  ============================
+======  ==========  ============================  ================================  =================
+Change  Edge        Pulse gate                    egN_valid before the edge         A handshake is
+======  ==========  ============================  ================================  =================
+Rise    1           passes                        registered value                  a transfer
+Rise    2           passes                        registered value                  a transfer
+Rise    3           passes when the synchronizer  registered value when the         a transfer when
+                    is late, else shut            synchronizer is late, else low    the synchronizer
+                                                                                    is late, else not
+                                                                                    possible
+Rise    4 onwards   shut but for the shift and    low                               not possible
+                    capture clocks
+Fall    1, 2        shut                          low                               not possible
+Fall    3 onwards   open from edge 3, or 4 when   low until the power-up reset      not possible
+                    the synchronizer is late      has ended
+======  ==========  ============================  ================================  =================
 
-A block that held igL_ready and egN_valid low while its clock is stopped
-would need no such rule. That is a change of the base layers and is left
-to a later revision.
+igL_ready and egN_valid are low in shift and capture, so a capture pattern
+sees no transfer at the ports. egN_desc, egN_refresh, apb_rdata,
+apb_ready, apb_slverr and irq are not held. They carry nothing from the
+rise of test_mode until the power-up reset has ended, and they follow the
+chain data in shift.
 
 ===========
 4 Registers
@@ -338,7 +354,9 @@ least 16 clk_dfi cycles with both clocks running, so that every FIFO is
 flushed. presetn must also be low together with rst_dfi_n for at least
 three pclk cycles, so that both sides of the register snapshot handshake
 start from reset. Without that overlap the snapshot may never be sent, and
-no request leaves. No port accepts a transfer while the logic behind it is in reset.
+no request leaves. The same resets are required after every test mode
+(section 6.4). No port accepts a transfer while the logic behind it is in
+reset.
 
 The ports reopen as listed below.
 
@@ -358,7 +376,9 @@ presetn     apb_ready rises at the third or fourth pclk edge after presetn
 6.2 One domain alone
 --------------------
 
-A reset of one domain alone has the effects below at the ports.
+In functional use, with no test mode since the last power-up reset, a
+reset of one domain alone has the effects below at the ports. Section 6.4
+gives the resets after a test mode.
 
 ==========  ==========================================================================
 Reset       Effect
@@ -421,6 +441,51 @@ A flush already acknowledged when the clk_dfi reset ends takes 9 cycles of
 each clock, or 19 clk_noc cycles. The bound leaves 6 cycles above the
 slowest case.
 
+6.4 After a test mode
+---------------------
+
+A shift leaves chain data in the FIFO pointers and the register file, so
+after every test mode the power-up reset of section 6.1 is required before
+any traffic or APB access. Its items are listed below, each counted after
+test_mode has fallen. The resets may be asserted before the fall.
+
+=======================  ====================================================
+Item                     Requirement
+=======================  ====================================================
+rst_dfi_n and rst_noc_n  low together for at least 16 clk_dfi cycles, with
+                         clk_dfi and clk_noc running
+presetn                  low together with rst_dfi_n for at least three pclk
+                         cycles, with pclk running
+Traffic and APB access   none until the resets have ended
+=======================  ====================================================
+
+The ports then reopen from an empty block within the bounds of sections
+6.1 and 6.3, as after power-up. Each port enable rises at the first edge
+of its clock after its domain's reset ends, before the ports could reopen
+in any case, so the bounds are unchanged. At the 8000 grade rule 1 of
+section 8.3 applies again.
+
+Any other reset after a test mode leaves the ports quiet or is not
+allowed, as listed below.
+
+=========================================  ==============================================
+Reset after a test mode                    Outcome
+=========================================  ==============================================
+rst_dfi_n alone or rst_noc_n alone, once   igL_ready and egN_valid stay low on every
+or several times                           lane and port, in both domains, until a
+                                           power-up reset
+rst_dfi_n and rst_noc_n overlapping for    not allowed, because a port enable can count
+less than 16 clk_dfi cycles                an overlap that flushed no FIFO, and stale
+                                           descriptors from the shift can then leave
+rst_dfi_n and rst_noc_n without presetn    not allowed, because the clk_dfi copy of the
+                                           registers then loads the values that the
+                                           shift left in the register file
+=========================================  ==============================================
+
+The block does not check presetn, so after a reset without it the ports
+reopen with those values. In functional use, with no test mode since the
+last power-up reset, the port enables stay high and section 6.2 applies.
+
 ============
 7 Test modes
 ============
@@ -470,32 +535,62 @@ from step 7 to step 8.
 7.3 Changing test_mode
 ----------------------
 
-From release 1.2 each clock controller passes test_mode through a two-stage
-synchronizer on its switched clock before the pulse gate (Normanby-ARB Block
-Specification, section 10.4). test_mode may then change with clk_dfi and
-clk_noc running, and each pulse gate follows two to three edges of its PLL
-clock later. The ports around a change of test_mode are given in section
-3.4. In release 1.1 test_mode must rise with both PLL clocks stopped, or
-be followed by a full shift before the first capture (Normanby-ARB
-Integration Notes, section 7.1).
+Each pulse gate follows test_mode through a two-stage synchronizer on its
+switched clock, and each port enable takes it from the first stage of that
+synchronizer (Normanby-ARB Block Specification, sections 10.4 and 10.5),
+so test_mode may rise and fall with clk_dfi and clk_noc running. The ports
+around each change are given in section 3.4, and the power-up reset of
+section 6.4 follows every test mode. Two pin rules of the tester remain,
+one at each change. scan_en rises at least 20 ns after test_mode, so that
+each switch passes its PLL clock to the second edge after the rise, where
+the port enables fall at the latest. test_mode falls only when scan_en has
+been lowered, with scan_clk stopped low, at least 20 ns before, and with
+scan_clk still low. A switch that
+still selects scan_clk when test_mode falls is cleared asynchronously, at
+any phase of either clock.
 
-Two rules stay in release 1.2, as listed below.
+The pclk domain takes scan_clk through a static AO22 mux that selects on
+the raw test_mode (Normanby-ARB Block Specification, section 10.7). A
+change of test_mode while pclk is high can therefore cut a pclk pulse
+short, so that some register flops and the snapshot toggle are clocked and
+others are not. Release 1.3 required pclk stopped low or presetn held low
+at every change, with a shift or a reset after it. Each case is derived
+again below under the power-up reset of section 6.4. scan_clk is low at
+the rise, as in functional mode, and at the fall by the rule above.
 
-===============  ===============================================================
-Change           Rule
-===============  ===============================================================
-test_mode falls  scan_en was lowered with scan_clk stopped low at least 20 ns
-                 before, and scan_clk is still low
-Rises or falls   pclk is stopped low or presetn is held low, and a shift or a
-                 reset follows
-===============  ===============================================================
+=========================  =================================  =============================================  ========
+Case                       At the pclk mux                    Outcome                                        Rule
+=========================  =================================  =============================================  ========
+test_mode rises, pclk      a pclk high phase can be cut       register flops, the APB outputs and the        none
+running                    short                              snapshot toggle may take the short pulse.
+                                                              presetn clears the register file after the
+                                                              test mode, and the toggle is the last case
+                                                              below
+test_mode rises, pclk      pclk low gives way to scan_clk     nothing is clocked                             none
+stopped low                low, with no edge
+test_mode rises, pclk      the output falls                   no rising edge, so no pclk flop is clocked     none
+stopped high
+test_mode falls, pclk      the output rises when pclk is      pclk flops and the snapshot toggle may take    none
+running or stopped,        high, and the high phase can be    the pulse. presetn and rst_dfi_n of the
+scan_clk stopped low       short                              power-up reset, counted after the fall,
+                                                              clear the register file and the clk_dfi
+                                                              copy, and the ports stay low until that
+                                                              reset has ended
+Snapshot toggle into       a toggle from a short pulse at     it passes two synchronizer stages before the   none
+clk_dfi                    the rise                           copy loads, so the first egress transfer
+                                                              that it can shape is at the fourth clk_dfi
+                                                              edge after it is sampled, when egN_valid is
+                                                              already held low (section 3.4). At the fall
+                                                              rst_dfi_n clears the copy, which then waits
+                                                              for a fresh snapshot after presetn
+=========================  =================================  =============================================  ========
 
-The first rule lets each switch hand back to its PLL clock on its own edges.
-A switch that still selects scan_clk when test_mode falls is cleared
-asynchronously, at any phase of either clock. The second rule is needed
-because the pclk mux still selects on the raw test_mode. A change with pclk
-running can clip a pclk pulse, so that some registers and the snapshot
-toggle are clocked and others are not.
+No case needs the release 1.3 rule, so no rule on pclk remains. The toggle
+case holds while test_mode reaches the pclk mux less than two clk_dfi
+cycles (2 ns at the 8000 grade) before it reaches the clk_dfi controller.
+That skew is not timed, because test_mode is a case constant, but 2 ns is
+several times the insertion delay allowed for a whole clock tree of the
+block (Normanby-ARB Block Specification, section 14.3).
 
 At power-up with test_mode low, each pulse gate is in an unknown state for
 the first two edges of its PLL clock and then open. These edges fall inside
@@ -504,26 +599,34 @@ the resets of section 6.1.
 7.4 Scan load
 -------------
 
-In release 1.2 chain 7 holds 1,290 flops, against 1,286 in release 1.1, and
-a full load takes 1,290 scan_clk cycles. The four added flops are the
-test_mode synchronizers, two for each controller, stitched after the
-controller's trigger synchronizer. Chain 7 keeps its polarity, because it
-gains an even number of inverting flops.
+The two flops of each controller's test_mode synchronizer are ordinary
+scan flops. Every load must leave test_mode_synced at 1 in both
+controllers, with the values below. The scan description gives the same
+load constraint in the netlist's names, where each flop's QN output
+inverts.
 
-Every load must leave test_mode_synced at 1 in both controllers, with the
-flop states below. State is the value that the flop holds, and QN its
-output. A 0 in test_mode_synced would open the pulse gate for up to two PLL
-edges after the switch returns to the PLL clock, before the trigger. The
-scan description gives the same load constraint.
+=========================================================  =====  ==============================
+Flop                                                       Value  Role
+=========================================================  =====  ==============================
+u_clock_controller_dfi.u_test_mode_sync.sync_stage1        1      stage 1, test_mode_seen
+u_clock_controller_dfi.u_test_mode_sync.sync_stage2        0      stage 2, holds the complement
+u_clock_controller_noc.u_test_mode_sync.sync_stage1        1      stage 1, test_mode_seen
+u_clock_controller_noc.u_test_mode_sync.sync_stage2        0      stage 2, holds the complement
+=========================================================  =====  ==============================
 
-==============  ==========  =====  ==  ==================================
-Instance        Controller  State  QN  Role
-==============  ==========  =====  ==  ==================================
-spare_dfi_01    clk_dfi     1      0   synchronizer stage 1
-spare_dfi_02    clk_dfi     0      1   stage 2, QN is test_mode_synced
-spare_noc_01    clk_noc     1      0   synchronizer stage 1
-spare_noc_02    clk_noc     0      1   stage 2, QN is test_mode_synced
-==============  ==========  =====  ==  ==================================
+The constraint is still needed. When scan_en falls after a load, each
+switch returns to its PLL clock, and the pulse gate must then stay shut
+until the trigger. A 1 in stage 2 (test_mode_synced at 0) opens the gate
+for the first PLL edge, and a 0 in stage 1 opens it for the second,
+because stage 2 then takes its complement. Up to two PLL edges can
+therefore reach the domain before the trigger, and the capture would
+start from a state other than the one loaded. The port enables change
+only what such an edge does at the ports. They are off the chains, and
+every shift clock has cleared them through the switch's scan select.
+Stage 1 takes test_mode again at the first PLL edge, and test_history
+still holds the shift's 1s for two edges, so no such edge can set an
+enable. igL_ready and egN_valid stay low and no handshake is shown, and
+the enables need no load constraint of their own.
 
 ==================
 8 Speed grade 8000
@@ -646,5 +749,6 @@ every request then in the block leaves with the 7200 counts. Asserting
 rst_dfi_n with presetn does not avoid this by itself. The clk_dfi side
 then waits for a snapshot after its reset, but that snapshot carries the
 reset values too, and each lane keeps what its FIFO holds unless rst_noc_n
-overlaps long enough to flush it (section 6.3). The rule covers presetn
-held low for a change of test_mode (section 7.3) as well.
+overlaps long enough to flush it (section 6.3). The power-up reset after a
+test mode (section 6.4) is the first of the two ways, so rule 1 applies
+after it as well.

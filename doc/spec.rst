@@ -388,10 +388,10 @@ The three functional clocks are asynchronous to each other.
 ----------------------
 
 Each controller contains a glitch-free switch between its PLL clock and
-scan_clk, a two-stage trigger synchronizer and a pulse counter on the
-switched clock, and the pulse gate, which drives the tree. A fast clock
-passes three SLVT cells inside the controller (the switch's AND and OR, and
-the pulse gate).
+scan_clk, a two-stage trigger synchronizer, a two-stage test_mode
+synchronizer and a pulse counter on the switched clock, and the pulse gate,
+which drives the tree. A fast clock passes three SLVT cells inside the
+controller (the switch's AND and OR, and the pulse gate).
 
 In functional mode the switch selects the PLL clock and the pulse gate is
 open. In shift mode scan_clk is selected and the gate is open. In capture
@@ -408,15 +408,13 @@ synchronized trigger is low. The tester keeps test_trigger low until then,
 raises it to start the pulses and lowers it only after them (Normanby-ARB
 Interface Specification, section 7.2).
 
-The switch's select flops are the only flops off the scan chains, because
-shifting them would stop the shift clock. They are clocked on the falling
-PLL edge and change over break-before-make. They are set to the PLL clock
+The switch's select flops stay off the scan chains, because shifting them
+would stop the shift clock. They are clocked on the falling PLL edge and
+change over break-before-make. They are set to the PLL clock
 asynchronously while test_mode is low, so functional mode needs no scan_clk
 edge. The switch changes over only with scan_clk stopped low and the PLL
-clock running.
-
-Release 1.2 adds a synchronizer on test_mode ahead of each pulse gate
-(section 10.4).
+clock running. The only other flops off the chains are those of the port
+enables (section 10.5) and the spare cells (section 15.4).
 
 10.3 Modes
 ----------
@@ -440,81 +438,294 @@ domain is excluded by an exception with its written reason.
 10.4 Test mode synchronizer
 ---------------------------
 
-In release 1.1 the test enable of each pulse gate (SE of its ICGx2) is
-gate_open = !test_mode || scan_selected, taken straight from the pin.
-test_mode is asynchronous to the PLL clocks, so a change with the PLL clock
-running can move SE inside the setup window of the gate's latch. The capture
-pulse test with routed delays found the clk_noc gate's SE setup 10 ps short
-at SS when test_mode rose (runs R06 and R11). Release 1.1 covers this with a
-rule of the test protocol, under which test_mode rises with the PLL clocks
-stopped or is followed by a full shift.
-
-Release 1.2 passes test_mode through a two-stage synchronizer
-(u_test_mode_sync, an arb_sync) on the controller's switched clock, and the
-gate's test enable becomes the following.
+test_mode is asynchronous to the PLL clocks, so a pulse gate whose test
+enable came straight from the pin could see it change inside the setup
+window of the gate's latch and clip a pulse. The routed pulse test of the
+first layout found the clk_noc gate's setup 10 ps short at SS (runs R06 and
+R11). Each controller therefore passes test_mode through a two-stage
+synchronizer (u_test_mode_sync, an arb_sync) on its switched clock, and the
+test enable of its pulse gate (SE of the ICGx2) is the following.
 
 ::
 
     gate_open = !test_mode_synced || scan_selected
 
-The second stage holds the complement of the first (arb_sync with
-STAGE2_INVERTED set, which the other synchronizers leave clear), so the
-synchronizer maps onto two scan flops with only an inverting output and no
-cell between them, as the metal-only change builds it. The switch keeps the
-raw test_mode, because its asynchronous set and clear are the power-up path
-of section 10.2. Nothing else in the RTL changes.
+Release 1.2 built this synchronizer from spare flops as a metal-only
+change. From release 1.4 it is part of the RTL, with the same edge counts.
+The switch keeps the raw test_mode, because its asynchronous set and clear
+are the power-up path of section 10.2. The second stage holds the
+complement of the first (arb_sync with STAGE2_INVERTED set), so each stage
+maps onto a scan flop with only an inverting output, with no cell between
+them. The first stage also leaves the controller as test_mode_seen, and
+the switch's scan select as scan_selected, both for the port enable of its
+domain (section 10.5).
 
-The behaviour of each controller in the two releases is compared below.
-Edges are rising edges of the controller's PLL clock.
+The behaviour of each gate is given below. Edges are rising edges of the
+controller's PLL clock, with e1 the first after the change of test_mode.
 
-==========================================  ============================  ===========================================
-Case                                        Release 1.1                   Release 1.2
-==========================================  ============================  ===========================================
-test_mode rises, PLL clock running          SE falls at any phase         SE falls right after the second or third
-                                                                          edge
-test_mode falls, PLL clock selected         SE rises at any phase         SE rises two or three edges later, on an
-                                                                          edge
-test_mode falls, scan_clk still selected    switch and SE change at any   switch still changes at any phase
-                                            phase
-Power-up, test_mode low                     gate open at once             gate state unknown for two edges, then open
-Shift                                       gate open by scan_selected    same, with SE a case constant
-Capture                                     gate closed but for the       same, with test_mode_synced = 1
-                                            trigger's pulses
-pclk mux, test_mode changing with pclk      pclk pulse can be clipped     unchanged
-running
-==========================================  ============================  ===========================================
+=======================================  =================================================
+Case                                     Pulse gate
+=======================================  =================================================
+test_mode rises, PLL clock running       passes e1 and e2, and e3 as well when stage 1
+                                         takes the change one edge late, then only the
+                                         capture pulses
+test_mode falls, PLL clock selected      shut at e1 and e2, open from e3, or from e4 when
+                                         stage 1 is late
+test_mode falls, scan_clk still          the switch changes at any phase, so scan_en is
+selected                                 lowered with scan_clk stopped low at least 20 ns
+                                         before (Normanby-ARB Interface Specification,
+                                         section 7.3)
+Power-up, test_mode low                  unknown for two edges, then open, inside the
+                                         resets of section 11.1
+Shift                                    open by scan_selected, with SE a case constant
+Capture                                  shut but for the trigger's pulses, with
+                                         test_mode_synced at 1
+=======================================  =================================================
 
-When test_mode falls with scan_clk still selected, the switch is cleared
-asynchronously as before. The tester therefore still lowers scan_en with
-scan_clk stopped low and waits 20 ns before it lowers test_mode
-(Normanby-ARB Interface Specification, section 7.3). The two unknown edges
-at power-up fall inside the resets, which are held for at least 16 clk_dfi
-cycles with the clocks running (section 11.1).
-
-The pclk mux, an AO22 that selects on the raw test_mode (section 10.1), is
-not changed. A glitch-free switch for pclk needs new cells, which a
-metal-only change cannot add. The rule that test_mode changes only with pclk
-stopped low or presetn held low, followed by a shift or a reset, therefore
-stays (Normanby-ARB Interface Specification, section 7.3).
-
-Both synchronizer flops are scan flops on chain 7, stitched in after the
-second stage of their controller's trigger synchronizer (section 16). Off
-the chains, a stuck fault in them that stops the functional clock would pass
-every pattern (Normanby-ARB Design Review, section 4, row ECO-3). Each
-flop's QN inverts, so stage 1 holds test_mode, stage 2 holds its complement,
-and the QN of stage 2 is test_mode_synced with test_mode's polarity.
-
-Every scan load must leave test_mode_synced = 1, which is stage 1 at 1 (QN
-0) and stage 2 at 0 (QN 1). A 0 left in test_mode_synced would open the gate
-for up to two PLL edges after the switch returns to the PLL clock, before
-the trigger. The scan description carries this as a load constraint.
+Both synchronizer flops are ordinary scan flops. Off the chains, a stuck
+fault in them that stops the functional clock would pass every pattern
+(Normanby-ARB Design Review, section 4, row ECO-3). Every scan load must
+leave test_mode_synced at 1, which is stage 1 at 1 and stage 2 at 0. The
+Normanby-ARB Interface Specification, section 7.4, gives this load
+constraint and its reason.
 
 The path from stage 2 through the gate_open logic to SE is timed as the
-clock gate's setup check on the switched clock, at the PLL clock's period in
-func and capture. In shift, scan_selected holds SE high by case analysis, so
-there is nothing to time. The path into stage 1 has no crossing bound
-(section 12), and the change of mode is covered by the release 1.2 pulse
-test instead (section 16).
+clock gate's setup check on the switched clock, at the PLL clock's period
+in func and capture. In shift, scan_selected holds SE high by case
+analysis, so there is nothing to time. test_mode is a case constant in
+every mode, so the path into stage 1 has no crossing bound (section 12),
+and the pulse tests' test_mode sweep covers the change of mode instead
+(section 16).
+
+10.5 Port enables
+-----------------
+
+Each fast domain has one port enable (arb_port_enable), u_port_enable_noc
+for the four lanes and u_port_enable_dfi for the eight egress ports. It is
+clocked by the domain's gated tree clock, the controller's output, and
+each port shows its own registered value gated by it, as below.
+
+::
+
+    igL_ready = ready_q && port_enable    (arb_fifo_write)
+    egN_valid = valid_q & port_enable     (arb_egress)
+
+The lane accepts a descriptor, and the egress counts a transfer, only on
+the gated signal, so the block and its neighbour see the same handshakes.
+The twelve AND gates stand after the port flops, and nothing is added
+before them.
+
+The enable holds the four flops below.
+
+============  ===============================================================
+Flop          Holds
+============  ===============================================================
+enable        the port enable
+overlap_seen  the domain's reset has overlapped the other domain's
+test_history  test_active at the last two edges (two bits)
+============  ===============================================================
+
+test_active is the controller's first synchronizer stage (test_mode_seen)
+or the clock switch's scan select (scan_selected). The enable never samples
+the raw test_mode. both_in_reset is high when the domain's own
+synchronized reset and the other domain's reset port, synchronized on this
+domain's clock (u_reset_sync_noc_on_dfi, u_reset_sync_dfi_on_noc), are
+both high and test_history is 0. At each edge of the gated clock the flops
+change as below, the first matching row taking priority.
+
+=======================  ==============================  ==============================
+Condition at the edge    overlap_seen                    enable
+=======================  ==============================  ==============================
+test_active high         cleared                         cleared
+Own reset high           set if both_in_reset, else      cleared if both_in_reset, else
+                         held                            held
+Own reset low            cleared                         set if overlap_seen, else held
+=======================  ==============================  ==============================
+
+The enable therefore falls at the first edge at which it sees test_active
+or an overlap of the resets. It rises only at the first edge after a reset
+of its own domain that overlapped the other domain's, counted once two
+edges have passed without test_active. A reset of one domain alone leaves
+it as it was, high in functional use and low after a test mode (section
+11.4). At power-up it is unknown until the overlap of the power-up reset
+is seen, while the reset itself holds ready_q and valid_q low, and it
+rises at the first edge after its domain's reset ends.
+
+The four flops are plain flops off the scan chains (the flow's scan
+exclusion names u_port_enable_*), because a chain flop could be unloaded
+at 1 while its domain holds chain data. No shift, capture or scan load can
+set the enable. In shift the first synchronizer stage is a chain flop and
+holds chain data, but scan_selected is high for as long as the switch
+selects scan_clk, so every shift clock clears the enable. In capture the
+switch runs the PLL clock, and stage 1, on the ungated switched clock,
+samples test_mode again at the first PLL edge after the switch returns.
+That is before the trigger synchronizer can open the gate, so test_active
+is high at every capture pulse. After a load that breaks the constraint
+of the Normanby-ARB Interface Specification, section 7.4, the gate can
+pass one of the first two PLL edges. test_history still holds the shift's
+1s there, so no overlap can count. The enables are 0 throughout
+every test mode, so the outputs of the twelve AND gates cannot be observed
+by capture, and their faults are untestable by scan.
+
+At the rise of test_mode with the PLL clock running, stage 1 sets at e1,
+or at e2 when it takes the change one edge late, and stage 2 sets one edge
+after it. The enable reads stage 1 at the next edge and falls there, at
+the edge at which stage 2 sets, which is the last edge that the gate
+passes. Its clock arrives behind the pulse gate and the tree, later than
+stage 1's, but stage 1's route from the controller at the centre of its
+sinks to the enable at the middle of the edge is longer still, so the
+routed pulse tests at SS and FF show the same edges as the RTL. Every
+handshake shown up to and including the edge at which the enable falls is
+taken, and none is shown after it. The cases below hold for each domain
+on its own PLL clock, the lanes on clk_noc and the egress ports on
+clk_dfi.
+
+================  ====================  ==============  ======================
+Stage 1 sets at   Enable falls, stage   Gate passes     Handshakes possible at
+                  2 sets
+================  ====================  ==============  ======================
+e1                e2                    e1, e2          e1, e2
+e2                e3                    e1, e2, e3      e1, e2, e3
+================  ====================  ==============  ======================
+
+The path from stage 1 to the enable is not timed, because test_mode is a
+case constant in every mode, and section 10.6 gives the failure rate that
+this leaves. The table needs the PLL clock to pass e2 after the rise. The
+switch passes the PLL clock only up to the rising edge before the second
+falling edge after scan_en rises, so scan_en rises at least 20 ns after
+test_mode (Normanby-ARB Interface Specification, section 7.3). An earlier
+rise could stop the clock before the enable has fallen, and the port would
+then show its last value while the neighbour's clock keeps running, until
+the first shift clock clears the enable.
+
+If test_mode rises with the PLL clock stopped, nothing in the domain is
+clocked and the port keeps its last value while the clock is stopped. The
+enable is cleared at the first edge that reaches it once stage 1 has set.
+That is the first shift clock (through scan_selected) or the PLL edge
+after the one at which stage 1 sets, whichever comes first. Once the PLL
+clock runs again with scan_en low, the table above applies from its first
+edge.
+
+At the fall of test_mode the enable stays low. Its clock has no edge until
+the gate opens, and test_history then needs two edges without test_active
+before an overlap of the resets can count. The edges after the fall are
+listed below.
+
+=======================  ==================  ================================
+PLL edge after the fall  Pulse gate          Enable
+=======================  ==================  ================================
+e1, e2                   shut                low, no edge
+e3, or e4 when stage 1   first edge passed   low, test_history 2'b10
+is late
+next edge                passes              low, test_history 2'b00
+e5 (e6) and later        passes              low, and an overlap of the
+                                             resets can count (section 11.4)
+=======================  ==================  ================================
+
+Each enable is placed at the middle of its edge, clk_noc's on the north
+beside the lanes and clk_dfi's on the south beside the egress ports, and
+drives its four lanes or eight ports through buffers. It is not
+replicated. Its path ends at the ports, so its bound is the port budget
+less the clock's insertion delay at the enable. The bounds are listed
+below, from the budgets of sections 14.2 and 18.3 and the insertion delay
+of 276 ps of the release 1.2 layout (run R16). The insertion delay of the
+release 1.4 layout is not yet measured.
+
+=========  =====  ==========================  ============
+Port       Grade  From the clock pin (ps)     After 276 ps
+=========  =====  ==========================  ============
+igL_ready  7200   1,000 - 500 - 30 = 470      194
+egN_valid  7200   1,111 - 400 - 33 = 678      402
+igL_ready  8000   995 - 500 - 30 = 465        189
+egN_valid  8000   1,000 - 400 - 33 = 567      291
+=========  =====  ==========================  ============
+
+The 8000 grade binds, with about 190 ps for igL_ready and 290 ps for
+egN_valid. A single enable at the controller, reaching lane 3 in about
+400 ps, would miss it (Normanby-ARB Design Review, section 8, row RB-4).
+The port flops' own paths keep their margins. egN_valid had +395.0 ps and
+igL_ready +297.1 ps at SS at 7200 on the release 1.1 layout (run R11),
+and at the 8000 grade these become about +284 ps and +292 ps before the
+AND gate, because the output budgets are absolute.
+
+10.6 Failure rate at a change of test_mode
+------------------------------------------
+
+One flop of each domain samples test_mode while the PLL clock runs, stage 1
+of the controller's synchronizer. Stage 2 and the port enable both read
+stage 1 at the next edge, stage 2 for the pulse gate and the enable for
+the ports. A failure is a stage 1 that has not resolved by that edge.
+Stage 2 can then clip a pulse at the gate's last edge after the rise or
+its first edge after the fall. At the rise, stage 2 and the enable can
+also take different values. If stage 2 shuts the gate while the enable
+stays high, the enable falls only at the next edge that reaches it, the
+first shift clock or capture pulse, and until then the port can show a
+handshake that the block does not take. Otherwise the two read the same
+resolved stage 1 and cannot disagree. At the fall the enable has no edge
+until the gate opens, so only stage 2 reads stage 1 there.
+
+The enable reads stage 1 rather than the raw test_mode, because it drives
+the ports directly. Sampling test_mode itself, it would have only the
+slack of its path to the ports to resolve in, about 190 ps for igL_ready
+at the 8000 grade (Normanby-ARB Design Review, section 8, row RB-6).
+
+The probability of a failure at one change of test_mode, and the mean time
+between failures at f_change changes per second, are given below.
+
+::
+
+    P    = T_w x f_clk x exp(-t_r / tau)
+    MTBF = 1 / (f_change x P)
+
+T_w is the flop's metastability window, tau its resolution time constant,
+f_clk the PLL clock, and t_r the time from the sampling edge to the latest
+moment at which the output is used. The kit gives no metastability data,
+so the figures below assume T_w = 30 ps and tau = 20 ps for SDFHx1 at SS,
+at the 8000 grade's clocks. They are estimates.
+
+=====================  =================================================  ================
+Reader of stage 1      t_r                                                P per change
+=====================  =================================================  ================
+Stage 2, each domain   about 900 ps, a period less clock-to-output and    1 x 10^-21
+                       setup, with no cell between the stages
+Enable, each domain    a period less clock-to-output and setup, less      about 1 x 10^-21
+                       the part of stage 1's route to the enable that
+                       the enable's later clock does not cover
+=====================  =================================================  ================
+
+Stage 2 fails only through an unresolved stage 1, at about 1 x 10^-21 per
+change, an MTBF of about 4 x 10^13 years at one change of test_mode per
+second. The enable reads the same stage 1 one edge later, so the two can
+disagree only through an unresolved stage 1 as well. Its margin is the
+period less the excess of stage 1's route over the skew between their
+clocks. The path is not timed, because test_mode is a case constant in
+every mode. The routed pulse tests show that the route is longer than the
+skew, since the enable falls at the same edges as in the RTL, but they do
+not measure by how much. Every 20 ps of excess raises the enable's
+probability by a factor of e, and 200 ps would give about 2 x 10^-17. Had
+the route been shorter than the skew, the enable would take stage 1 at the
+edge at which stage 1 samples test_mode, fall one edge earlier, and fail
+only through a stage 1 still unresolved when its clock arrives, then
+resolving within the slack of its port path (about 4 x 10^-11 per change
+at 220 ps of skew and 190 ps of slack). Both figures are estimates on the
+assumed T_w and tau.
+
+10.7 pclk mux
+-------------
+
+The pclk domain takes scan_clk through a static mux (arb_clock_mux, an
+AO22 with an INVx1 on its select) that selects on the raw test_mode. A
+change of test_mode while pclk is high can cut a pclk pulse short, so that
+some register flops and the snapshot toggle are clocked and others are
+not. No glitch-free switch is added. One that takes test_mode without a
+synchronizer clips pulses as the fast gates did before section 10.4, and
+one with synchronizers cannot leave a clock that is stopped, so a rise of
+test_mode with pclk stopped low would leave the register file's chain
+without a shift clock (Normanby-ARB Design Review, section 8, row RB-3).
+Every short pulse comes at a change of test_mode and is followed by a
+shift or by the power-up reset of section 11.4. The Normanby-ARB Interface
+Specification, section 7.3, derives each case and shows that no rule on
+pclk remains.
 
 =========
 11 Resets
@@ -532,9 +743,11 @@ after the port falls, or at the fourth when the first stage goes
 metastable, and it ends as late after the port rises. Each reset must be
 held low for at least four cycles of its clock. At power-up the FIFO
 pointers start unknown, so rst_dfi_n and rst_noc_n must be low together for
-at least 16 clk_dfi cycles with both clocks running.
+at least 16 clk_dfi cycles with both clocks running. The same reset is
+required after every test mode (section 11.4).
 
-No port accepts a transfer while the logic behind it is in reset. A reset of
+No port accepts a transfer while the logic behind it is in reset. In
+functional use, with no test mode since the last power-up reset, a reset of
 one domain alone has the effects below.
 
 ==========  ==================================================================
@@ -619,6 +832,52 @@ taken. Picks and refresh issue stay blocked until a fresh snapshot has
 arrived after the reset, so no request leaves with default timing while
 other values are programmed. Power-up takes the same path.
 
+11.4 Reset after a test mode
+----------------------------
+
+A shift leaves chain data in every chain flop, the FIFO pointers, the flush
+handshake, the reset synchronizers and the register file included, and a
+capture leaves the captured values. After every test mode the block
+therefore works again only once the power-up reset of section 11.1 has
+been applied. rst_dfi_n and rst_noc_n are then low together for at least
+16 clk_dfi cycles with both clocks running, and presetn is low together
+with rst_dfi_n for at least three pclk cycles. presetn is part of it
+because the clk_dfi copy of the registers is reloaded from the pclk side
+(section 11.3), which holds chain data as well. Each overlap is counted
+after test_mode has fallen, and the resets may be asserted before it.
+
+The port enables of section 10.5 keep the ports quiet until then. An
+enable counts an overlap only when its domain's own synchronized reset and
+its copy of the other domain's reset are both high, and only once
+test_history shows two edges without test_active, because the reset
+synchronizers hold chain data for two edges after a test mode. After the
+fall of test_mode that is from the third edge that the pulse gate passes,
+which is the fifth or sixth edge of the PLL clock. The outcomes after a
+test mode are listed below.
+
+===================================  ==============================================
+Resets after a test mode             Ports
+===================================  ==============================================
+Power-up reset                       each enable rises at the first edge after its
+                                     domain's reset ends, and the ports reopen from
+                                     an empty block as after power-up
+rst_dfi_n alone or rst_noc_n alone,  igL_ready and egN_valid stay low in both
+once or several times                domains until a power-up reset
+Overlap shorter than the power-up    not allowed, because an enable sees the other
+reset's                              domain's reset sooner than the flush of
+                                     section 11.2 is decided, so it can count an
+                                     overlap that flushed no FIFO
+===================================  ==============================================
+
+A reset of one domain alone must not reopen the ports after a shift,
+because a lane's read side would then drain stale descriptors with good
+parity from the shifted pointers, and the clk_dfi copy would reload
+shifted register values (Normanby-ARB Design Review, section 8, row
+RB-1). The enables do not look
+at presetn, so the block does not check that part of the rule. In
+functional use the enables stay high through a reset of one domain alone,
+and the effects of section 11.1 apply unchanged.
+
 ============
 12 Crossings
 ============
@@ -638,6 +897,7 @@ Register snapshot                             pclk to clk_dfi     held data, qua
 Parity error counts                           clk_dfi to pclk     held data, qualified by a toggle pair
 clk_dfi reset indication                      clk_dfi to pclk     two-stage synchronizer
 Reset ports                                   port to domain      two-stage synchronizer
+Other fast domain's reset port                port to domain      two-stage synchronizer (section 10.5)
 test_trigger                                  port to each        two-stage synchronizer on the switched clock
                                               controller
 ============================================  ==================  ===========================================
@@ -649,9 +909,10 @@ pointer or of held data therefore reaches its first stage within one
 capture cycle. The reset ports and test_trigger are bounded to one period of
 the fastest clock that they reach.
 
-test_mode is not listed, although from release 1.2 it passes a two-stage
-synchronizer in each controller (section 10.4). It is a case constant in
-every mode, so a bound on it would match no path.
+test_mode is not listed, although it passes a two-stage synchronizer in
+each controller (section 10.4). The port enables take it from the first
+stage of that synchronizer, on a path within the domain (section 10.5). It
+is a case constant in every mode, so a bound on it would match no path.
 
 ===========
 13 Memories
@@ -1005,8 +1266,8 @@ The decap covers 5,243 um2, 29% of the core, and leaks 0.25 uW at TT and
 16 Test
 =======
 
-Every flop but the switch's select flops and the spares (section 15.4) is
-on a scan chain. SDFHx1 is swapped in
+Every flop but the switch's select flops, the port enables (section 10.5)
+and the spares (section 15.4) is on a scan chain. SDFHx1 is swapped in
 after the floorplan, and its QN output inverts the chain data. The flops are
 stitched by location after global placement into 8 chains, scan_in[7:0] to
 scan_out[7:0], of 1,286 or 1,287 flops each (10,294 in all). A chain stays on one clock tree, or
@@ -1019,7 +1280,8 @@ then hold 10,298 flops, and a full load takes 1,290 scan_clk cycles.
 The project's own scripts cover test as follows:
 
 * The chain check lists every sequential cell off the chains and fails on
-  any but the select flops of the two switches, which it names, and the
+  any but the select flops of the two switches and the flops of the two
+  port enables, which it names from the flow's scan exclusion, and the
   spare flops of section 15.4.
 * A shift simulation passes data through every chain.
 * A four-state simulation shows that no control output is unknown after
