@@ -9,6 +9,7 @@
     "rtl/arb_clock_switch.sv",
     "rtl/arb_clock_mux.sv",
     "rtl/arb_clock_controller.sv",
+    "rtl/arb_port_enable.sv",
     "rtl/arb_fifo_write.sv",
     "rtl/arb_fifo_read.sv",
     "rtl/arb_lane.sv",

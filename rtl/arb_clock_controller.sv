@@ -8,11 +8,12 @@ module arb_clock_controller (
   input  logic test_mode,
   input  logic scan_en,
   input  logic test_trigger,
-  output logic clk_out
+  output logic clk_out,
+  output logic test_mode_seen,
+  output logic scan_selected
 );
 
   logic       switched_clk;
-  logic       scan_selected;
   (* keep *)
   logic       double_pulse;
   logic       trigger_synced;
@@ -20,6 +21,7 @@ module arb_clock_controller (
   logic [1:0] pulse_limit;
   logic       pulses_pending;
   logic       gate_enable;
+  logic       test_mode_synced;
   logic       gate_open;
 
   // Clock switch
@@ -46,9 +48,10 @@ module arb_clock_controller (
   arb_sync #(
     .WIDTH (1)
   ) u_trigger_sync (
-    .clk (switched_clk),
-    .d   (test_trigger),
-    .q   (trigger_synced)
+    .clk         (switched_clk),
+    .d           (test_trigger),
+    .q           (trigger_synced),
+    .first_stage ()
   );
 
   // Pulse counter
@@ -63,12 +66,28 @@ module arb_clock_controller (
       pulse_count <= pulse_count + 2'd1;
   end
 
+  // Test mode synchronizer
+  // test_mode changes with the PLL clock running, so the gate's test enable
+  // takes it two switched clock edges late and never inside the latch's setup
+  // window. The switch keeps the raw test_mode for its asynchronous clear.
+  // The second stage holds the complement. The first stage also leaves the
+  // controller, so that the port enables fall on an edge that the gate passes.
+  arb_sync #(
+    .WIDTH           (1),
+    .STAGE2_INVERTED (1'b1)
+  ) u_test_mode_sync (
+    .clk         (switched_clk),
+    .d           (test_mode),
+    .q           (test_mode_synced),
+    .first_stage (test_mode_seen)
+  );
+
   // Pulse gate
   // The gate opens for shift on the switch's scan select, not on scan_en,
   // because the PLL clock stays selected for a few cycles after scan_en rises.
   // test_trigger qualifies the count to mask whatever a shift left in it.
   assign gate_enable = pulses_pending && test_trigger;
-  assign gate_open   = !test_mode || scan_selected;
+  assign gate_open   = !test_mode_synced || scan_selected;
 
   arb_clock_gate u_pulse_gate (
     .clk         (switched_clk),

@@ -32,6 +32,7 @@ module arb_egress #(
   input  logic [1:0]             read_entry_group,
 
   // Egress port
+  input  logic                   port_enable,
   output logic                   eg_valid,
   input  logic                   eg_ready,
   output logic [45:0]            eg_desc,
@@ -204,8 +205,9 @@ module arb_egress #(
   // The store keeps its order behind the head. An arriving descriptor is
   // always written into the store slot under the write pointer, and only
   // counted when it does not go straight to the head, so eg_ready selects
-  // nothing but the head register and the counts.
-  assign transfer       = valid_q & eg_ready;
+  // nothing but the head register and the counts. A transfer is what the
+  // port shows, so the domain's port enable gates it too.
+  assign transfer       = eg_valid & eg_ready;
   assign store_nonempty = store_count_q != '0;
   assign refill_desc    = store_nonempty ? stored_desc : incoming_desc;
   assign refill_refresh = store_nonempty ? stored_refresh : fetch_refresh_q;
@@ -254,7 +256,7 @@ module arb_egress #(
     end
   end
 
-  assign eg_valid     = valid_q;
+  assign eg_valid     = valid_q & port_enable;
   assign eg_desc      = head_desc_q;
   assign eg_refresh   = head_refresh_q;
   assign ref_transfer = transfer & head_refresh_q;

@@ -5,6 +5,7 @@
 module arb_fifo_write (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_enable,
 
   // Ingress port
   input  logic        ig_valid,
@@ -36,6 +37,7 @@ module arb_fifo_write (
     return binary;
   endfunction
 
+  logic        ready_q;
   logic        accept;
   logic        in_valid;
   logic [45:0] in_desc;
@@ -56,9 +58,12 @@ module arb_fifo_write (
   // Input register
   // ------------------------------------------------------------------
 
-  // An accept on the edge where rst rises is still written, so every
-  // descriptor taken with ig_ready high reaches the FIFO.
-  assign accept = ig_valid && ig_ready;
+  // The port's ready is the registered ready gated by the domain's port
+  // enable, and the lane counts only what the port shows. An accept on the
+  // edge where rst rises is still written, so every descriptor taken with
+  // ig_ready high reaches the FIFO.
+  assign ig_ready = ready_q && port_enable;
+  assign accept   = ig_valid && ig_ready;
 
   always_ff @(posedge clk) begin
     in_valid <= accept;
@@ -99,7 +104,7 @@ module arb_fifo_write (
   assign space_accept = !pending[5] && (pending[4:0] != 5'd31);
 
   always_ff @(posedge clk) begin
-    ig_ready <= port_open && (accept ? space_accept : space_idle);
+    ready_q <= port_open && (accept ? space_accept : space_idle);
   end
 
   // ------------------------------------------------------------------

@@ -7,6 +7,7 @@ module arb_lane (
   input  logic        noc_rst,
   input  logic        clk_dfi,
   input  logic        dfi_rst,
+  input  logic        port_enable,
 
   // Ingress, clk_noc
   input  logic        ig_valid,
@@ -50,6 +51,7 @@ module arb_lane (
   arb_fifo_write u_write (
     .clk             (clk_noc),
     .rst             (noc_rst),
+    .port_enable     (port_enable),
     .ig_valid        (ig_valid),
     .ig_ready        (ig_ready),
     .ig_desc         (ig_desc),
@@ -69,9 +71,7 @@ module arb_lane (
   // FIFO RAM
   // ------------------------------------------------------------------
 
-  arb_ram_32x46 #(
-    .SAME_CLOCK (1'b0)
-  ) u_ram (
+  arb_ram_32x46 u_ram (
     .wclk  (clk_noc),
     .wen   (ram_wen),
     .waddr (ram_waddr),
@@ -89,57 +89,64 @@ module arb_lane (
   arb_sync #(
     .WIDTH (6)
   ) u_sync_write_gray (
-    .clk (clk_dfi),
-    .d   (write_gray),
-    .q   (write_gray_seen)
+    .clk         (clk_dfi),
+    .d           (write_gray),
+    .q           (write_gray_seen),
+    .first_stage ()
   );
 
   arb_sync #(
     .WIDTH (1)
   ) u_sync_write_reset (
-    .clk (clk_dfi),
-    .d   (write_reset),
-    .q   (write_reset_seen)
+    .clk         (clk_dfi),
+    .d           (write_reset),
+    .q           (write_reset_seen),
+    .first_stage ()
   );
 
   arb_sync #(
     .WIDTH (1)
   ) u_sync_write_request (
-    .clk (clk_dfi),
-    .d   (write_request),
-    .q   (write_request_seen)
+    .clk         (clk_dfi),
+    .d           (write_request),
+    .q           (write_request_seen),
+    .first_stage ()
   );
 
   arb_sync #(
     .WIDTH (1)
   ) u_sync_write_flush_ack (
-    .clk (clk_dfi),
-    .d   (write_flush_ack),
-    .q   (write_flush_ack_seen)
+    .clk         (clk_dfi),
+    .d           (write_flush_ack),
+    .q           (write_flush_ack_seen),
+    .first_stage ()
   );
 
   arb_sync #(
     .WIDTH (6)
   ) u_sync_read_gray (
-    .clk (clk_noc),
-    .d   (read_gray),
-    .q   (read_gray_seen)
+    .clk         (clk_noc),
+    .d           (read_gray),
+    .q           (read_gray_seen),
+    .first_stage ()
   );
 
   arb_sync #(
     .WIDTH (1)
   ) u_sync_read_flush (
-    .clk (clk_noc),
-    .d   (read_flush),
-    .q   (read_flush_seen)
+    .clk         (clk_noc),
+    .d           (read_flush),
+    .q           (read_flush_seen),
+    .first_stage ()
   );
 
   arb_sync #(
     .WIDTH (1)
   ) u_sync_read_echo (
-    .clk (clk_noc),
-    .d   (read_echo),
-    .q   (read_echo_seen)
+    .clk         (clk_noc),
+    .d           (read_echo),
+    .q           (read_echo_seen),
+    .first_stage ()
   );
 
   // ------------------------------------------------------------------

@@ -19,6 +19,7 @@ module arb_pc #(
   output logic             in_ready,
 
   // Egress port
+  input  logic             port_enable,
   output logic             eg_valid,
   input  logic             eg_ready,
   output logic [45:0]      eg_desc,
@@ -98,9 +99,7 @@ module arb_pc #(
     .read_entry_group  (read_entry_group)
   );
 
-  arb_ram_32x46 #(
-    .SAME_CLOCK (1'b1)
-  ) u_queue_ram (
+  arb_ram_32x46 u_queue_ram (
     .wclk  (clk),
     .wen   (accept),
     .waddr (write_address),
@@ -202,11 +201,31 @@ module arb_pc #(
     .read_entry_write (read_entry_write),
     .read_entry_sid   (read_entry_sid),
     .read_entry_group (read_entry_group),
+    .port_enable      (port_enable),
     .eg_valid         (eg_valid),
     .eg_ready         (eg_ready),
     .eg_desc          (eg_desc),
     .eg_refresh       (eg_refresh),
     .ref_transfer     (ref_transfer)
   );
+
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // From a random start the queue can read and write one word before the
+  // synchronous reset has acted, so the check waits for eight reset edges.
+  int reset_edges;
+
+  initial reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (reset_edges < 8) reset_edges <= rst ? reset_edges + 1 : 0;
+  end
+
+  queue_ram_collision: assert property (@(posedge clk) disable iff (reset_edges < 8)
+    accept && ram_read_enable |-> write_address != ram_read_address);
+`endif
 
 endmodule

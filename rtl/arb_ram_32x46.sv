@@ -2,9 +2,7 @@
 // arb_ram_32x46.sv: two-clock 32x46 register file wrapper
 // ----------------------------------------------------------------------
 
-module arb_ram_32x46 #(
-  parameter bit SAME_CLOCK = 1'b0
-) (
+module arb_ram_32x46 (
   input  logic        wclk,
   input  logic        wen,
   input  logic [4:0]  waddr,
@@ -26,10 +24,5 @@ module arb_ram_32x46 #(
     .rclk      (rclk),
     .wclk      (wclk)
   );
-
-  // Read-write collision on one word
-  if (SAME_CLOCK) begin : g_collision_check
-    read_write_collision: assert property (@(posedge rclk) wen && ren |-> waddr != raddr);
-  end
 
 endmodule

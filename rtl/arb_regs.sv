@@ -425,17 +425,19 @@ module arb_regs
   arb_sync #(
     .WIDTH (5)
   ) u_to_dfi_sync (
-    .clk (clk_dfi),
-    .d   ({config_request, load_request_echo, status_ack, copy_valid, apb_rst}),
-    .q   ({config_request_seen, load_echo_seen, status_ack_seen, copy_valid_seen, apb_rst_seen})
+    .clk         (clk_dfi),
+    .d           ({config_request, load_request_echo, status_ack, copy_valid, apb_rst}),
+    .q           ({config_request_seen, load_echo_seen, status_ack_seen, copy_valid_seen, apb_rst_seen}),
+    .first_stage ()
   );
 
   arb_sync #(
     .WIDTH (4)
   ) u_to_pclk_sync (
-    .clk (pclk),
-    .d   ({config_ack, load_request, status_request, dfi_rst}),
-    .q   ({config_ack_seen, load_request_seen, status_request_seen, dfi_rst_seen})
+    .clk         (pclk),
+    .d           ({config_ack, load_request, status_request, dfi_rst}),
+    .q           ({config_ack_seen, load_request_seen, status_request_seen, dfi_rst_seen}),
+    .first_stage ()
   );
 
 endmodule

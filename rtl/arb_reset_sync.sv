@@ -13,9 +13,10 @@ module arb_reset_sync (
   arb_sync #(
     .WIDTH (1)
   ) u_sync (
-    .clk (clk),
-    .d   (rst_n),
-    .q   (rst_n_synced)
+    .clk         (clk),
+    .d           (rst_n),
+    .q           (rst_n_synced),
+    .first_stage ()
   );
 
   assign rst = !rst_n_synced;

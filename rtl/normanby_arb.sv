@@ -95,23 +95,31 @@ module normanby_arb #(
   logic dfi_rst;
   logic noc_rst;
   logic apb_rst;
+  logic dfi_test_mode_seen;
+  logic noc_test_mode_seen;
+  logic dfi_scan_selected;
+  logic noc_scan_selected;
 
   arb_clock_controller u_clock_controller_dfi (
-    .pll_clk      (clk_dfi),
-    .scan_clk     (scan_clk),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .test_trigger (test_trigger),
-    .clk_out      (clk_dfi_tree)
+    .pll_clk        (clk_dfi),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .test_trigger   (test_trigger),
+    .clk_out        (clk_dfi_tree),
+    .test_mode_seen (dfi_test_mode_seen),
+    .scan_selected  (dfi_scan_selected)
   );
 
   arb_clock_controller u_clock_controller_noc (
-    .pll_clk      (clk_noc),
-    .scan_clk     (scan_clk),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .test_trigger (test_trigger),
-    .clk_out      (clk_noc_tree)
+    .pll_clk        (clk_noc),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .test_trigger   (test_trigger),
+    .clk_out        (clk_noc_tree),
+    .test_mode_seen (noc_test_mode_seen),
+    .scan_selected  (noc_scan_selected)
   );
 
   arb_clock_mux u_clock_mux_apb (
@@ -137,6 +145,45 @@ module normanby_arb #(
     .clk   (pclk_tree),
     .rst_n (presetn),
     .rst   (apb_rst)
+  );
+
+  // ----------------------------------------------------------------------
+  // Port enables
+  // ----------------------------------------------------------------------
+
+  logic noc_rst_seen_dfi;
+  logic dfi_rst_seen_noc;
+  logic dfi_port_enable;
+  logic noc_port_enable;
+
+  arb_reset_sync u_reset_sync_noc_on_dfi (
+    .clk   (clk_dfi_tree),
+    .rst_n (rst_noc_n),
+    .rst   (noc_rst_seen_dfi)
+  );
+
+  arb_reset_sync u_reset_sync_dfi_on_noc (
+    .clk   (clk_noc_tree),
+    .rst_n (rst_dfi_n),
+    .rst   (dfi_rst_seen_noc)
+  );
+
+  arb_port_enable u_port_enable_dfi (
+    .clk            (clk_dfi_tree),
+    .rst            (dfi_rst),
+    .other_rst      (noc_rst_seen_dfi),
+    .test_mode_seen (dfi_test_mode_seen),
+    .scan_selected  (dfi_scan_selected),
+    .enable         (dfi_port_enable)
+  );
+
+  arb_port_enable u_port_enable_noc (
+    .clk            (clk_noc_tree),
+    .rst            (noc_rst),
+    .other_rst      (dfi_rst_seen_noc),
+    .test_mode_seen (noc_test_mode_seen),
+    .scan_selected  (noc_scan_selected),
+    .enable         (noc_port_enable)
   );
 
   // ----------------------------------------------------------------------
@@ -238,6 +285,7 @@ module normanby_arb #(
       .noc_rst      (noc_rst),
       .clk_dfi      (clk_dfi_tree),
       .dfi_rst      (dfi_rst),
+      .port_enable  (noc_port_enable),
       .ig_valid     (ig_valid[lane]),
       .ig_ready     (ig_ready[lane]),
       .ig_desc      (ig_desc[lane]),
@@ -261,17 +309,18 @@ module normanby_arb #(
       .QUEUE_DEPTH (QUEUE_DEPTH),
       .PC_INDEX    (pc)
     ) u_pc (
-      .clk        (clk_dfi_tree),
-      .rst        (dfi_rst),
-      .cfg        (config_dfi),
-      .cfg_loaded (config_loaded),
-      .in_valid   (in_valid),
-      .in_desc    (lane_desc[pc/2]),
-      .in_ready   (pc_ready[pc]),
-      .eg_valid   (eg_valid[pc]),
-      .eg_ready   (eg_ready[pc]),
-      .eg_desc    (eg_desc[pc]),
-      .eg_refresh (eg_refresh[pc])
+      .clk         (clk_dfi_tree),
+      .rst         (dfi_rst),
+      .cfg         (config_dfi),
+      .cfg_loaded  (config_loaded),
+      .port_enable (dfi_port_enable),
+      .in_valid    (in_valid),
+      .in_desc     (lane_desc[pc/2]),
+      .in_ready    (pc_ready[pc]),
+      .eg_valid    (eg_valid[pc]),
+      .eg_ready    (eg_ready[pc]),
+      .eg_desc     (eg_desc[pc]),
+      .eg_refresh  (eg_refresh[pc])
     );
   end
 
