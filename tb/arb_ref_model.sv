@@ -48,7 +48,8 @@ package arb_ref_model;
   typedef enum int {
     LOSS_DFI,
     LOSS_NOC,
-    LOSS_OVERLAP
+    LOSS_OVERLAP,
+    LOSS_TEST
   } loss_kind_t;
 
   // ----------------------------------------------------------------------
@@ -263,6 +264,7 @@ package arb_ref_model;
     int          loss_event;
     int          first_loss_event;
     bit          presumed_lost;
+    bit          test_lost;
     bit          lane_free;
     arb_request  previous;
     int          deadline;
@@ -286,6 +288,7 @@ package arb_ref_model;
       loss_event       = -1;
       first_loss_event = -1;
       presumed_lost    = 1'b0;
+      test_lost        = 1'b0;
       lane_free        = 1'b0;
       previous         = null;
       deadline       = -1;
@@ -681,6 +684,7 @@ package arb_ref_model;
             if (lane_log[lane][entry].desc == desc) begin
               arb_request seen = lane_log[lane][entry];
               if (seen.bad_parity) origin = $sformatf("accepted with bad parity on lane %0d", lane);
+              else if (seen.test_lost) origin = "accepted before a test mode, whose power-up reset empties the block";
               else if (seen.departed) origin = $sformatf("already left at cycle %0d", seen.depart_cycle);
               else origin = $sformatf("accepted for PC %0d", seen.port);
             end
@@ -904,6 +908,26 @@ package arb_ref_model;
       end
     endfunction
 
+    // The power-up reset after a test mode empties the block. Nothing that
+    // was accepted before it may leave afterwards.
+    function void lose_test_mode();
+      int loss_event = loss_events++;
+      loss_kinds.push_back(LOSS_TEST);
+      foreach (lane_log[lane]) begin
+        for (int entry = 0; entry < lane_log[lane].size(); entry++) begin
+          arb_request request = lane_log[lane][entry];
+          if (request.bad_parity || request.departed || request.test_lost) continue;
+          mark_lost(request, loss_event);
+          request.test_lost = 1'b1;
+          ports[request.port].pending.delete(request.desc);
+        end
+      end
+      foreach (ports[port]) begin
+        foreach (ports[port].order[key]) ports[port].order[key].delete();
+      end
+      bad_pending.delete();
+    endfunction
+
     // ------------------------------------------------------------------
     // End of run
     // ------------------------------------------------------------------
@@ -955,7 +979,7 @@ package arb_ref_model;
           if (loss_kinds[loss_event] == LOSS_NOC && lost > NOC_LOSS_MAX)
             error($sformatf("lane %0d lost %0d descriptors in a clk_noc reset alone, more than its input register holds",
                             lane, lost));
-          if (first_left < 0 || first_lost < 0) continue;
+          if (first_left < 0 || first_lost < 0 || loss_kinds[loss_event] == LOSS_TEST) continue;
           case (loss_kinds[loss_event])
             LOSS_DFI: if (last_lost > first_left)
               error($sformatf("lane %0d clk_dfi reset: seq %0d was lost but the older seq %0d left after the reset",

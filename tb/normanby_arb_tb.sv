@@ -15,6 +15,7 @@ module normanby_arb_tb;
 
   localparam real LEAD         = 0.05;
   localparam int  RESET_EDGES  = 3;
+  localparam int  GATE_START_EDGES = 2;
   localparam int  LATENCY_MAX  = 12;
   localparam int  PC_RATE_MIN  = 500;
   localparam int  LANE_RATE_MIN = 1000;
@@ -37,6 +38,20 @@ module normanby_arb_tb;
 
   // test_mode and the resets change this far from every PLL edge
   localparam real         EDGE_CLEARANCE         = 0.15;
+
+  // The test_mode steps of the stalls test, and the stretch in which a reset
+  // of one domain alone after a test mode must leave the ports low
+  localparam int          STEP_PS                = 10;
+  localparam int          STEP_SPAN_PS           = 150;
+  localparam int          LONE_QUIET             = 400;
+
+  // Edges after a change of scan_en in which a netlist's switch returns to
+  // the PLL clock, four falling edges, and its gate may pass two more
+  localparam int          SHIFT_EDGES            = 8;
+
+  // Longest wait in the SG-5 case for a descriptor behind 20 reads on its
+  // lane, or for those reads to drain at the bus hold
+  localparam int          SG5_MARKER_BOUND       = 200;
 
   // A request still waiting after this many cycles of full egress service
   // is starved. The largest bound of the Block Specification, section 6.5,
@@ -262,21 +277,56 @@ module normanby_arb_tb;
   int            apb_low_edges;
   int            apb_high_edges;
 
+  // Each pulse gate may hold back the first two edges of its PLL clock
+  // after power-up, until its test_mode synchronizer has settled, so the
+  // first reset acts later
+  bit            dfi_released;
+  bit            noc_released;
+
+  function automatic int dfi_reset_edges();
+    return dfi_released ? RESET_EDGES : RESET_EDGES + GATE_START_EDGES;
+  endfunction
+
+  function automatic int noc_reset_edges();
+    return noc_released ? RESET_EDGES : RESET_EDGES + GATE_START_EDGES;
+  endfunction
+
   // Nothing at egress is judged before the first clk_dfi reset has acted,
   // because a random start state may offer anything until then.
   bit            dfi_reset_acted;
+  bit            noc_reset_acted;
 
-  // Capture mode without a trigger: the ports are held, and the outputs
-  // must keep the values they had when the clocks stopped
+  // The ports are held low around presetn at the 8000 grade, until the
+  // grade's values are back in the registers
   bit            ports_held;
-  bit            offers_kept;
   bit            ready_in_hold;
-  bit            frozen;
-  string         frozen_mode;
-  logic        frozen_valid   [8];
-  logic [45:0] frozen_desc    [8];
-  logic        frozen_refresh [8];
-  logic        frozen_ready   [4];
+
+  // Test modes. The ports may hand over at the first and second edge of
+  // their clock after test_mode rises, and stay low from the third until the
+  // power-up reset that follows. While the pulse gate is shut the egress
+  // descriptors stand still, but for the edges that a trigger may pulse.
+  localparam longint NOT_REOPENED = longint'(1) << 60;
+  bit            test_seen;
+  bit            dfi_quiet;
+  bit            noc_quiet;
+  longint        dfi_quiet_from;
+  longint        noc_quiet_from;
+  longint        dfi_window_first;
+  longint        dfi_window_last;
+  longint        noc_window_first;
+  longint        noc_window_last;
+  longint        dfi_reopen_edge;
+  longint        noc_reopen_edge;
+  realtime       mode_rise_time;
+  int            mode_rises;
+  longint        dfi_shift_window;
+  int            dfi_rise_takes;
+  int            noc_rise_takes;
+  int            dfi_second_takes;
+  int            noc_second_takes;
+  logic [45:0]   still_desc     [8];
+  logic          still_refresh  [8];
+  int            ready_grants   [8];
 
   // Reset episodes
   bit            episode_open;
@@ -317,6 +367,11 @@ module normanby_arb_tb;
     return longint'($floor((moment - dfi_phase) / dfi_period)) + 1;
   endfunction
 
+  function automatic longint noc_edges_at(realtime moment);
+    if (moment < noc_phase) return 0;
+    return longint'($floor((moment - noc_phase) / noc_period)) + 1;
+  endfunction
+
   // clk_dfi rising edges at or before a time, as simulated: every edge
   // lands on the 1 ps grid, and an edge in the same time step as a write
   // samples the old value
@@ -325,6 +380,14 @@ module normanby_arb_tb;
     longint count = dfi_edges_at(moment);
     while (count > 0 && longint'(dfi_edge(count) * 1000.0) > step) count--;
     while (longint'(dfi_edge(count + 1) * 1000.0) <= step) count++;
+    return count;
+  endfunction
+
+  function automatic longint noc_edges_at_step(realtime moment);
+    longint step  = longint'(moment * 1000.0);
+    longint count = noc_edges_at(moment);
+    while (count > 0 && longint'(noc_edge(count) * 1000.0) > step) count--;
+    while (longint'(noc_edge(count + 1) * 1000.0) <= step) count++;
     return count;
   endfunction
 
@@ -437,10 +500,36 @@ module normanby_arb_tb;
   int          pc_window_start  [8];
   int          pc_window_end    [8];
 
+  // From the third clk_dfi edge after test_mode rose every egN_valid is low
+  // until the power-up reset. The descriptors stand still while the pulse
+  // gate is shut, that is from the fourth edge, which the gate never passes,
+  // until the third edge after the fall, but for the edges of a trigger.
+  function automatic void dfi_test_mode_sample(longint edge_index);
+    longint clock_edge = edge_index - 1;
+    bit     still;
+    if (!dfi_reset_acted) return;
+    still = dfi_quiet && clock_edge > dfi_quiet_from && clock_edge < dfi_reopen_edge
+         && !(clock_edge >= dfi_window_first && clock_edge <= dfi_window_last)
+         && !(clock_edge > dfi_shift_window && clock_edge <= dfi_shift_window + SHIFT_EDGES);
+    for (int port = 0; port < 8; port++) begin
+      if (dfi_quiet && edge_index >= dfi_quiet_from && eg_valid[port] !== 1'b0)
+        fail($sformatf("eg%0d_valid is %b with eg%0d_ready %b at clk_dfi edge %0d, edge %0d after test_mode rose at %0.3f ns, before the power-up reset",
+                       port, eg_valid[port], port, eg_ready[port], edge_index, edge_index - dfi_quiet_from + 3, mode_rise_time));
+      if (still && (eg_desc[port] !== still_desc[port] || eg_refresh[port] !== still_refresh[port]))
+        fail($sformatf("eg%0d_desc moved at clk_dfi edge %0d in a test mode, with the pulse gate shut (%012h, was %012h), edge %0d after test_mode rose at %0.3f ns",
+                       port, clock_edge, eg_desc[port], still_desc[port], clock_edge - dfi_quiet_from + 3, mode_rise_time));
+      still_desc[port]    = eg_desc[port];
+      still_refresh[port] = eg_refresh[port];
+    end
+  endfunction
+
   function automatic void dfi_sample(longint edge_index);
     bit quiet;
+    bit closed;
     scoreboard.tick(int'(edge_index), $realtime);
-    quiet = rst_dfi_n === 1'b1 && dfi_low_edges == 0;
+    dfi_test_mode_sample(edge_index);
+    quiet  = rst_dfi_n === 1'b1 && dfi_low_edges == 0 && !test_seen;
+    closed = dfi_quiet && edge_index >= dfi_quiet_from;
 
     for (int port = 0; port < 8; port++) begin
       logic        valid   = eg_valid[port];
@@ -450,15 +539,8 @@ module normanby_arb_tb;
 
       if (!dfi_reset_acted) continue;
 
-      if (frozen) begin
-        if (valid !== frozen_valid[port] || desc !== frozen_desc[port] || refresh !== frozen_refresh[port])
-          fail($sformatf("eg%0d outputs changed %s (valid %b %012h, was %b %012h)",
-                         port, frozen_mode, valid, desc, frozen_valid[port], frozen_desc[port]));
-        continue;
-      end
-
       // Reset and unknown values
-      if (dfi_low_edges >= RESET_EDGES && valid !== 1'b0)
+      if (dfi_low_edges >= dfi_reset_edges() && valid !== 1'b0)
         fail($sformatf("eg%0d_valid is %b while rst_dfi_n has been low for %0d edges", port, valid, dfi_low_edges));
       if (dfi_high_edges >= RESET_EDGES && $isunknown(valid))
         fail($sformatf("eg%0d_valid is unknown after reset", port));
@@ -478,8 +560,10 @@ module normanby_arb_tb;
       end
       if (valid === 1'b1 && !egress_held[port]) scoreboard.offer(port, desc, refresh, dfi_edges);
 
-      // Transfer at this edge
-      moved = valid === 1'b1 && eg_ready[port] === 1'b1;
+      // Transfer at this edge, up to the second edge after test_mode rose
+      moved = valid === 1'b1 && eg_ready[port] === 1'b1 && !closed;
+      if (moved && dfi_quiet) dfi_rise_takes++;
+      if (moved && dfi_quiet && edge_index == dfi_quiet_from - 1) dfi_second_takes++;
       if (moved) begin
         scoreboard.transfer(port, desc, refresh);
         if (refresh) hot_bank[port] = desc_bank(desc);
@@ -530,24 +614,29 @@ module normanby_arb_tb;
       end
     end
     if (rst_dfi_n === 1'b1 && rst_noc_n === 1'b1 && presetn === 1'b1 && scoreboard.settled() && scoreboard.current.enable == 1
-        && eg_ready.and() === 1'b1)
+        && eg_ready.and() === 1'b1 && !test_seen)
       service_clock++;
 
     // Reset pin at this edge
     if (rst_dfi_n === 1'b1) begin
       dfi_high_edges++;
       dfi_low_edges = 0;
+      dfi_released  = 1'b1;
     end
     else begin
       dfi_low_edges++;
       dfi_high_edges = 0;
-      if (dfi_low_edges >= RESET_EDGES) dfi_reset_acted = 1'b1;
+      if (dfi_low_edges >= dfi_reset_edges()) dfi_reset_acted = 1'b1;
     end
     stop_on_errors();
   endfunction
 
   function automatic bit ready_next(int port, longint edge_index);
     if (ports_held) return ready_in_hold;
+    if (ready_grants[port] > 0 && eg_valid[port] === 1'b1) begin
+      ready_grants[port]--;
+      return 1'b1;
+    end
     if (edge_index < stall_until[port]) return 1'b0;
     case (ready_mode[port])
       READY_ALWAYS: return 1'b1;
@@ -592,27 +681,29 @@ module normanby_arb_tb;
 
   function automatic void noc_sample(longint edge_index);
     realtime edge_time = noc_edge(edge_index);
+    bit      closed    = noc_quiet && edge_index >= noc_quiet_from;
     for (int lane = 0; lane < 4; lane++) begin
       logic ready = ig_ready[lane];
       bit   moved;
 
-      if (frozen) begin
-        if (ready !== frozen_ready[lane])
-          fail($sformatf("ig%0d_ready changed %s", lane, frozen_mode));
-        continue;
-      end
+      // Low from the third edge after test_mode rose until the power-up reset
+      if (closed && noc_reset_acted && ready !== 1'b0)
+        fail($sformatf("ig%0d_ready is %b with ig%0d_valid %b at clk_noc edge %0d, edge %0d after test_mode rose at %0.3f ns, before the power-up reset",
+                       lane, ready, lane, ig_valid[lane], edge_index, edge_index - noc_quiet_from + 3, mode_rise_time));
 
       // Reset and unknown values
-      if (noc_low_edges >= RESET_EDGES && ready !== 1'b0)
+      if (noc_low_edges >= noc_reset_edges() && ready !== 1'b0)
         fail($sformatf("ig%0d_ready is %b while rst_noc_n has been low for %0d edges", lane, ready, noc_low_edges));
       if (noc_high_edges >= RESET_EDGES && $isunknown(ready))
         fail($sformatf("ig%0d_ready is unknown after reset", lane));
       if (noc_high_edges >= RESET_EDGES && ready !== middle_ready[lane])
         fail($sformatf("ig%0d_ready changed between the falling and the rising clk_noc edge", lane));
 
-      // Transfer at this edge
-      moved = ig_valid[lane] === 1'b1 && ready === 1'b1;
+      // Transfer at this edge, up to the second edge after test_mode rose
+      moved = ig_valid[lane] === 1'b1 && ready === 1'b1 && !closed;
       accepted_now[lane] = moved;
+      if (moved && noc_quiet) noc_rise_takes++;
+      if (moved && noc_quiet && edge_index == noc_quiet_from - 1) noc_second_takes++;
       if (moved) begin
         scoreboard.accept(offer[lane], edge_time, dfi_edges_at(edge_time), service_clock);
         if (offer[lane].deadline > 0) offer[lane].deadline += scoreboard.cycle;
@@ -638,7 +729,7 @@ module normanby_arb_tb;
     end
 
     // igL_ready after overlapping resets
-    if (reopen_armed && !frozen) begin
+    if (reopen_armed) begin
       reopen_edges++;
       for (int lane = 0; lane < 4; lane++) begin
         if (!reopen_waiting[lane]) continue;
@@ -659,10 +750,12 @@ module normanby_arb_tb;
     if (rst_noc_n === 1'b1) begin
       noc_high_edges++;
       noc_low_edges = 0;
+      noc_released  = 1'b1;
     end
     else begin
       noc_low_edges++;
       noc_high_edges = 0;
+      if (noc_low_edges >= noc_reset_edges()) noc_reset_acted = 1'b1;
     end
   endfunction
 
@@ -690,7 +783,7 @@ module normanby_arb_tb;
         end
       end
 
-      if (offer[lane] != null && (!ports_held || offers_kept)) begin
+      if (offer[lane] != null && !ports_held) begin
         ig_valid[lane] = 1'b1;
         ig_desc[lane]  = offer[lane].desc;
       end
@@ -713,6 +806,34 @@ module normanby_arb_tb;
       noc_drive(edge_index);
     end
   endtask
+
+  // ----------------------------------------------------------------------
+  // Handshake outputs move on their own clock's rising edge only
+  // ----------------------------------------------------------------------
+
+  // igL_ready and egN_valid come from flops through the port enable's AND
+  // gate. A change at any other moment is what an enable held by the raw
+  // test_mode would give, at any phase of the clock.
+  function automatic bit at_rising_edge(logic clock, realtime edge_time);
+    real distance = $realtime - edge_time;
+    return clock === 1'b1 && distance < 0.0006 && distance > -0.0006;
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_ready_moves
+    always @(ig_ready[lane]) begin
+      if (noc_edges > 0 && !at_rising_edge(clk_noc, noc_edge(noc_edges)))
+        fail($sformatf("ig%0d_ready moved to %b at %0.3f ns, %0.3f ns after clk_noc edge %0d and not on a rising edge",
+                       lane, ig_ready[lane], $realtime, $realtime - noc_edge(noc_edges), noc_edges));
+    end
+  end
+
+  for (genvar port = 0; port < 8; port++) begin : g_valid_moves
+    always @(eg_valid[port]) begin
+      if (dfi_edges > 0 && !at_rising_edge(clk_dfi, dfi_edge(dfi_edges)))
+        fail($sformatf("eg%0d_valid moved to %b at %0.3f ns, %0.3f ns after clk_dfi edge %0d and not on a rising edge",
+                       port, eg_valid[port], $realtime, $realtime - dfi_edge(dfi_edges), dfi_edges));
+    end
+  end
 
   // ----------------------------------------------------------------------
   // pclk domain: APB master and interrupt
@@ -766,7 +887,21 @@ module normanby_arb_tb;
     apb_completed   = apb_current.number;
   endfunction
 
+  // The APB outputs carry nothing from the rise of test_mode until the
+  // power-up reset has ended, and the pclk domain takes the stopped scan_clk
+  // while test_mode is high, so presetn counts only the edges after the fall
   function automatic void apb_sample(longint edge_index);
+    if (test_seen) begin
+      if (presetn !== 1'b1 && test_mode === 1'b1) apb_low_edges = 0;
+      else if (presetn !== 1'b1) apb_low_edges++;
+      apb_high_edges = 0;
+      if (apb_state == APB_ACCESS && apb_ready === 1'b1) begin
+        apb_complete();
+        apb_state = APB_IDLE;
+      end
+      return;
+    end
+
     // Reset, ready and unknown values
     if (apb_low_edges >= RESET_EDGES && apb_ready !== 1'b0)
       fail($sformatf("apb_ready is %b while presetn has been low for %0d edges", apb_ready, apb_low_edges));
@@ -883,6 +1018,13 @@ module normanby_arb_tb;
       overlap_end_time = moment;
     end
 
+    // The power-up reset after a test mode opens each domain's ports as its
+    // own reset ends. A reset of one domain alone leaves them shut.
+    if (value && episode_overlap && test_mode === 1'b0) begin
+      if (which == 0) dfi_quiet = 1'b0;
+      if (which == 1) noc_quiet = 1'b0;
+    end
+
     // One side alone
     if (which == 0 && value) begin
       scoreboard.lose_dfi(dfi_fall_time + 4.0 * dfi_period);
@@ -893,7 +1035,12 @@ module normanby_arb_tb;
     // Overlap: a FIFO flush may start up to two synchronizer delays each
     // way after the overlap ends, and takes whatever was accepted before.
     if (episode_open && rst_dfi_n === 1'b1 && rst_noc_n === 1'b1) begin
-      if (episode_overlap) begin
+      if (episode_overlap && test_seen && test_mode === 1'b0) begin
+        scoreboard.lose_test_mode();
+        test_seen = 1'b0;
+        arm_reopen();
+      end
+      else if (episode_overlap) begin
         arm_reopen();
         scoreboard.lose_overlap(episode_dfi_fall + 4.0 * dfi_period, overlap_end_time + 10.0 * dfi_period);
       end
@@ -911,7 +1058,8 @@ module normanby_arb_tb;
       int held = 0;
       foreach (scoreboard.lane_log[lane][entry]) begin
         arb_request request = scoreboard.lane_log[lane][entry];
-        if (!request.departed && (request.first_loss_event < 0 || request.first_loss_event >= episode_loss_base)) held++;
+        if (!request.departed && !request.test_lost
+            && (request.first_loss_event < 0 || request.first_loss_event >= episode_loss_base)) held++;
       end
       reopen_waiting[lane] = held < REOPEN_ROOM;
     end
@@ -1034,13 +1182,68 @@ module normanby_arb_tb;
     ports_held = 1'b0;
   endtask
 
+  // Every change of test_mode goes through here. The first edge of each
+  // clock after the change is edge 1. An edge in the same time step as the
+  // change may see either value, so it counts as before the rise and as
+  // after the fall.
+  function automatic void mode_pin(bit value);
+    realtime moment = $realtime;
+    test_mode = value;
+    if (value) begin
+      test_seen        = 1'b1;
+      dfi_quiet        = 1'b1;
+      noc_quiet        = 1'b1;
+      mode_rise_time   = moment;
+      mode_rises++;
+      dfi_quiet_from   = dfi_edges_at_step(moment) + 3;
+      noc_quiet_from   = noc_edges_at_step(moment) + 3;
+      dfi_reopen_edge  = NOT_REOPENED;
+      noc_reopen_edge  = NOT_REOPENED;
+      dfi_window_first = 1;
+      dfi_window_last  = 0;
+      noc_window_first = 1;
+      noc_window_last  = 0;
+    end
+    else begin
+      dfi_reopen_edge = dfi_edges_at_step(moment - 0.001) + 3;
+      noc_reopen_edge = noc_edges_at_step(moment - 0.001) + 3;
+    end
+  endfunction
+
+  // In a netlist the synchronizer stages are chain flops, and they shift on
+  // the PLL edges that each switch passes around a change of scan_en. A
+  // shift that loads nothing can so leave test_mode_synced at 0, and the
+  // gate then passes up to two PLL edges once the switch is back on the PLL
+  // clock (Interface 7.4). The egress descriptors are not judged for a few
+  // edges after each change of scan_en. The probe of the RTL runs still
+  // judges every tree edge.
+  function automatic void scan_en_pin(bit value);
+    scan_en          = value;
+    dfi_shift_window = dfi_edges_at_step($realtime);
+  endfunction
+
   // test_mode changes while pclk is low, because the pclk domain then
   // moves to the idle scan_clk, and away from every PLL edge
   task automatic set_test_mode(bit value);
     @(negedge pclk);
     while (edge_distance($realtime, dfi_phase, dfi_period) < EDGE_CLEARANCE
            || edge_distance($realtime, noc_phase, noc_period) < EDGE_CLEARANCE) #0.07;
-    test_mode = value;
+    mode_pin(value);
+  endtask
+
+  // test_mode changes at a chosen phase against one PLL clock (0 clk_dfi,
+  // 1 clk_noc): its first edge at least 0.3 ns after pclk falls, or rises,
+  // moved by the offset. Each phase of pclk lasts 5 ns, which covers every
+  // offset.
+  task automatic set_test_mode_at(bit value, int clock, int offset_ps, bit pclk_high);
+    real    period = clock == 0 ? dfi_period : noc_period;
+    real    phase  = clock == 0 ? dfi_phase : noc_phase;
+    longint index;
+    if (pclk_high) @(posedge pclk);
+    else @(negedge pclk);
+    index = longint'($floor(($realtime + 0.3 - phase) / period)) + 2;
+    #(phase + real'(index - 1) * period + real'(offset_ps) / 1000.0 - $realtime);
+    mode_pin(value);
   endtask
 
   // Longest wait for a port's next offer with egN_ready low: its bank
@@ -1409,7 +1612,85 @@ module normanby_arb_tb;
 
     write_read_history(s);
     saturated_timers(s);
+    write_after_lone_read(s);
     finish_run();
+  endtask
+
+  // The write flag of the queue entry under RAM read sets the spacing of a
+  // descriptor that enters an empty egress straight from the RAM read stage.
+  // On each PC and for each queue entry in turn, reads to a bank that a
+  // refresh has just blocked hold the entries below it, a lone read leaves,
+  // and a write of the same stack ID then takes that entry. It issues into
+  // the empty egress and must still keep t_rtw after the read (Block 6.3).
+  // A clk_dfi reset with the largest refresh interval leaves one blocked
+  // bank on each PC and no other refresh for about 1,000 cycles, which
+  // takes one PC of each lane at a time. One waiting write is above the
+  // high watermark, so it does not wait for the blocked reads, and
+  // starvation lies beyond the block.
+  task automatic write_after_lone_read(arb_settings s);
+    s.t_rtw        = 40;
+    s.t_rfcpb      = 1023;
+    s.ref_interval = 1023;
+    s.wm_low       = 0;
+    s.wm_high      = 1;
+    s.starve_limit = 1023;
+    write_settings(s);
+    settle();
+    for (int pc_bit = 0; pc_bit < 2; pc_bit++) begin
+      int refreshes [8];
+      reset_pulse(0, between(4, 12));
+      ready_all(READY_ALWAYS, 1000);
+      foreach (refreshes[port]) refreshes[port] = scoreboard.ports[port].refresh_transfers;
+      fork
+        begin
+          for (int lane = 0; lane < 4; lane++) begin
+            fork
+              automatic int port = 2 * lane + pc_bit;
+              write_at_each_entry(port, refreshes[port], s.t_rtw);
+            join_none
+          end
+          wait fork;
+        end
+      join
+    end
+    s = base_settings();
+    s.ref_interval = 1023;
+    write_settings(s);
+    settle();
+  endtask
+
+  task automatic write_at_each_entry(int port, int refreshes, int t_rtw);
+    arb_request blockers [$];
+    arb_request pair     [$];
+    int         waited = 0;
+    int         blocked_bank;
+    int         nearest = 1000;
+
+    while (scoreboard.ports[port].refresh_transfers == refreshes && waited < 600) begin
+      wait_dfi(1);
+      waited++;
+    end
+    if (scoreboard.ports[port].refresh_transfers == refreshes) begin
+      fail($sformatf("PC %0d made no refresh within 600 cycles of a clk_dfi reset", port));
+      return;
+    end
+    blocked_bank = hot_bank[port];
+    for (int entry = 0; entry < 16; entry++) begin
+      if (entry > 0) begin
+        blockers.push_back(make_request(port / 2, port % 2, 0, blocked_bank, 1'b0));
+        send(port / 2, blockers[entry - 1], 0);
+      end
+      pair.delete();
+      pair.push_back(make_request(port / 2, port % 2, 0, bank_index(blocked_bank % 4, 2, 3), 1'b0));
+      send(port / 2, pair[0], 0);
+      wait_departed(pair, 300);
+      pair.push_back(make_request(port / 2, port % 2, 1, bank_index(blocked_bank % 4, 2, 3), 1'b0));
+      send(port / 2, pair[1], 0);
+      wait_departed(pair, 300);
+      if (pair[1].depart_cycle - pair[0].depart_cycle < nearest) nearest = pair[1].depart_cycle - pair[0].depart_cycle;
+    end
+    $display("PC %0d: writes in each queue entry at least %0d cycles after a lone read (t_rtw %0d)", port, nearest, t_rtw);
+    wait_departed(blockers, 1500);
   endtask
 
   // Every spacing register at its largest value, 63, and single requests
@@ -1866,51 +2147,75 @@ module normanby_arb_tb;
   // Test: stalls
   // ----------------------------------------------------------------------
 
+  // The power-up reset that must follow every test mode: rst_dfi_n and
+  // rst_noc_n together for at least four pclk cycles with presetn, as at
+  // power-up, counted from here, after test_mode has fallen. Resets that
+  // are already low stay low. The ports then come up from an empty block.
+  task automatic power_up_reset();
+    hold_for_presetn();
+    if (rst_dfi_n !== 1'b0) set_reset(0, 1'b0);
+    if (rst_noc_n !== 1'b0) set_reset(1, 1'b0);
+    if (presetn !== 1'b0) set_reset(2, 1'b0);
+    wait_pclk(4);
+    fork
+      begin
+        wait_dfi(between(0, 20));
+        set_reset(0, 1'b1);
+      end
+      begin
+        wait_noc(between(0, 20));
+        set_reset(1, 1'b1);
+      end
+      begin
+        wait_pclk(between(0, 2));
+        set_reset(2, 1'b1);
+      end
+    join
+    wait_pclk(4);
+    apb_expect(ADDR_CTRL, 32'h1);
+    resume_after_presetn();
+    settle();
+  endtask
+
+  // One trigger, raised away from both clock edges. The first pulse comes on
+  // the third or fourth edge after it, and two pulses end one edge later.
+  task automatic capture_trigger();
+    realtime trigger_time;
+    while (edge_distance($realtime, dfi_phase, dfi_period) < EDGE_CLEARANCE
+           || edge_distance($realtime, noc_phase, noc_period) < EDGE_CLEARANCE) #0.07;
+    trigger_time     = $realtime;
+    dfi_window_first = dfi_edges_at(trigger_time) + 3;
+    dfi_window_last  = dfi_window_first + 2;
+    noc_window_first = noc_edges_at(trigger_time) + 3;
+    noc_window_last  = noc_window_first + 2;
+    test_trigger = 1'b1;
+    #30.0;
+    test_trigger = 1'b0;
+    #30.0;
+  endtask
+
   // test_mode rises with scan_en low, so each controller keeps its PLL clock
-  // and closes its pulse gate until a trigger, which never comes. The ports
-  // are held first, then egN_ready is high for most of the stop, when a
-  // running clk_dfi would move the egress outputs. test_mode changes while
-  // pclk is low, because the pclk domain then moves to the idle scan_clk.
+  // and closes its pulse gate until a trigger, which never comes. Every port
+  // stalls on an offer into the rise, and egN_ready is then high for most of
+  // the stop, when a running clk_dfi would move the egress outputs.
   task automatic capture_without_trigger();
-    longint stopped_from;
-    ports_held = 1'b1;
-    wait_dfi(4);
-    wait_for_offers(1'b0, "capture without a trigger");
+    for (int port = 0; port < 8; port++) stall(port, 100000);
+    wait_for_offers(1'b1, "capture without a trigger");
     set_test_mode(1'b1);
-    stopped_from = dfi_edges;
     wait_dfi(10);
-    for (int port = 0; port < 8; port++) begin
-      frozen_valid[port]   = eg_valid[port];
-      frozen_desc[port]    = eg_desc[port];
-      frozen_refresh[port] = eg_refresh[port];
-    end
-    for (int lane = 0; lane < 4; lane++) frozen_ready[lane] = ig_ready[lane];
-    if (eg_valid.or() !== 1'b1) fail("no egress port offered anything when the clocks stopped");
-    frozen_mode   = "in capture mode with no trigger";
-    frozen        = 1'b1;
-    ready_in_hold = 1'b1;
+    ready_all(READY_ALWAYS, 1000);
     wait_dfi(100);
-    ready_in_hold = 1'b0;
-    wait_dfi(3);
-    frozen = 1'b0;
     set_test_mode(1'b0);
-    scoreboard.clocks_stopped(int'(dfi_edges - stopped_from) + 2);
     wait_dfi(10);
-    ports_held = 1'b0;
+    power_up_reset();
   endtask
 
   // Shift mode with scan_clk stopped low. Both switches select scan_clk, so
-  // a pulse on test_trigger must reach no flop, and the outputs hold as in
-  // capture mode without a trigger. Every port holds an offer, and every
-  // lane is offered a descriptor only once the clocks have stopped, so a
-  // clk_noc pulse would take a descriptor that the scoreboard never saw
-  // accepted. scan_en rises and falls with test_mode high, and each step
+  // a pulse on test_trigger must reach no flop. Every port holds an offer
+  // and every lane offers a descriptor into the rise, with egN_ready high
+  // from then on. scan_en rises and falls with test_mode high, and each step
   // waits 20 ns, as the tester does.
   task automatic shift_with_clock_stopped();
-    longint stopped_from;
-    bit     open_lane = 1'b0;
-
-    // An offer on every port, and empty FIFOs
     drain(3000);
     for (int port = 0; port < 8; port++) stall(port, 100000);
     for (int port = 0; port < 8; port++) begin
@@ -1919,31 +2224,14 @@ module normanby_arb_tb;
     end
     while (!lanes_idle()) wait_noc(1);
     wait_for_offers(1'b1, "shift mode");
-    ports_held  = 1'b1;
-    offers_kept = 1'b1;
+    for (int lane = 0; lane < 4; lane++) send(lane, make_request(lane, 0, 0, bank_index(2, 1, 1), 1'b0), 0);
 
     // Into shift mode
     set_test_mode(1'b1);
-    stopped_from = dfi_edges;
+    ready_all(READY_ALWAYS, 1000);
     #20.0;
-    scan_en = 1'b1;
+    scan_en_pin(1'b1);
     #20.0;
-    for (int port = 0; port < 8; port++) begin
-      frozen_valid[port]   = eg_valid[port];
-      frozen_desc[port]    = eg_desc[port];
-      frozen_refresh[port] = eg_refresh[port];
-    end
-    for (int lane = 0; lane < 4; lane++) frozen_ready[lane] = ig_ready[lane];
-    frozen_mode   = "in shift mode with scan_clk stopped";
-    frozen        = 1'b1;
-    ready_in_hold = 1'b1;
-    for (int lane = 0; lane < 4; lane++) send(lane, make_request(lane, 0, 0, bank_index(2, 1, 1), 1'b0), 0);
-    wait_dfi(10);
-    for (int lane = 0; lane < 4; lane++) begin
-      if (ig_valid[lane] === 1'b1 && ig_ready[lane] === 1'b1) open_lane = 1'b1;
-    end
-    if (eg_valid.and() !== 1'b1) fail("not every egress port offered a descriptor when shift mode began");
-    if (!open_lane) fail("no lane offered a descriptor with igL_ready high in shift mode");
 
     // A stray trigger
     test_trigger = 1'b1;
@@ -1952,17 +2240,207 @@ module normanby_arb_tb;
     wait_dfi(40);
 
     // Back to functional mode
-    ready_in_hold = 1'b0;
-    offers_kept   = 1'b0;
-    wait_dfi(3);
-    frozen  = 1'b0;
-    scan_en = 1'b0;
+    scan_en_pin(1'b0);
     #20.0;
     set_test_mode(1'b0);
-    scoreboard.clocks_stopped(int'(dfi_edges - stopped_from) + 2);
     wait_dfi(10);
-    ports_held = 1'b0;
+    power_up_reset();
+  endtask
+
+  // Each lane is left with one free FIFO word, behind a full queue of its
+  // even PC, and every egress port stalls on an offer. Reads of stack ID 0
+  // alone keep the egress spacing at the bus hold, so a port that has just
+  // transferred offers again one clk_dfi cycle later.
+  task automatic fill_to_one_free();
+    int quiet_edges = 0;
+    int waited      = 0;
+    int bound;
+
+    drain(3000);
+    for (int port = 0; port < 8; port++) stall(port, 100000);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int entry = 0; entry < 6; entry++)
+        send(lane, make_request(lane, 1, 0, bank_index(0, entry % 4, entry / 4), 1'b0), 0);
+      for (int entry = 0; entry < 80; entry++)
+        send(lane, make_request(lane, 0, 0, bank_index(0, entry % 4, (entry / 4) % 4), 1'b0), 0);
+    end
+
+    // Full FIFOs
+    while (quiet_edges < 32 && waited < 3000) begin
+      wait_noc(1);
+      waited++;
+      quiet_edges = ig_ready.or() === 1'b0 ? quiet_edges + 1 : 0;
+    end
+    if (quiet_edges < 32) fail("the lane FIFOs did not fill behind the stalled egress ports");
+    for (int lane = 0; lane < 4; lane++) begin
+      directed[lane].delete();
+      directed_after[lane].delete();
+      offer[lane] = null;
+    end
+
+    // One word out of each. A freed egress entry lets at most one
+    // descriptor out of the lane, or none where a refresh takes the credit,
+    // so the first rise of igL_ready marks exactly one free word. A grant
+    // waits for its port's offer, which a refresh may hold back.
+    bound = held_offer_bound();
+    for (int round = 0; round < 8 && ig_ready.and() !== 1'b1; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (ig_ready[lane] !== 1'b1) ready_grants[2 * lane]++;
+      end
+      waited = 0;
+      while (waited < bound && ready_grants.sum() > 0) begin
+        wait_dfi(1);
+        waited++;
+      end
+      wait_dfi(40);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (ig_ready[lane] !== 1'b1) fail($sformatf("ig%0d_ready stayed low after its PC transferred", lane));
+    end
+  endtask
+
+  // test_mode rises with the PLL clocks running and scan_en low, then one
+  // trigger. pclk keeps running, so presetn is held low across both changes
+  // of test_mode, and the power-up reset releases it. Every lane offers and
+  // every egN_ready is high into the rise. The port enables are low by then,
+  // so the capture pulses move nothing at the ports, and the egress
+  // descriptors may change only on the edges that the trigger opens.
+  task automatic capture_with_trigger();
+    traffic(1000, 550, PC_RANDOM);
     ready_all(READY_ALWAYS, 1000);
+    wait_dfi(between(50, 150));
+    hold_for_presetn();
+    set_reset(2, 1'b0);
+    wait_pclk(8);
+    set_test_mode(1'b1);
+    wait_dfi(10);
+    wait_noc(4);
+    wait_dfi(10);
+    capture_trigger();
+    set_test_mode(1'b0);
+    wait_pclk(4);
+    power_up_reset();
+  endtask
+
+  // One handshake across each change of test_mode, in capture mode with no
+  // trigger. Lane 3 has one free FIFO word and offers from the clk_noc
+  // falling edge before the rise, so the first edge takes it. Lane 2 offers
+  // with the clocks stopped and must wait for the power-up reset, after which
+  // its descriptor is a new one. The descriptor taken at the rise is lost in
+  // that reset and must never leave.
+  task automatic handshakes_across_test_mode();
+    arb_request rise_request = make_request(3, 0, 0, bank_index(0, 2, 3), 1'b0);
+    arb_request fall_request = make_request(2, 0, 0, bank_index(0, 3, 3), 1'b0);
+    longint     rise_edge;
+    longint     taken_edge;
+    int         waited;
+
+    fill_to_one_free();
+
+    // Across the rise
+    @(negedge pclk);
+    send(3, rise_request, 0);
+    @(negedge clk_noc);
+    while (edge_distance($realtime, dfi_phase, dfi_period) < EDGE_CLEARANCE
+           || edge_distance($realtime, noc_phase, noc_period) < EDGE_CLEARANCE) #0.07;
+    mode_pin(1'b1);
+    rise_edge = noc_edges_at($realtime);
+    wait_noc(6);
+    if (!rise_request.accepted) begin
+      fail("lane 3 did not take the descriptor offered as test_mode rose");
+    end
+    else begin
+      taken_edge = noc_edges_at(rise_request.accept_time);
+      $display("handshake across the rise of test_mode: taken at clk_noc edge %0d, edge %0d after the rise",
+               taken_edge, taken_edge - rise_edge);
+    end
+    wait_dfi(10);
+
+    // Across the fall
+    send(2, fall_request, 0);
+    wait_noc(10);
+    set_test_mode(1'b0);
+    wait_noc(8);
+    ready_all(READY_ALWAYS, 1000);
+    power_up_reset();
+    waited = 0;
+    while (!fall_request.accepted && waited < REOPEN_BOUND + 8) begin
+      wait_noc(1);
+      waited++;
+    end
+    if (!fall_request.accepted)
+      fail("lane 2 did not take the descriptor offered across the fall of test_mode after the power-up reset");
+  endtask
+
+  // test_mode rises and falls at a chosen phase against one PLL clock, with
+  // every lane offering and every egN_ready high across both changes,
+  // mid-traffic, and pclk low or high at both. scan_en rises no earlier
+  // than 20 ns after test_mode, as the tester must. After the fall, a reset
+  // of one domain alone (lone 1 rst_noc_n, 2 rst_dfi_n, 3 both in turn)
+  // must leave every port low for a long stretch, until the power-up reset.
+  // With early set, the resets of the power-up reset fall before test_mode
+  // does.
+  typedef enum int {
+    STEP_CAPTURE,
+    STEP_SHIFT,
+    STEP_TRIGGER
+  } step_mode_t;
+
+  task automatic test_mode_step(int clock, int offset_ps, step_mode_t mode, int lone, bit early, bit pclk_high);
+    traffic(1000, 550, PC_RANDOM);
+    ready_all(READY_ALWAYS, 1000);
+    wait_dfi(between(40, 160));
+    set_test_mode_at(1'b1, clock, offset_ps, pclk_high);
+    #20.0;
+    case (mode)
+      STEP_SHIFT: begin
+        scan_en_pin(1'b1);
+        #20.0;
+        test_trigger = 1'b1;
+        #30.0;
+        test_trigger = 1'b0;
+        #20.0;
+        scan_en_pin(1'b0);
+        #20.0;
+      end
+      STEP_TRIGGER: begin
+        wait_dfi(10);
+        capture_trigger();
+      end
+      default: wait_dfi(20);
+    endcase
+    if (early) begin
+      set_reset(0, 1'b0);
+      set_reset(1, 1'b0);
+      set_reset(2, 1'b0);
+      wait_dfi(between(4, 20));
+    end
+    set_test_mode_at(1'b0, clock, offset_ps, pclk_high);
+    wait_dfi(10);
+    if (lone == 1 || lone == 3) begin
+      reset_pulse(1, between(4, 20));
+      wait_dfi(between(10, 40));
+    end
+    if (lone == 2 || lone == 3) reset_pulse(0, between(4, 20));
+    if (lone != 0) wait_dfi(LONE_QUIET);
+    power_up_reset();
+  endtask
+
+  // Offsets in 10 ps steps over 150 ps each side of an edge of each clock,
+  // finer than the setup window of a pulse gate's latch
+  task automatic test_mode_steps();
+    int steps = 0;
+    for (int clock = 0; clock < 2; clock++) begin
+      for (int offset_ps = -STEP_SPAN_PS; offset_ps <= STEP_SPAN_PS; offset_ps += STEP_PS) begin
+        test_mode_step(clock, offset_ps, step_mode_t'(steps % 3), steps % 8 == 7 ? (steps / 8) % 3 + 1 : 0,
+                       steps % 8 == 3, steps % 2 == 1);
+        steps++;
+      end
+    end
+    $display("test_mode changed at %0d phases, %0d ps apart over %0d ps each side of a clk_dfi and a clk_noc edge",
+             steps, STEP_PS, STEP_SPAN_PS);
+    $display("handshakes at the first two edges after test_mode rose: %0d ingress (%0d at edge 2), %0d egress (%0d at edge 2), in %0d rises",
+             noc_rise_takes, noc_second_takes, dfi_rise_takes, dfi_second_takes, mode_rises);
   endtask
 
   task automatic test_stalls();
@@ -1990,11 +2468,28 @@ module normanby_arb_tb;
     for (int port = 0; port < 8; port++) stall(port, 250);
     wait_dfi(650);
 
+    // Every request of the functional phases leaves before the first test
+    // mode, whose power-up reset empties the block
+    drain(3000);
+    traffic(1000, 550, PC_RANDOM);
+    wait_dfi(200);
+
     // Both PLL clocks stopped in capture mode
     capture_without_trigger();
 
     // Shift mode with scan_clk stopped and a stray trigger
+    traffic(1000, 550, PC_RANDOM);
     shift_with_clock_stopped();
+
+    // Capture pulses from a trigger, twice
+    capture_with_trigger();
+    capture_with_trigger();
+
+    // One handshake across each change of test_mode
+    handshakes_across_test_mode();
+
+    // Changes of test_mode at phase steps against both clocks
+    test_mode_steps();
     traffic(1000, 550, PC_RANDOM);
 
     // Ready toggling every cycle
@@ -2514,6 +3009,7 @@ module normanby_arb_tb;
 
   task automatic test_full_queue();
     start_up();
+    one_fill_then_write();
 
     // Each lane feeds one PC, stalled until the queue and FIFO are full,
     // then drained at full rate
@@ -2539,6 +3035,69 @@ module normanby_arb_tb;
     drain(3000);
     lone_after_full();
     finish_run();
+  endtask
+
+  // Review row SG-5: bit 4 of a count of reads waiting stuck at 0 leaves the
+  // count 32 high after an odd number of fills of the queue with 16 reads.
+  // A clk_dfi reset clears PC 7's count, then its queue fills with reads
+  // exactly once: four reads fill its egress behind a stalled eg7_ready and
+  // sixteen more its queue, which a write to PC 6 behind them on lane 3
+  // proves by leaving. The reads drain, and a lone write to PC 7 must leave
+  // within the bound of lone_after_full.
+  task automatic one_fill_then_write();
+    arb_settings s = base_settings();
+    arb_request  reads [$];
+    arb_request  marker [$];
+    arb_request  lone;
+    int          bound;
+    int          waited;
+
+    // The largest refresh interval, so that after the first refreshes that
+    // follow the reset no refresh takes an egress credit for about 1,000
+    // cycles, and starvation far beyond the bound
+    s.ref_interval = 1023;
+    s.starve_limit = 1023;
+    write_settings(s);
+    settle();
+    reset_pulse(0, between(4, 12));
+    ready_all(READY_ALWAYS, 1000);
+    wait_dfi(400);
+
+    // Four reads in PC 7's egress, sixteen in its queue
+    stall(7, 100000);
+    for (int entry = 0; entry < 20; entry++) begin
+      reads.push_back(make_request(3, 1, 0, bank_index(1, 2 + entry % 2, 3), 1'b0));
+      send(3, reads[entry], 0);
+      if (entry == 3) begin
+        while (!lanes_idle() || eg_valid[7] !== 1'b1) wait_noc(1);
+        wait_dfi(20);
+      end
+    end
+    marker.push_back(make_request(3, 0, 1, bank_index(1, 3, 3), 1'b0));
+    send(3, marker[0], 0);
+    wait_departed(marker, SG5_MARKER_BOUND);
+    if (!marker[0].departed) fail("PC 7 did not take 16 reads into its queue and four into its egress behind a stalled eg7_ready");
+    wait_dfi(20);
+
+    // Drain, then the lone write
+    ready_all(READY_ALWAYS, 1000);
+    wait_departed(reads, SG5_MARKER_BOUND);
+    wait_dfi(20);
+    bound = s.t_rfcpb + RELEASE_SLACK + LATENCY_MAX;
+    lone  = make_request(3, 1, 1, bank_index(2, 1, 2), 1'b0);
+    send(3, lone, 0);
+    waited = 0;
+    while (!lone.departed && waited < bound) begin
+      wait_dfi(1);
+      waited++;
+    end
+    if (!lone.departed)
+      fail($sformatf("PC 7's lone write after one fill of its queue with 16 reads did not leave within %0d cycles: %s",
+                     bound, lone.text()));
+    wait_departed('{lone}, 2000);
+    s = base_settings();
+    write_settings(s);
+    settle();
   endtask
 
   // After the queues have been full, a lone write and then a lone read go
@@ -2742,7 +3301,7 @@ module normanby_arb_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", dfi_period)) dfi_period = 1.111;
     if (!$value$plusargs("window=%d", window)) window = 2000;
-    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 40000;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = test_name == "stalls" ? 150000 : 40000;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 5;
     if (!$value$plusargs("noc_period_ns=%f", noc_period)) noc_period = 1.0;
     at_grade             = dfi_period < GRADE_PERIOD_MAX;
@@ -2819,11 +3378,35 @@ module normanby_arb_tb;
     noc_high_edges      = 0;
     apb_low_edges       = 0;
     apb_high_edges      = 0;
+    dfi_released        = 1'b0;
+    noc_released        = 1'b0;
     dfi_reset_acted     = 1'b0;
+    noc_reset_acted     = 1'b0;
     ports_held          = 1'b0;
-    offers_kept         = 1'b0;
     ready_in_hold       = 1'b0;
-    frozen              = 1'b0;
+    test_seen           = 1'b0;
+    dfi_quiet           = 1'b0;
+    noc_quiet           = 1'b0;
+    dfi_quiet_from      = NOT_REOPENED;
+    noc_quiet_from      = NOT_REOPENED;
+    dfi_window_first    = 1;
+    dfi_window_last     = 0;
+    noc_window_first    = 1;
+    noc_window_last     = 0;
+    dfi_reopen_edge     = NOT_REOPENED;
+    noc_reopen_edge     = NOT_REOPENED;
+    mode_rise_time      = 0.0;
+    mode_rises          = 0;
+    dfi_shift_window    = -NOT_REOPENED;
+    dfi_rise_takes      = 0;
+    noc_rise_takes      = 0;
+    dfi_second_takes    = 0;
+    noc_second_takes    = 0;
+    for (int port = 0; port < 8; port++) begin
+      still_desc[port]    = '0;
+      still_refresh[port] = 1'b0;
+      ready_grants[port]  = 0;
+    end
     episode_open        = 1'b0;
     episode_overlap     = 1'b0;
     in_overlap          = 1'b0;

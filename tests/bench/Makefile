@@ -45,15 +45,15 @@ EXPECT_starved_batch_dropped      := after a long stall, below
 RUN_read_starved_early            := +test=starvation
 EXPECT_read_starved_early         := before starvation at
 RUN_waiting_count_bit             := +test=fullqueue
-EXPECT_waiting_count_bit          := no transfer within
+EXPECT_waiting_count_bit          := lone write after one fill of its queue with 16 reads|no transfer within
 RUN_sid_timer_wraps               := +test=latency
 EXPECT_sid_timer_wraps            := every spacing timer saturated|no transfer within
 RUN_capture_gate_open             := +test=stalls
-EXPECT_capture_gate_open          := changed in capture mode
+EXPECT_capture_gate_open          := desc moved at clk_dfi edge .* with the pulse gate shut
 RUN_sid_count_new_read            := +test=starvation
 EXPECT_sid_count_new_read         := read of stack ID 1 left in place
 RUN_noc_switch_never_scan         := +test=stalls
-EXPECT_noc_switch_never_scan      := changed in shift mode|never accepted|already left
+EXPECT_noc_switch_never_scan      := the clk_noc tree clock|pulse gate passed edge
 RUN_due_count_cleared             := +test=refresh
 EXPECT_due_count_cleared          := but it had been due
 RUN_flush_one_cycle               := +test=resets +seed=1
@@ -72,6 +72,16 @@ RUN_queue_pick_faults             := +test=resets +seed=1 +max_errors=100000
 EXPECT_queue_pick_faults          := u_queue\.one_pick
 RUN_refresh_issue_faults          := +test=refresh +max_errors=100000
 EXPECT_refresh_issue_faults       := u_refresh\.transfer_after_issue
+
+# Listed misses: cases that the bench is known not to catch, run and
+# reported all the same. noc_switch_never_scan keeps the clk_noc switch on
+# the PLL clock in shift mode. From release 1.4 the port enables are low in
+# every test mode and the power-up reset that must follow clears all that a
+# shift leaves, and scan_clk stays stopped in the bench, so the switch shows
+# neither at the ports nor as a tree clock edge. The scan shift check on
+# the netlist exercises the switch. A listed case that is caught fails, so
+# that its row goes.
+MISSES := noc_switch_never_scan
 
 # No case holds long_reset of the FIFO read side high. That lets a flush
 # start while the acknowledgement of the previous flush is still seen, in
@@ -110,6 +120,9 @@ $(CASES): %:
 	cd $(ROOT) && timeout 300 $(BUILD)/$@/obj/bench +verilator+error+limit+100000 $(RUN_$@) +period_ns=1.111 > $(BUILD)/$@/run.log 2>&1; \
 	  status=$$?; [ $$status -le 1 ] || { echo "$@: run ended with status $$status"; exit 1; }
 	@last=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/$@/run.log | tail -n 1); \
+	  listed=$(if $(filter $@,$(MISSES)),yes,no); \
+	  if [[ "$$last" != "BENCH FAIL"* && $$listed == yes ]]; then echo "$@: listed miss, not caught ($${last:-no verdict})"; exit 0; fi; \
+	  if [[ $$listed == yes ]]; then echo "$@: listed miss caught, remove it from MISSES"; exit 1; fi; \
 	  if [[ "$$last" != "BENCH FAIL"* ]]; then echo "$@: not caught ($${last:-no verdict})"; exit 1; fi; \
 	  if ! grep -Eq '$(EXPECT_$@)' $(BUILD)/$@/run.log; then echo "$@: failed without naming '$(EXPECT_$@)'"; exit 1; fi; \
 	  echo "$@: caught, $$(grep -Em1 '$(EXPECT_$@)' $(BUILD)/$@/run.log | cut -c1-160)"
