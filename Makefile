@@ -17,8 +17,6 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include tools/views.mk
-include eco/eco.mk
-include tools/eco.mk
 include grade/grade.mk
 include grade/checks.mk
 include grade/views.mk
@@ -72,21 +70,17 @@ final-checks: final
 REBUILT_VIEWS = $(BUILD)/views/rebuilt
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 first, then release 1.2, the metal-only change on it, then
-# the 8000 grade of the release 1.2 layout
-ECO_SIGNOFF_CFG = signoff/$(DESIGN)_eco.toml
-
-signoff: final-checks eco-final-checks grade-checks bench-checks
+# One layout, signed off at the 7200 grade and then at the 8000 grade
+signoff: final-checks grade-checks bench-checks
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
-	signoff run $(ECO_SIGNOFF_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco
 	signoff run $(GRADE_CFG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/grade
 
-# The testbench's own checks, after both layouts: the seed sweep on the
-# RTL and the final netlists, the sweep's bad inputs, and the planted
+# The testbench's own checks, after the layout: the seed sweep on the
+# RTL and the final netlist, the sweep's bad inputs, and the planted
 # faults and skipped grade registers that the testbench must catch
 .PHONY: bench-checks
 
-bench-checks: $(FINAL_DEF) $(ECO_FINAL_DEF)
+bench-checks: $(FINAL_DEF)
 	$(MAKE) seed-sweep seed-sweep-bad
 	$(MAKE) bad-designs grade-writes-bad
 

@@ -36,7 +36,11 @@ export GDS_ALLOW_EMPTY = fake.*
 # Netlist and constraints
 # ----------------------------------------------------------------------
 
-export SDC_FILE = $(ROOT_DIR)/constraints/func.sdc
+# One layout serves both grades. The 8000 grade's constraints are the 7200
+# ones with shorter periods and crossing bounds, so the layout is placed,
+# repaired and gated on them, and meets the 7200 grade with room to spare.
+export REPAIR_SDC_DIR = constraints/8000
+export SDC_FILE       = $(ROOT_DIR)/$(REPAIR_SDC_DIR)/func.sdc
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -45,6 +49,8 @@ export SDC_FILE = $(ROOT_DIR)/constraints/func.sdc
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/scripts/floorplan.tcl
 export FLOORPLAN_UTILIZATION = 52
 export FLOORPLAN_ASPECT      = 1.4
+# Core of the release 1.1 outline, 166.428 x 118.800 um, in sites and rows
+export FLOORPLAN_CORE_SITES  = 2962 416
 
 # Signals stay on M2 to M7. M1 holds the cells' pins and rails only, and
 # M8 and M9 are left to the supply mesh.
@@ -55,8 +61,9 @@ export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/scan_swap.tcl
 export SCAN_FLOP_CELL        = SDFHx1_ASAP7_75t_R
 
 # The clock switches' select flops stay off the chains, because shifting
-# them would stop the shift clock.
-export SCAN_EXCLUDE          = u_clock_controller_*.u_switch.*
+# them would stop the shift clock. The port enables stay off too, because
+# an unload could leave one set while its logic holds scan data.
+export SCAN_EXCLUDE          = u_clock_controller_*.u_switch.* u_port_enable_*
 
 export IO_CONSTRAINTS        = $(FLOW_DIR)/scripts/pins.tcl
 
@@ -121,8 +128,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Timing is repaired in POST_CTS_TCL, once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_finish.tcl
-export CTS_REPAIR_SDC         = $(ROOT_DIR)/constraints/func.sdc
-export CTS_SHIFT_SDC          = $(ROOT_DIR)/constraints/shift.sdc
+export CTS_REPAIR_SDC         = $(ROOT_DIR)/$(REPAIR_SDC_DIR)/func.sdc
+export CTS_SHIFT_SDC          = $(ROOT_DIR)/$(REPAIR_SDC_DIR)/shift.sdc
 export CTS_REPAIR_ROOT        = $(ROOT_DIR)
 
 # Clock trunks: double width and spacing on M5 to M7

@@ -6,7 +6,7 @@ FLOW_CONFIG  := $(abspath flow/config.mk)
 FLOW_WORK    ?= $(abspath build/flow)
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/normanby_arb/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/normanby_arb/base
-FLOW_SDC     ?= constraints/func.sdc
+FLOW_SDC     ?= constraints/8000/func.sdc
 FLOW_THREADS ?= 8
 
 # The flow's own synthesis is skipped. Its netlist and constraints are
@@ -34,22 +34,22 @@ LAYOUT_MAKE = $(FLOW_MAKE) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 # holds the hashes of a group of inputs and is rewritten only when one of
 # them changes. The results of the stages that the group feeds are then
 # removed, so that those stages run again and no others do.
-EARLY_INPUTS = $(SYNTH_NETLIST) $(wildcard constraints/*.sdc) flow/config.mk \
+EARLY_INPUTS = $(SYNTH_NETLIST) $(wildcard constraints/*.sdc constraints/8000/*.sdc) flow/config.mk \
                $(addprefix flow/scripts/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
                  scan_swap.tcl scan_stitch.tcl controller_place.tcl spare_cells.tcl \
                  global_place_post.tcl place_views.tcl)
 ROUTE_INPUTS = $(addprefix flow/scripts/,route_prepare.tcl route_gate.tcl decap.tcl) \
                flow/decap_cells.tsv
-ECO_INPUTS   = $(addprefix flow/scripts/,mode_sdc.tcl eco_route.tcl)
+REPAIR_INPUTS = $(addprefix flow/scripts/,mode_sdc.tcl eco_route.tcl)
 
 # Scripts that only read the finished layout feed no stage
 READ_ONLY    = $(addprefix flow/scripts/,views_lef.tcl views_model.tcl views_sdc.tcl image.tcl write_sdf.tcl)
-LATE_INPUTS  = $(filter-out $(EARLY_INPUTS) $(ROUTE_INPUTS) $(ECO_INPUTS) $(READ_ONLY),$(wildcard flow/scripts/*.tcl))
+LATE_INPUTS  = $(filter-out $(EARLY_INPUTS) $(ROUTE_INPUTS) $(REPAIR_INPUTS) $(READ_ONLY),$(wildcard flow/scripts/*.tcl))
 
 EARLY_STAMP = $(FLOW_WORK)/early_inputs.sha256
 LATE_STAMP  = $(FLOW_WORK)/late_inputs.sha256
 ROUTE_STAMP = $(FLOW_WORK)/route_inputs.sha256
-ECO_STAMP   = $(FLOW_WORK)/eco_inputs.sha256
+REPAIR_STAMP = $(FLOW_WORK)/eco_inputs.sha256
 
 # $(call content_stamp,INPUTS,RESULT PATTERNS)
 define content_stamp
@@ -72,8 +72,8 @@ $(ROUTE_STAMP): $(LATE_STAMP) FORCE
 	$(call content_stamp,$(ROUTE_INPUTS) $(LATE_STAMP),5_2_* 5_3_* 5_route* 6_*)
 
 # The repair after routing and what follows it
-$(ECO_STAMP): $(ROUTE_STAMP) FORCE
-	$(call content_stamp,$(ECO_INPUTS) $(ROUTE_STAMP),5_2_*.sdc 5_3_* 5_route* 6_*)
+$(REPAIR_STAMP): $(ROUTE_STAMP) FORCE
+	$(call content_stamp,$(REPAIR_INPUTS) $(ROUTE_STAMP),5_2_*.sdc 5_3_* 5_route* 6_*)
 
 .PHONY: FORCE
 FORCE:
@@ -104,12 +104,12 @@ cts: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(LATE_STAMP)
 ROUTED_ODB = $(FLOW_RESULTS)/5_2_route.odb
 MODE_SDCS  = $(foreach mode,func shift capture,$(FLOW_RESULTS)/5_2_$(mode).sdc)
 
-route: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(ECO_STAMP)
+route: $(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(REPAIR_STAMP)
 	$(LAYOUT_MAKE) $(ROUTED_ODB)
 	$(MAKE) -j3 $(MODE_SDCS)
 	$(LAYOUT_MAKE) route
 
-$(FLOW_RESULTS)/5_2_%.sdc: $(ROUTED_ODB) $(ECO_STAMP)
+$(FLOW_RESULTS)/5_2_%.sdc: $(ROUTED_ODB) $(REPAIR_STAMP)
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/scripts/mode_sdc.tcl) \
 	  RUN_LOG_NAME_STEM=5_2_$*_sdc SDC_MODE=$* NUM_CORES=2
 	test -s $@

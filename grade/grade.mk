@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# grade.mk: the 8000 grade of the release 1.2 layout
+# grade.mk: the 8000 grade of the release 1.4 layout
 # ----------------------------------------------------------------------
 
 GRADE         := 8000
@@ -7,7 +7,7 @@ GRADE_WORK    := build/grade
 GRADE_SDC_DIR := constraints/$(GRADE)
 GRADE_CFG     := signoff/$(DESIGN)_$(GRADE).toml
 
-.PHONY: grade-sdc grade-sdc-check grade-sdc-bad grade-timing grade-timing-bad grade-identity-bad grade-function \
+.PHONY: grade-sdc grade-sdc-check grade-sdc-bad grade-timing grade-timing-bad grade-function \
         grade-checks
 
 # ----------------------------------------------------------------------
@@ -48,7 +48,7 @@ grade-sdc-bad:
 # Timing of the released layout at both grades
 # ----------------------------------------------------------------------
 
-# The release 1.2 final layout, timed with the 7200 and the grade's
+# The final layout, timed with the 7200 and the grade's
 # constraints in func, shift and capture at SS, TT and FF, one session a
 # mode, corner and grade. The clock gate copies of the clock report keep
 # the gated trees clocked.
@@ -58,18 +58,18 @@ GRADE_CORNERS      = SS TT FF
 GRADE_TIMING_RUNS  = $(foreach grade,7200 $(GRADE),$(foreach mode,$(GRADE_TIMING_MODES), \
                        $(foreach corner,$(GRADE_CORNERS),$(GRADE_TIMING)/$(grade)/$(mode)_$(corner).tsv)))
 
-GRADE_TIMING_INPUTS = $(ECO_RESULTS)/6_final.spef scripts/grade_timing.tcl $(wildcard constraints/*.sdc) \
+GRADE_TIMING_INPUTS = $(FLOW_RESULTS)/6_final.spef scripts/grade_timing.tcl $(wildcard constraints/*.sdc) \
                       $(foreach vt,RVT LVT SLVT,$(CLOCK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
                       $(filter %.lib,$(CLOCK_SLOW_LIBS) $(CLOCK_FAST_LIBS))
 
 # $(call grade_timing_run,CONSTRAINTS FOLDER), for the target MODE_CORNER.tsv
 define grade_timing_run
 	@mkdir -p $(@D)
-	@test -s $(ECO_RESULTS)/6_final.def
+	@test -s $(FLOW_RESULTS)/6_final.def
 	@set -- $(subst _, ,$(basename $(notdir $@))); \
 	  GT_MODE=$$1 GT_CORNER=$$2 GT_SDC=$(1)/$$1.sdc GT_ROOT=$(CURDIR) \
-	  GT_DEF=$(ECO_RESULTS)/6_final.def GT_LEFS="$(CLOCK_LEFS)" GT_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  GT_SPARES=eco/spares_used.tsv GT_TABLE=$@ GT_LIBS="$(call clock_libs,$$2)" \
+	  GT_DEF=$(FLOW_RESULTS)/6_final.def GT_LEFS="$(CLOCK_LEFS)" GT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  GT_TABLE=$@ GT_LIBS="$(call clock_libs,$$2)" \
 	  openroad -no_splash -threads 1 -exit scripts/grade_timing.tcl > $(@:.tsv=.log) 2>&1 \
 	  || { tail -n 20 $(@:.tsv=.log); exit 1; }
 endef
@@ -97,58 +97,25 @@ grade-timing-bad: $(GRADE_TIMING_RUNS)
 	  $(PYTHON) scripts/grade_timing.py --runs $(GRADE_TIMING_BAD) --grade $(GRADE)
 
 # ----------------------------------------------------------------------
-# Same layout as release 1.2
-# ----------------------------------------------------------------------
-
-# The grade's DEF, netlist, parasitics and GDS (its dates cleared) must be
-# those of release 1.2 as signed off in run R20, whose checksums
-# grade/release_1.2.sha256 holds. The sign-off refuses a frozen table
-# whose start is the judged layout itself, so this check shows it.
-GRADE_IDENTITY = $(GRADE_WORK)/identity
-GRADE_RELEASE  = grade/release_1.2.sha256
-
-.PHONY: grade-identity
-
-grade-identity: $(ECO_FINAL_DEF) $(GRADE_RELEASE)
-	rm -rf $(GRADE_IDENTITY) && mkdir -p $(GRADE_IDENTITY)
-	ln -s $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(GRADE_IDENTITY)/
-	$(PYTHON) scripts/views_files.py gds $(ECO_RESULTS)/6_final.gds $(GRADE_IDENTITY)/6_final.gds
-	cd $(GRADE_IDENTITY) && sha256sum --check --strict $(CURDIR)/$(GRADE_RELEASE)
-
-# A copy of the DEF with one net renamed must fail
-GRADE_IDENTITY_BAD = $(GRADE_WORK)/identity_bad
-
-grade-identity-bad: grade-identity
-	rm -rf $(GRADE_IDENTITY_BAD) && mkdir -p $(GRADE_IDENTITY_BAD)
-	cp -P $(GRADE_IDENTITY)/6_final.v $(GRADE_IDENTITY)/6_final.spef $(GRADE_IDENTITY)/6_final.gds \
-	  $(GRADE_IDENTITY_BAD)/
-	sed '0,/^    - test_mode /s//    - test_mode_x /' $(ECO_RESULTS)/6_final.def > $(GRADE_IDENTITY_BAD)/6_final.def
-	! cmp -s $(ECO_RESULTS)/6_final.def $(GRADE_IDENTITY_BAD)/6_final.def
-	cd $(GRADE_IDENTITY_BAD) && { sha256sum --check --strict $(CURDIR)/$(GRADE_RELEASE) > check.txt 2>&1; \
-	  test $$? -eq 1; } && cat check.txt && grep -q '^6_final.def: FAILED' check.txt \
-	  && test $$(grep -c ': OK$$' check.txt) -eq 3
-
-# ----------------------------------------------------------------------
 # Function at the grade
 # ----------------------------------------------------------------------
 
-grade-function: $(ECO_STAMP)
+grade-function:
 	signoff run $(GRADE_CFG) --only lock,design,bench --out $(BUILD)/signoff/grade_function
 
 # ----------------------------------------------------------------------
 # Own checks of the grade
 # ----------------------------------------------------------------------
 
-# After the release 1.2 layout and its checks: the constraints, the
-# timing by class at both grades, the pulse tests and scan capture at
-# 1.000 ns, and the grade's views written again beside the committed ones
+# After the layout and its checks: the constraints, the timing by class
+# at both grades, the pulse tests and scan capture at 1.000 ns, and the
+# grade's views written again beside the committed ones
 GRADE_REBUILT_VIEWS = $(GRADE_WORK)/views/rebuilt
 
-grade-checks: $(ECO_FINAL_DEF)
-	$(ECO_SUBMAKE) grade-identity grade-identity-bad
-	$(ECO_SUBMAKE) grade-sdc-check grade-sdc-bad
-	$(ECO_SUBMAKE) -j3 grade-timing
-	$(ECO_SUBMAKE) grade-timing-bad
-	$(ECO_SUBMAKE) grade-final-checks
-	$(ECO_SUBMAKE) -j4 grade-views GRADE_VIEWS_DIR=$(GRADE_REBUILT_VIEWS)
-	$(ECO_SUBMAKE) grade-views-check GRADE_VIEWS_DIR=$(GRADE_REBUILT_VIEWS)
+grade-checks: $(FINAL_DEF)
+	$(MAKE) grade-sdc-check grade-sdc-bad
+	$(MAKE) -j3 grade-timing
+	$(MAKE) grade-timing-bad
+	$(MAKE) grade-final-checks
+	$(MAKE) -j4 grade-views GRADE_VIEWS_DIR=$(GRADE_REBUILT_VIEWS)
+	$(MAKE) grade-views-check GRADE_VIEWS_DIR=$(GRADE_REBUILT_VIEWS)

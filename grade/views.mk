@@ -2,23 +2,23 @@
 # views.mk: hand-off views of the 8000 speed grade, and their checks
 # ----------------------------------------------------------------------
 
-# The 8000 grade signs off the release 1.2 layout at its own periods. The
+# The 8000 grade signs off the release 1.4 layout at its own periods. The
 # timing models hold no period, so the grade shares the layout's views in
 # GRADE_VIEWS_SHARED, and its own views are the constraints of each mode
 # and corner with a manifest. GRADE_VIEWS_DIR moves them elsewhere, which
 # the sign-off's comparison with a rebuilt set needs.
 GRADE_VIEWS_GRADE         := $(GRADE)
-GRADE_VIEWS_RELEASE       := 1.2
+GRADE_VIEWS_RELEASE       := 1.4
 GRADE_VIEWS_CONSTRAINTS   := $(GRADE_SDC_DIR)
-GRADE_VIEWS_INPUT         ?= $(ECO_RESULTS)
-GRADE_VIEWS_CLOCK_REPORTS ?= $(ECO_REPORTS)
-GRADE_VIEWS_SHARED        ?= views/eco
+GRADE_VIEWS_INPUT         ?= $(FLOW_RESULTS)
+GRADE_VIEWS_CLOCK_REPORTS ?= $(FLOW_REPORTS)
+GRADE_VIEWS_SHARED        ?= views
 GRADE_VIEWS_WORK          ?= build/grade/views
 GRADE_VIEWS_DIR           ?= views/$(GRADE_VIEWS_GRADE)
 
-# The DEF is read but is no prerequisite, because its rule in eco.mk
-# would first bring the release 1.2 layout up to date. The database and
-# the parasitics, written by the same final step, stand for it.
+# The DEF is read but is no prerequisite, because its rule would first
+# bring the layout up to date. The database and the parasitics, written by
+# the same final step, stand for it.
 GRADE_VIEWS_DB      = $(GRADE_VIEWS_INPUT)/6_final.odb
 GRADE_VIEWS_DEF     = $(GRADE_VIEWS_INPUT)/6_final.def
 GRADE_VIEWS_SPEF    = $(GRADE_VIEWS_INPUT)/6_final.spef

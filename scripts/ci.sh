@@ -31,9 +31,6 @@ step() {
 # Function: lock, design, bench, coverage and mutants
 step function make function
 
-# The same for release 1.2, on the patched copy
-step eco-function make eco-function
-
 # The 8000 grade: its constraints from the 7200 source with their bad
 # cases, then its lock, design and bench at clk_dfi 1.000 ns
 step grade-sdc make grade-sdc-check grade-sdc-bad

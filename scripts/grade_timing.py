@@ -85,8 +85,8 @@ CLASS_CLOCKS = [
     (r"^port:ingress_(in|out)$", "clk_noc"),
     (r"^port:egress_(in|out)$", "clk_dfi"),
     (r"^port:(apb_in|apb_out|scan_out)$", "pclk"),
-    (r"^(pulse_gate|test_mode_sync_stage[12]):noc", "clk_noc"),
-    (r"^(pulse_gate|test_mode_sync_stage[12]):dfi", "clk_dfi"),
+    (r"^(pulse_gate|test_mode_sync_stage[12]|port_enable):noc", "clk_noc"),
+    (r"^(pulse_gate|test_mode_sync_stage[12]|port_enable):dfi", "clk_dfi"),
     (r"^clock:(clk_noc>clk_dfi|clk_dfi>clk_noc|scan_clk>clk_noc|scan_clk>clk_dfi|clk_noc>scan_clk)$", "clk_noc"),
     (r"^clock:(pclk>clk_dfi|clk_dfi>pclk|clk_dfi>scan_clk)$", "clk_dfi"),
 ]

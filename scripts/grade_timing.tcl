@@ -139,25 +139,27 @@ foreach check {setup hold} {
   worst "clock_gates:others" $check -to $other_pins
 }
 
-# Test enable synchronizers of release 1.2: the spare flops of the list
-if {[info exists ::env(GT_SPARES)] && $::env(GT_SPARES) ne ""} {
-  set handle [open $::env(GT_SPARES)]
-  set synchronizers 0
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {^(\S+)\t(dfi|noc)\t(test_mode_sync_stage[12])\t} $line -> instance tree role]} {
-      set cell [get_cells -quiet $instance]
-      if {[llength $cell] != 1} {
-        fail "spare $instance not found"
-      }
-      foreach check {setup hold} {
-        worst "$role:$tree" $check -to [get_pins -of_objects $cell -filter "direction == input"]
-      }
-      incr synchronizers
+# Test enable synchronizers of the pulse gates, by their data pins
+foreach tree {dfi noc} {
+  foreach stage {sync_stage1 sync_stage2} {
+    set cells [get_cells -quiet u_clock_controller_$tree.u_test_mode_sync.$stage*]
+    if {[llength $cells] != 1} {
+      fail "[llength $cells] cells for u_clock_controller_$tree.u_test_mode_sync.$stage, 1 expected"
+    }
+    foreach check {setup hold} {
+      worst "test_mode_$stage:$tree" $check -to [get_pins -of_objects $cells -filter "direction == input"]
     }
   }
-  close $handle
-  if {$synchronizers != 4} {
-    fail "$synchronizers synchronizer flops in $::env(GT_SPARES), 4 expected"
+}
+
+# Port enables to the ports that they gate
+foreach {tree names} {noc {ig*_ready} dfi {eg*_valid}} {
+  set cells [get_cells -quiet u_port_enable_$tree.enable*]
+  if {[llength $cells] != 1} {
+    fail "[llength $cells] cells for the port enable u_port_enable_$tree.enable, 1 expected"
+  }
+  foreach check {setup hold} {
+    worst "port_enable:$tree" $check -from $cells -to [get_ports $names]
   }
 }
 

@@ -37,9 +37,13 @@ CONDITIONS = (
     ("8000_values_7200", "1.000", "0.995", "7200", "first"),
 )
 
-COLUMNS = ("condition", "clk_dfi", "clk_noc", "values", "seed", "fault_free", "fills", "stuck", "clocks")
+COLUMNS = ("condition", "clk_dfi", "clk_noc", "values", "seed", "fault_free", "fills", "stuck", "clocks", "directed")
 FILLS_LINE = re.compile(r"^PROBE fills \S*g_pc\[7\]\S* (\d+) highest (\d+)$", re.M)
 CLOCK_LINE = re.compile(r"^SWEEP clocks clk_dfi (\d+) ps, clk_noc (\d+) ps$", re.M)
+
+# The first failure of the directed case of review row SG-5, which opens the
+# full-queue run
+DIRECTED_LINE = re.compile(r"^ERROR .*PC 7's lone write after one fill of its queue with 16 reads", re.M)
 LIMIT_S = 120
 
 
@@ -104,10 +108,12 @@ def one(row, binaries, work):
     verdict, lines = run(binaries["fault_free"], stem + ".fault_free.log", seed, plusargs)
     fills = FILLS_LINE.search(lines)
     clocks = CLOCK_LINE.search(lines)
-    stuck, _ = run(binaries["stuck"], stem + ".stuck.log", seed, plusargs)
+    stuck, stuck_lines = run(binaries["stuck"], stem + ".stuck.log", seed, plusargs)
+    first = re.search(r"^ERROR .*$", stuck_lines, re.M)
+    directed = "yes" if first and DIRECTED_LINE.match(first.group(0)) else "no"
     return dict(condition=name, clk_dfi=dfi, clk_noc=noc, values=values, seed=str(seed), fault_free=verdict,
                 fills=fills.group(1) if fills else "-", stuck=stuck,
-                clocks=f"{clocks.group(1)}/{clocks.group(2)}" if clocks else "-")
+                clocks=f"{clocks.group(1)}/{clocks.group(2)}" if clocks else "-", directed=directed)
 
 
 def probe(args):
@@ -156,9 +162,11 @@ def summarize(args):
         if row["clocks"] != expected_clocks(row):
             problems.append(f"{where}: clocks {row['clocks']} ps, asked {expected_clocks(row)}")
 
-    # The stuck bit drops 16 at each fill and leaves the count 32 high
-    # after an odd number of them, which the lone write after the drain sees
-    print("condition          clk_dfi  clk_noc  values  runs  caught  odd fills  rule holds")
+    # The stuck bit drops 16 at each fill and leaves the count 32 high after
+    # an odd number of them. The directed case of SG-5 fills PC 7's queue
+    # once after a clk_dfi reset, so it must catch the bit in every run,
+    # whatever the parity of the fills in the rest of the run.
+    print("condition          clk_dfi  clk_noc  values  runs  caught  by SG-5  odd fills")
     broken = 0
     for name, dfi, noc, values, _ in CONDITIONS:
         own = [row for row in rows if row["condition"] == name]
@@ -167,22 +175,23 @@ def summarize(args):
             continue
         readable = [row for row in own if row["fills"].isdigit() and row["stuck"] in ("PASS", "FAIL")]
         caught = sum(row["stuck"] == "FAIL" for row in readable)
+        directed = sum(row["stuck"] == "FAIL" and row["directed"] == "yes" for row in readable)
         odd = sum(int(row["fills"]) % 2 == 1 for row in readable)
-        holds = sum((row["stuck"] == "FAIL") == (int(row["fills"]) % 2 == 1) for row in readable)
-        broken += len(readable) - holds
-        print(f"{name:<18} {dfi:<8} {noc:<8} {values:<7} {len(own):>4}  {caught:>6}  {odd:>9}  "
-              f"{holds} of {len(readable)}")
+        broken += len(readable) - directed
+        print(f"{name:<18} {dfi:<8} {noc:<8} {values:<7} {len(own):>4}  {caught:>6}  {directed:>7}  {odd:>9}")
     for row in rows:
-        if row["fills"].isdigit() and row["stuck"] in ("PASS", "FAIL") and \
-                (row["stuck"] == "FAIL") != (int(row["fills"]) % 2 == 1):
-            problems.append(f"{row['condition']} seed {row['seed']}: {row['fills']} fills, "
-                            f"stuck bit {'caught' if row['stuck'] == 'FAIL' else 'not caught'}")
+        if row["fills"].isdigit() and row["stuck"] in ("PASS", "FAIL"):
+            if row["stuck"] != "FAIL":
+                problems.append(f"{row['condition']} seed {row['seed']}: {row['fills']} fills, stuck bit not caught")
+            elif row["directed"] != "yes":
+                problems.append(f"{row['condition']} seed {row['seed']}: {row['fills']} fills, "
+                                "stuck bit caught, but not first by the directed case of SG-5")
     for problem in problems:
         print(f"mutant probe: {problem}")
     if problems or broken:
         print("mutant probe: FAIL")
         return 1
-    print("mutant probe: PASS, caught exactly where PC 7's queue filled with reads an odd number of times")
+    print("mutant probe: PASS, the directed case of SG-5 caught the stuck bit in every run")
     return 0
 
 

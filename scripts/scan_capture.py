@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
-# scan_capture.py: capture and unload of the test_mode synchronizers
+# scan_capture.py: capture of the synchronizers, and off-chain flops
 # ----------------------------------------------------------------------
 
 import argparse
@@ -23,17 +23,33 @@ CAPTURED = {STAGE_1: 1, STAGE_2: 0}
 SWITCHED_ROOT = ".u_switch.u_clock_or"
 SEED = 12
 
+STAGE_NAME = re.compile(r"^u_clock_controller_(dfi|noc)\.u_test_mode_sync\.sync_stage([12])\$")
 SAMPLE_LINE = re.compile(r"^(STATE|EDGES|UNLOAD) (\d+) (\S+)(?: (\S+))?$")
+
+# Flops kept off the scan chains on purpose. The switches' select flops are
+# set and cleared by test_mode, and the port enables must never be loaded.
+# Unused spare cells stay tied off, which the floorplan check covers.
+CONTROLLERS = ("dfi", "noc")
+OFF_CHAIN = {
+    "clock switch select flops": [f"u_clock_controller_{domain}.u_switch.{flop}" for domain in CONTROLLERS
+                                  for flop in ("u_pll_sync", "u_pll_select", "u_scan_sync", "u_scan_select")],
+    "port enable flops": [f"u_port_enable_{domain}.{flop}" for domain in CONTROLLERS
+                          for flop in ("enable", "overlap_seen", "test_history[0]", "test_history[1]")],
+}
+SPARE_PREFIX = "spare_"
+SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
+CELL_LINE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9]*)_ASAP7_75t_(?:R|L|SL)\s+(\S+)\s*\(", re.M)
 
 
 # ----------------------------------------------------------------------
-# Chains and spares
+# Chains and flops
 # ----------------------------------------------------------------------
 
 class Chain:
     """Flops of one chain in shift order, with the inversions around them."""
 
     def __init__(self, entries):
+        self.members = [entry[0] for entry in entries]
         self.flops = []
         total = sum(entry[3] for entry in entries)
         inverted = 0
@@ -113,24 +129,51 @@ def read_chains(path):
     return chains
 
 
-def read_stages(path):
-    """{instance: (controller, role)} of the synchronizer stages listed."""
-    if not os.path.isfile(path):
-        raise ChainError(f"no spare list {path}")
+def find_stages(chains):
+    """{instance: (controller, role)} of the synchronizer stages on the chains."""
     stages = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
-                raise ChainError(f"{path}:{number}: unparsed line")
-            instance, controller, role, _ = fields
-            if role in CAPTURED:
-                stages[instance] = (controller, role)
-    if not stages:
-        raise ChainError(f"{path} lists no synchronizer stage")
+    for chain in chains.values():
+        for flop in chain.flops:
+            match = STAGE_NAME.match(flop["instance"])
+            if match:
+                stages[flop["instance"]] = (match.group(1), f"test_mode_sync_stage{match.group(2)}")
+    wanted = {(controller, role) for controller in CONTROLLERS for role in CAPTURED}
+    if sorted(stages.values()) != sorted(wanted):
+        raise ChainError(f"expected both synchronizer stages of each controller on the chains, found:"
+                         f" {', '.join(sorted(stages)) or 'none'}")
     return stages
+
+
+def off_chain(netlist, chains):
+    """Failures of the netlist's flops against the chains and OFF_CHAIN."""
+    with open(netlist) as handle:
+        text = handle.read()
+    flops = {name.lstrip("\\"): cell for cell, name in CELL_LINE.findall(text) if cell.startswith(SEQUENTIAL)}
+    if not flops:
+        raise ChainError(f"{netlist} holds no flop")
+    stitched = {member for chain in chains.values() for member in chain.members}
+    missing = sorted(stitched - set(flops))
+    if missing:
+        raise ChainError(f"chain flops not in the netlist: {', '.join(missing[:4])}")
+
+    failed = []
+    left = {name for name in flops if name not in stitched}
+    print(f"  {'flops kept off the chains':<28} {'expected':>8} {'off':>5} {'on a chain':>10} {'missing':>8}")
+    for group, names in OFF_CHAIN.items():
+        found = {name: [flop for flop in flops if flop.split("$")[0] == name] for name in names}
+        absent = [name for name in names if len(found[name]) != 1]
+        chained = [flop for name in names for flop in found[name] if flop in stitched]
+        print(f"  {group:<28} {len(names):>8} {len(names) - len(absent) - len(chained):>5}"
+              f" {len(chained):>10} {len(absent):>8}")
+        failed += [f"{name} not found once in the netlist" for name in absent]
+        failed += [f"{flop} is on a chain, expected off the chains" for flop in chained]
+        left -= {flop for name in names for flop in found[name]}
+    spares = {name for name in left if name.startswith(SPARE_PREFIX)}
+    print(f"  {'unused spare cells':<28} {'-':>8} {len(spares):>5}")
+    left -= spares
+    failed += [f"{name} ({flops[name]}) is off the chains and not expected there" for name in sorted(left)]
+    print(f"  {len(stitched)} flops and latches on the chains, {len(flops) - len(stitched)} off them")
+    return failed
 
 
 # ----------------------------------------------------------------------
@@ -340,7 +383,7 @@ def read_samples(path, loads, controllers, shifts, width):
 def run(args):
     half = dfi_half(args.dfi_period_ps)
     chains = read_chains(args.chains)
-    stages = read_stages(args.used_spares)
+    stages = find_stages(chains)
     width = scan_width(args.netlist)
     if width != len(chains):
         raise ChainError(f"{len(chains)} chains in {args.chains}, {width} scan outputs in the netlist")
@@ -403,17 +446,17 @@ def run(args):
         return 2
     captures = read_samples(samples, len(loads), len(controllers), shifts, len(chains))
 
-    failed = []
     print(f"scan capture: clk_dfi period {args.dfi_period_ps / 1000:.3f} ns")
+    failed = off_chain(args.netlist, chains)
     for capture, (load, found) in enumerate(zip(loads, captures), 1):
         unloaded = {number: chain.unloaded([row[len(chains) - 1 - number] for row in found["unload"]])
                     for number, chain in chains.items()}
         print(f"capture {capture}: stages loaded {'with' if capture == 1 else 'against'} the load constraint")
-        print(f"  {'instance':<14} {'role':<22} {'chain':>5} {'flop':>5} {'loaded':>6} {'captured':>8} {'expected':>8}")
+        print(f"  {'instance':<60} {'chain':>5} {'flop':>5} {'loaded':>6} {'captured':>8} {'expected':>8}")
         for instance, (controller, role) in sorted(stages.items(), key=lambda item: where[item[0]]):
             number, index = where[instance]
             state = found["state"].get(instance)
-            print(f"  {instance:<14} {role:<22} {number:>5} {index:>5} {load[number][index]:>6}"
+            print(f"  {instance:<60} {number:>5} {index:>5} {load[number][index]:>6}"
                   f" {'X' if state is None else state:>8} {CAPTURED[role]:>8}")
             if state != CAPTURED[role]:
                 failed.append(f"{instance} captured {'X' if state is None else state} in capture {capture},"
@@ -475,10 +518,10 @@ def run(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Capture and unload the test_mode synchronizer flops.")
+    parser = argparse.ArgumentParser(description="Capture and unload the test_mode synchronizer flops, and"
+                                                 " check which flops are off the chains.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="scan_chains.tsv of the layout")
-    parser.add_argument("--used-spares", required=True, help="spares in use, with their roles")
     parser.add_argument("--work", required=True)
     parser.add_argument("--dfi-period-ps", type=int, default=DFI_PERIOD_PS)
     args = parser.parse_args()

@@ -22,13 +22,17 @@ ROOT = netlist_sim.ROOT
 SIMULATOR = os.path.join(ROOT, "tools", "sweep.sh")
 CLOCK_PROBE = os.path.join(ROOT, "scripts", "sweep_clocks.sv")
 
+# Takes and tree clock edges against the ports, on the RTL only, where the
+# names that it reads exist. It also prints the capture line.
+TAKES_PROBE = os.path.join(ROOT, "tests", "probe", "port_takes.sv")
+
 CLOCK_PAIRS = ("1.111/1.000", "1.000/0.995", "1.000/1.000")
 NETLIST_ENTRIES = ("+test=stalls", "+test=random +seed=11")
 START_STATES = ("random", "zero", "ones")
 VERDICTS = ("PASS", "FAIL", "TIMEOUT", "CRASH", "UNPARSED")
 
-# Only the stalls test captures with a trigger, in a bench that prints
-# the capture sentence
+# Only the stalls test captures with a trigger, in a build that prints the
+# capture sentence
 PULSE_TEST = "stalls"
 PULSE_SENTENCE = "capture trigger at"
 PULSE_PAIRS = ((1, 1), (1, 2), (2, 1), (2, 2))
@@ -177,8 +181,8 @@ def bench_options(design, root):
     return in_root(root, bench["files"]), lines
 
 
-def pulses_expected(design, root):
-    return any(PULSE_SENTENCE in read(path) for path in in_root(root, design["bench"]["files"]))
+def pulses_expected(design, root, extra=()):
+    return any(PULSE_SENTENCE in read(path) for path in in_root(root, design["bench"]["files"]) + list(extra))
 
 
 def rtl_sources(design, root, work):
@@ -239,11 +243,11 @@ def netlist_sources(design, root, netlist, work):
     return files + packages
 
 
-def build(label, design, root, sources, work, threads):
+def build(label, design, root, sources, work, threads, extra=()):
     bench_files, option_lines = bench_options(design, root)
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(option_lines + sources + bench_files + [CLOCK_PROBE]) + "\n")
+        handle.write("\n".join(option_lines + sources + bench_files + [CLOCK_PROBE] + list(extra)) + "\n")
     log = os.path.join(work, "build.log")
     started = time.monotonic()
     result = subprocess.run([SIMULATOR, "build", file_list, design["bench"]["top"], work, log],
@@ -373,31 +377,33 @@ def sweep(args):
     for configuration, path in designs.items():
         design = load_design(path, root)
         entries = design["bench"]["plusargs"]
-        pulses = pulses_expected(design, root)
         work = os.path.join(out, "build", f"{configuration}_rtl")
-        builds.append((f"{configuration}_rtl", design, rtl_sources(design, root, work), work, args.limit))
-        plan += plan_runs(configuration, "rtl", entries, args.seeds, clocks, pulses)
+        builds.append((f"{configuration}_rtl", design, rtl_sources(design, root, work), work, args.limit,
+                       [TAKES_PROBE]))
+        plan += plan_runs(configuration, "rtl", entries, args.seeds, clocks,
+                          pulses_expected(design, root, [TAKES_PROBE]))
         if configuration in netlists:
             chosen = [entry for entry in entries if entry.split() in [wanted.split() for wanted in args.netlist_entries]]
             if len(chosen) != len(args.netlist_entries):
                 raise SetupError(f"{path} lacks one of the netlist entries {', '.join(args.netlist_entries)}")
             work = os.path.join(out, "build", f"{configuration}_netlist")
             sources = netlist_sources(design, root, netlists[configuration], work)
-            builds.append((f"{configuration}_netlist", design, sources, work, args.netlist_limit))
-            plan += plan_runs(configuration, "netlist", chosen, args.netlist_seeds, clocks, pulses)
+            builds.append((f"{configuration}_netlist", design, sources, work, args.netlist_limit, []))
+            plan += plan_runs(configuration, "netlist", chosen, args.netlist_seeds, clocks,
+                              pulses_expected(design, root))
     write_tsv(os.path.join(out, "plan.tsv"), PLAN_COLUMNS, [run._asdict() for run in plan])
 
     # Builds, side by side
     binaries = {}
     limits = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(builds)) as pool:
-        started = {pool.submit(build, label, design, root, sources, work, args.build_threads): (label, limit)
-                   for label, design, sources, work, limit in builds}
+        started = {pool.submit(build, label, design, root, sources, work, args.build_threads, extra): (label, limit)
+                   for label, design, sources, work, limit, extra in builds}
         for future in concurrent.futures.as_completed(started):
             label, limit = started[future]
             binaries[label] = future.result()
             limits[label] = limit
-    record_sources(os.path.join(out, "sources.sha256"), [(label, work) for label, _, _, work, _ in builds])
+    record_sources(os.path.join(out, "sources.sha256"), [(label, work) for label, _, _, work, _, _ in builds])
 
     # Runs, the netlist's first because they take longest
     logs = os.path.join(out, "logs")
@@ -712,11 +718,11 @@ def doctor(args):
 
     # A listed miss at the start state it names, and the same failure at
     # another start state, which the list does not cover
-    collision = ("%Error: arb_ram_32x46.sv:32: Assertion failed in normanby_arb_tb.dut.g_pc[5].u_pc.u_queue_ram."
-                 "g_collision_check.read_write_collision: 'assert' failed.")
+    collision = ("%Error: arb_pc.sv:227: Assertion failed in normanby_arb_tb.dut.g_pc[5].u_pc."
+                 "queue_ram_collision: 'assert' failed.")
     with open(os.path.join(args.out, "misses.tsv"), "w") as handle:
-        handle.write("doctored:rtl:*:random\tu_queue_ram\\.g_collision_check\\.read_write_collision\t"
-                     "the collision assertion of the queue RAM has no reset condition\n")
+        handle.write("doctored:rtl:*:random\tu_pc\\.queue_ram_collision\t"
+                     "the collision assertion of the queue RAM fires from a random start\n")
 
     def listed(rows):
         row = next(row for row in rows if row["start"] == "random" and row["pulses"] == "-")

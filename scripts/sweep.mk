@@ -9,8 +9,8 @@ SWEEP_CI_SEEDS      ?= 4
 SWEEP_NETLIST_SEEDS ?= 12
 
 SWEEP          = $(PYTHON) scripts/seed_sweep.py
-SWEEP_DESIGNS  = --design release_1.1=design.json --design release_1.2=eco/design.json
-SWEEP_NETLISTS = --netlist release_1.1=$(FLOW_RESULTS)/6_final.v --netlist release_1.2=$(ECO_RESULTS)/6_final.v
+SWEEP_DESIGNS  = --design release_1.4=design.json
+SWEEP_NETLISTS = --netlist release_1.4=$(FLOW_RESULTS)/6_final.v
 
 # $(call sweep_summary,FOLDER) checks FOLDER's run table against its plan.
 # A failure read to a cause that stays open is a row of tb/sweep_misses.
@@ -24,14 +24,14 @@ sweep_summary = $(SWEEP) summarize --plan $(1)/plan.tsv --runs $(1)/runs.tsv --m
 # Sweeps
 # ----------------------------------------------------------------------
 
-# Both releases at every clock pair, RTL and final netlists. The netlists
-# are read as they stand, so this target never starts the layout.
-seed-sweep: eco-source
+# Every clock pair, on the RTL and the final netlist. The netlist is read as
+# it stands, so this target never starts the layout.
+seed-sweep:
 	$(SWEEP) run $(SWEEP_DESIGNS) $(SWEEP_NETLISTS) --seeds $(SWEEP_SEEDS) \
 	  --netlist-seeds $(SWEEP_NETLIST_SEEDS) --jobs $(SWEEP_JOBS) --out $(SWEEP_WORK)/full
 	$(call sweep_summary,$(SWEEP_WORK)/full)
 
-seed-sweep-ci: eco-source
+seed-sweep-ci:
 	$(SWEEP) run $(SWEEP_DESIGNS) --seeds $(SWEEP_CI_SEEDS) --jobs $(SWEEP_JOBS) --out $(SWEEP_WORK)/ci
 	$(call sweep_summary,$(SWEEP_WORK)/ci)
 
@@ -70,15 +70,18 @@ seed-sweep-bad:
 
 # The full-queue run at both grades, fault-free and with bit 4 of PC 7's
 # count of reads waiting held at 0, over seeds, clock pairs and register
-# values. Outside make signoff: it explains a survivor and judges nothing
-# of the design.
-MUTANT_PROBE      = $(PYTHON) scripts/mutant_probe.py
-MUTANT_PROBE_WORK = build/mutant_probe
+# values. The directed case of review row SG-5 must catch the bit in every
+# run. Outside make signoff: it judges the testbench, not the design.
+MUTANT_PROBE         = $(PYTHON) scripts/mutant_probe.py
+MUTANT_PROBE_WORK    = build/mutant_probe
+MUTANT_PROBE_JOBS    ?= 8
+MUTANT_PROBE_THREADS ?= 3
 
 .PHONY: mutant-probe mutant-probe-bad
 
-mutant-probe: eco-source
-	$(MUTANT_PROBE) run --design eco/design.json --out $(MUTANT_PROBE_WORK) --seeds 16 --jobs 8 --threads 3
+mutant-probe:
+	$(MUTANT_PROBE) run --design design.json --out $(MUTANT_PROBE_WORK) --seeds 16 \
+	  --jobs $(MUTANT_PROBE_JOBS) --threads $(MUTANT_PROBE_THREADS)
 	$(MUTANT_PROBE) summarize --runs $(MUTANT_PROBE_WORK)/runs.tsv > $(MUTANT_PROBE_WORK)/summary.txt \
 	  || { cat $(MUTANT_PROBE_WORK)/summary.txt; exit 1; }
 	cat $(MUTANT_PROBE_WORK)/summary.txt

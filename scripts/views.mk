@@ -43,7 +43,7 @@ VIEWS_SDCS = $(wildcard constraints/*.sdc)
 # Views
 # ----------------------------------------------------------------------
 
-VIEWS_LEF       := $(VIEWS_DIR)/normanby_arb.lef
+VIEWS_LEF       ?= $(VIEWS_DIR)/normanby_arb.lef
 VIEWS_MODELS    := $(foreach pair,$(VIEWS_PAIRS),$(VIEWS_DIR)/normanby_arb_$(pair).lib)
 VIEWS_MODE_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/normanby_arb_$(mode).sdc)
 VIEWS_SCAN      := $(VIEWS_DIR)/normanby_arb_scan.tsv
@@ -119,9 +119,28 @@ $(VIEWS_MANIFEST): $(VIEWS_SMALL) $(VIEWS_LARGE) scripts/views_files.py
 VIEWS_CHECK_WORK   = $(VIEWS_WORK)/check
 VIEWS_CLOCK_TABLES = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CLOCK_REPORTS)/clock_$(mode).tsv)
 
-views-check: views-lef-check views-sdc-check views-timing-check
+views-check: views-lef-check views-pins-check views-sdc-check views-timing-check
 
-views-bad: views-lef-bad views-sdc-bad views-timing-bad
+views-bad: views-lef-bad views-pins-bad views-sdc-bad views-timing-bad
+
+# Outline and pins as release 1.2 had them, so that the chip floorplan
+# takes the abstract with no change: the abstract without its obstructions
+# must hash to the value recorded from release 1.2's
+VIEWS_PINS_RELEASE = tests/cases/views_pins/release_1.2.sha256
+
+views-pins-check: $(VIEWS_LEF)
+	$(PYTHON) scripts/views_check.py pins --lef $(VIEWS_LEF) --reference $(VIEWS_PINS_RELEASE)
+
+# A copy with one pin moved by one track must fail
+VIEWS_PINS_BAD = $(VIEWS_WORK)/pins_bad
+views-pins-bad: $(VIEWS_LEF)
+	mkdir -p $(VIEWS_PINS_BAD)
+	awk '/^  PIN ig0_ready/ { pin = 1 } pin && /RECT/ && !done { $$2 = $$2 + 0.144; $$4 = $$4 + 0.144; done = 1 } 1' \
+	  $(VIEWS_LEF) > $(VIEWS_PINS_BAD)/normanby_arb.lef
+	! cmp -s $(VIEWS_LEF) $(VIEWS_PINS_BAD)/normanby_arb.lef
+	$(EXPECT_MISS) $(VIEWS_PINS_BAD)/result.txt 'outline and pins differ from the release .*: FAIL' \
+	  $(PYTHON) scripts/views_check.py pins --lef $(VIEWS_PINS_BAD)/normanby_arb.lef \
+	  --reference $(VIEWS_PINS_RELEASE)
 
 views-lef-check: $(VIEWS_LEF)
 	$(PYTHON) scripts/views_check.py lef --lef $(VIEWS_LEF) --def $(VIEWS_DEF)

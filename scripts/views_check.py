@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import hashlib
 import re
 import sys
 
@@ -167,6 +168,25 @@ def check_lef(args):
         print(f"FAIL ... {len(failures) - 20} more")
     print(f"views_check: abstract against layout: {'PASS' if not failures else 'FAIL'}")
     return 1 if failures else 0
+
+
+def check_pins(args):
+    """Outline and pins against a released abstract, by the hash of the text without OBS."""
+    text = read_text(args.lef)
+    kept = re.sub(r"^ *OBS\b.*?^ *END *$\n?", "", text, flags=re.M | re.S)
+    if kept == text:
+        raise InputError(f"{args.lef}: no OBS block")
+    found = hashlib.sha256(kept.encode()).hexdigest()
+    lines = [line.split()[0] for line in read_text(args.reference).splitlines()
+             if line.strip() and not line.startswith("#")]
+    if len(lines) != 1 or not re.fullmatch(r"[0-9a-f]{64}", lines[0]):
+        raise InputError(f"{args.reference}: one sha256 line expected")
+    size, pins, _ = lef_pins(args.lef)
+    same = found == lines[0]
+    print(f"views_check: abstract {size[0] / 1000} x {size[1] / 1000} um, {len(pins)} pins, "
+          f"outline and pins {'equal' if same else 'differ from'} the release in {args.reference}: "
+          f"{'PASS' if same else 'FAIL'}")
+    return 0 if same else 1
 
 
 # ----------------------------------------------------------------------
@@ -347,6 +367,10 @@ def main():
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--obstruction-layers", nargs="*", default=[f"M{index}" for index in range(1, 9)])
 
+    command = commands.add_parser("pins", help="outline and pins against a released abstract")
+    command.add_argument("--lef", required=True)
+    command.add_argument("--reference", required=True, help="sha256 of the released abstract without OBS")
+
     command = commands.add_parser("timing", help="wrapped models against flat slacks and the clock report")
     command.add_argument("--flat", required=True, help="folder of flat tables, MODE_CORNER.tsv")
     command.add_argument("--wrapper", required=True, help="folder of wrapper tables, MODE_CORNER.tsv")
@@ -361,6 +385,8 @@ def main():
             return write_wrapper(args.model, args.output)
         if args.command == "lef":
             return check_lef(args)
+        if args.command == "pins":
+            return check_pins(args)
         return check_timing(args)
     except InputError as error:
         print(f"views_check: {error}", file=sys.stderr)

@@ -23,8 +23,17 @@ CONTROL_OUTPUTS = (
     + [f"scan_out[{bit}]" for bit in range(8)]
 )
 
-RESULT_LINE = re.compile(r"^XPROP OUTPUT (\S+) unknown_samples=(\d+) first_unknown=(-?[\d.]+) final=(\S+)\s*$",
+# The port enables are plain flops without reset, kept off the scan chains.
+# They must be known once the overlapping power-up reset has passed.
+ENABLE_FLOPS = [f"u_port_enable_{domain}.{flop}" for domain in ("dfi", "noc")
+                for flop in ("enable", "overlap_seen", "test_history[0]", "test_history[1]")]
+
+RESULT_LINE = re.compile(r"^XPROP (OUTPUT|FLOP) (\S+) unknown_samples=(\d+) first_unknown=(-?[\d.]+) final=(\S+)\s*$",
                          re.M)
+
+
+class FlopError(Exception):
+    pass
 
 
 # ----------------------------------------------------------------------
@@ -42,9 +51,10 @@ module xprop_tb;
 
   // Power-up timing
   // All three resets are held low together from time zero with the clocks
-  // running, well past 16 clk_dfi and 4 pclk cycles. The outputs are
-  // sampled from the time that every port has reopened, which is 20 clk_noc
-  // cycles for igL_ready and 12 pclk cycles for the register copy.
+  // running, well past 16 clk_dfi and 4 pclk cycles. The outputs and the
+  // port enable flops are sampled from the time that every port has
+  // reopened, which is 20 clk_noc cycles for igL_ready and 12 pclk cycles
+  // for the register copy.
   localparam realtime RESET_TIME  = 200.0;
   localparam realtime SETTLE_TIME = 300.0;
   localparam realtime SAMPLE_TIME = 400.0;
@@ -66,6 +76,7 @@ FOOTER = """
   // Sampling
   logic [OUTPUTS-1:0] observed;
   string              names [OUTPUTS] = '{{{names}}};
+  string              kinds [OUTPUTS] = '{{{kinds}}};
   int                 unknown [OUTPUTS];
   realtime            first [OUTPUTS];
 
@@ -89,8 +100,8 @@ FOOTER = """
         end
     end
     for (int index = 0; index < OUTPUTS; index++)
-      $display("XPROP OUTPUT %s unknown_samples=%0d first_unknown=%0.3f final=%b",
-               names[index], unknown[index], first[index], observed[OUTPUTS - 1 - index]);
+      $display("XPROP %s %s unknown_samples=%0d first_unknown=%0.3f final=%b",
+               kinds[index], names[index], unknown[index], first[index], observed[OUTPUTS - 1 - index]);
     $display("XPROP DONE");
     $finish;
   end
@@ -99,8 +110,25 @@ endmodule
 """
 
 
-def write_testbench(path):
-    lines = [HEADER.format(outputs=len(CONTROL_OUTPUTS))]
+def enable_states(netlist):
+    """State of each port enable flop, the inverse of its QN, by its RTL name."""
+    with open(netlist) as handle:
+        text = handle.read()
+    states = {}
+    for name in ENABLE_FLOPS:
+        found = re.findall(rf"^\s*(\w+)\s+(\\{re.escape(name)}\$\S*)\s+\(", text, re.M)
+        if len(found) != 1:
+            raise FlopError(f"expected one flop named {name} in {netlist}, found {len(found)}")
+        cell, instance = found[0]
+        if not cell.startswith(("DFF", "SDF")):
+            raise FlopError(f"{instance} is a {cell}, not a flop")
+        states[name] = f"~dut.{instance} .QN"
+    return states
+
+
+def write_testbench(path, states):
+    observed = CONTROL_OUTPUTS + ENABLE_FLOPS
+    lines = [HEADER.format(outputs=len(observed))]
     lines.append("  // Outputs")
     for lane in range(LANES):
         lines.append(f"  wire        ig{lane}_ready;")
@@ -130,8 +158,10 @@ def write_testbench(path):
               "    .scan_in      (8'd0)", "    .scan_out     (scan_out)"]
     lines.append(",\n".join(ports))
     lines.append("  );")
-    lines.append(FOOTER.format(names=", ".join(f'"{name}"' for name in CONTROL_OUTPUTS),
-                               signals=", ".join(CONTROL_OUTPUTS)))
+    lines.append(FOOTER.format(names=", ".join(f'"{name}"' for name in observed),
+                               kinds=", ".join('"OUTPUT"' if name in CONTROL_OUTPUTS else '"FLOP"'
+                                               for name in observed),
+                               signals=", ".join(CONTROL_OUTPUTS + [states[name] for name in ENABLE_FLOPS])))
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
@@ -144,26 +174,28 @@ def run(args):
     os.makedirs(args.work, exist_ok=True)
     files = netlist_sim.prepare(args.netlist, os.path.join(args.work, "src"))
     testbench = os.path.join(args.work, "xprop_tb.sv")
-    write_testbench(testbench)
+    write_testbench(testbench, enable_states(os.path.join(args.work, "src", "netlist.v")))
     log = os.path.join(args.work, "xprop.log")
     status = netlist_sim.simulate(files + [testbench], "xprop_tb", log)
 
     with open(log) as handle:
         text = handle.read()
-    found = {match.group(1): match for match in RESULT_LINE.finditer(text)}
-    if status != 0 or "XPROP DONE" not in text or sorted(found) != sorted(CONTROL_OUTPUTS):
+    found = {match.group(2): match for match in RESULT_LINE.finditer(text)}
+    if status != 0 or "XPROP DONE" not in text or sorted(found) != sorted(CONTROL_OUTPUTS + ENABLE_FLOPS):
         print(f"xprop: simulation did not complete (exit {status}), see {log}", file=sys.stderr)
         print("\n".join(text.splitlines()[-20:]), file=sys.stderr)
         return 2
 
     failed = []
-    for name in CONTROL_OUTPUTS:
+    for name in CONTROL_OUTPUTS + ENABLE_FLOPS:
         match = found[name]
-        samples = int(match.group(2))
+        samples = int(match.group(3))
         if samples:
             failed.append(name)
-            print(f"xprop: {name} unknown in {samples} samples from {match.group(3)} ns, final {match.group(4)}")
-    known = len(CONTROL_OUTPUTS) - len(failed)
+            print(f"xprop: {name} unknown in {samples} samples from {match.group(4)} ns, final {match.group(5)}")
+    flops_known = len([name for name in ENABLE_FLOPS if name not in failed])
+    print(f"xprop: port enable flops known after reset: {flops_known} of {len(ENABLE_FLOPS)}")
+    known = len(CONTROL_OUTPUTS) + len(ENABLE_FLOPS) - len(failed)
     print(f"xprop: {known} passed, {len(failed)} failed, log {log}")
     return 1 if failed else 0
 
@@ -175,7 +207,7 @@ def main():
     args = parser.parse_args()
     try:
         return run(args)
-    except (netlist_sim.SetupError, OSError) as error:
+    except (netlist_sim.SetupError, FlopError, OSError) as error:
         print(f"xprop: {error}", file=sys.stderr)
         return 2
 

@@ -149,6 +149,12 @@ reason = "asynchronous reset, released through its own two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
+from   = ["rst_noc_n", "rst_dfi_n"]
+to     = ["u_reset_sync_noc_on_dfi.u_sync.sync_stage1", "u_reset_sync_dfi_on_noc.u_sync.sync_stage1"]
+reason = "each domain's reset port seen by the other domain's port enable, through a two-stage synchronizer of its own"
+
+[[crossing]]
+scheme = "reset"
 from   = ["g_lane[*].u_lane.u_write.write_reset", "u_reset_sync_apb.u_sync.sync_stage2",
           "u_reset_sync_dfi.u_sync.sync_stage2"]
 reason = "a domain's synchronized reset, seen by the other domain through a synchronizer (FIFO clear handshake, reset indication to the registers)"

@@ -2,54 +2,20 @@
 # normanby_arb_8000.toml: sign-off configuration of the 8000 grade
 # ----------------------------------------------------------------------
 
-# The release 1.2 layout graded at clk_dfi 1.000 ns and clk_noc 0.995 ns.
-# Design, netlist and layout are release 1.2's. The design description
-# differs only in the two periods and the constraints only in the periods
-# and the crossing bounds.
+# The release 1.4 layout graded at clk_dfi 1.000 ns and clk_noc 0.995 ns.
+# Design, netlist and layout are those of the 7200 configuration. The
+# design description differs only in the two periods, and the constraints
+# only in the periods and the crossing bounds. The one-layout grading of
+# release 1.3, with its frozen table against release 1.1 and its goals of
+# no cell added, removed, moved or resized, stays at commit 69e6ccd,
+# because the base layers changed.
 include = "signoff/normanby_arb_8000.limits.toml"
 design  = "grade/design_8000.json"
 
 [files]
-synth = "build/eco/synth/normanby_arb.v"
-def   = "build/flow/results/asap7/normanby_arb/eco/6_final.def"
-gds   = "build/flow/results/asap7/normanby_arb/eco/6_final.gds"
-
-# ----------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------
-
-# The grade is the release 1.2 layout as make rebuilds it. The sign-off
-# refuses a frozen table whose start is the judged layout itself, so the
-# table starts, as release 1.2's does, from the release 1.1 layout, and
-# keeps its placement as well. The goals hold the change to release 1.2's
-# own: no cell added, removed, moved or resized, and its 16 rewired nets.
-# make checks the DEF, netlist, parasitics and GDS against those of
-# release 1.2 as signed off in run R20 (grade/release_1.2.sha256).
-[frozen]
-start  = "build/flow/results/asap7/normanby_arb/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "placement"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "speed grade of the release 1.2 layout, the metal-only change on release 1.1"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 16
+synth = "build/synth/normanby_arb.v"
+def   = "build/flow/results/asap7/normanby_arb/base/6_final.def"
+gds   = "build/flow/results/asap7/normanby_arb/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -187,6 +153,12 @@ scheme = "reset"
 from   = ["presetn"]
 to     = ["u_reset_sync_apb.u_sync.sync_stage1"]
 reason = "asynchronous reset, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_noc_n", "rst_dfi_n"]
+to     = ["u_reset_sync_noc_on_dfi.u_sync.sync_stage1", "u_reset_sync_dfi_on_noc.u_sync.sync_stage1"]
+reason = "each domain's reset port seen by the other domain's port enable, through a two-stage synchronizer of its own"
 
 [[crossing]]
 scheme = "reset"

@@ -47,3 +47,34 @@ foreach controller {u_clock_controller_dfi u_clock_controller_noc} {
           $controller $moved [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] \
           $sinks [$tree_net getName]]
 }
+
+# ----------------------------------------------------------------------
+# Port enables
+# ----------------------------------------------------------------------
+
+# Each enable drives the ready or valid gates of every port on its edge,
+# and its budget is the port's less the clock's insertion delay, so it
+# sits at the middle of that edge: clk_noc's on the north, clk_dfi's on
+# the south. The next legalization moves it to the nearest free site.
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set inset [expr {round(2.0 * $dbu)}]
+foreach {enable edge_y} [list u_port_enable_noc [expr {[$core yMax] - $inset}] \
+                              u_port_enable_dfi [expr {[$core yMin] + $inset}]] {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $enable.* [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$middle_x - [$master getWidth] / 2}] \
+                      [expr {$edge_y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  if {$moved == 0} {
+    utl::error FLW 968 "Port enable $enable has no cells."
+  }
+  puts [format "Port enable %s: %d cells to %.2f %.2f" $enable $moved \
+          [expr {$middle_x / double($dbu)}] [expr {$edge_y / double($dbu)}]]
+}

@@ -146,6 +146,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set tap_area [expr {$taps * [master_area $tap_master $dbu]}]
 }
 
+# The outline was fixed at the RTL freeze of release 1.1, and the chip's
+# floorplan takes the block's LEF as it is. Where the settings give the
+# core in sites and rows, that core stands, and the derived one is only
+# reported beside it.
+set derived_width  $core_width
+set derived_height $core_height
+if {[info exists ::env(FLOORPLAN_CORE_SITES)] && $::env(FLOORPLAN_CORE_SITES) ne ""} {
+  lassign $::env(FLOORPLAN_CORE_SITES) sites rows
+  set core_width  [expr {$sites * $site_width}]
+  set core_height [expr {$rows * $row_height}]
+  set taps [expr {$rows * (2 + ceil($core_width / 25.0)) + 2 * $macro_rows}]
+  set tap_area [expr {$taps * [master_area $tap_master $dbu]}]
+}
+
 set die_width  [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set used_area  [expr {$fixed_area + $tap_area}]
@@ -171,3 +185,5 @@ puts [format "  core  %.3f x %.3f um  %.1f um2  %d rows  %.1f%% used" \
         [expr {100.0 * $used_area / ($core_width * $core_height)}]]
 puts [format "  die   %.3f x %.3f um  aspect %.3f" $die_width $die_height \
         [expr {$die_width / $die_height}]]
+puts [format "  derived core %.3f x %.3f um, %.1f%% used" $derived_width $derived_height \
+        [expr {100.0 * $used_area / ($derived_width * $derived_height)}]]

@@ -19,7 +19,7 @@ set_mode $mode
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(CTS_REPAIR_ROOT)
-source constraints/$mode.sdc
+source $::env(REPAIR_SDC_DIR)/$mode.sdc
 cd $here
 set_propagated_clock [all_clocks]
 

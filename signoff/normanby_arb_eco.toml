@@ -1,263 +1,0 @@
-# ----------------------------------------------------------------------
-# normanby_arb_eco.toml: sign-off configuration of release 1.2
-# ----------------------------------------------------------------------
-
-# The metal-only change on the release 1.1 layout, with the patched RTL as
-# the design and its synthesis as the reference netlist
-include = "signoff/normanby_arb.limits.toml"
-design  = "eco/design.json"
-
-[files]
-synth = "build/eco/synth/normanby_arb.v"
-def   = "build/flow/results/asap7/normanby_arb/eco/6_final.def"
-gds   = "build/flow/results/asap7/normanby_arb/eco/6_final.gds"
-
-# ----------------------------------------------------------------------
-# Frozen layout
-# ----------------------------------------------------------------------
-
-# The release 1.1 layout as make rebuilds it. The change rewires spare
-# cells only, so the cells and their places, fill included, stay, and the
-# held layers keep every wire and via. clock_tree is not kept, because the
-# two new flops of each controller are sinks of its switched clock.
-# M5 is not held: the first stage's D joins the buffered test_mode net,
-# which runs on M5 and above only, and the router lands one M4 to M5 via
-# on its M5 trunk. V5 and everything above it stay as they are.
-[frozen]
-start  = "build/flow/results/asap7/normanby_arb/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "metal-only change: spare cells rewired on the lower metal and via layers"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-# ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-# ----------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------
-
-# The kit's model ORs each write into the old word.
-[[macro]]
-name  = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.sv"]
-
-# ----------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan chains are swapped in and stitched in the layout, after synthesis"
-
-# ----------------------------------------------------------------------
-# Timing beyond the specification's limits
-# ----------------------------------------------------------------------
-
-# Uncertainty of the clocks that the limits leave out of a mode
-[[timing.clock]]
-name           = ["scan_clk"]
-modes          = ["func"]
-period_ns      = 10.0
-uncertainty_ns = [0.008, 0.033]
-
-[[timing.clock]]
-name           = ["clk_dfi", "pclk"]
-modes          = ["shift"]
-period_ns      = 10.0
-uncertainty_ns = [0.008, 0.033]
-
-[[timing.clock]]
-name           = ["clk_noc"]
-modes          = ["shift"]
-period_ns      = 10.0
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.clock]]
-name           = ["pclk"]
-modes          = ["capture"]
-period_ns      = 10.0
-uncertainty_ns = [0.008, 0.033]
-
-# At-speed capture keeps the functional budgets of the fast interfaces
-[[timing.port]]
-name      = ["ig*"]
-modes     = ["capture"]
-input_ns  = [0.0, 0.55]
-output_ns = [0.0, 0.50]
-
-[[timing.port]]
-name      = ["eg*"]
-modes     = ["capture"]
-input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.40]
-
-# The tester drives and samples on scan_clk with the APB budget
-[[timing.port]]
-name      = ["apb_*", "irq"]
-modes     = ["capture"]
-input_ns  = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name      = ["ig*", "eg*", "apb_*", "irq"]
-modes     = ["shift"]
-input_ns  = [0.0, 4.5]
-output_ns = [0.0, 4.5]
-
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["shift"]
-input_ns  = [0.0, 4.5]
-
-[[timing.port]]
-name      = ["scan_out*"]
-output_ns = [0.0, 4.5]
-
-# Drivers and loads of every port, in every mode
-[[timing.port]]
-name    = ["*"]
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# ----------------------------------------------------------------------
-# Clock domain crossings
-# ----------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["g_lane[*].u_lane.u_read.read_echo", "g_lane[*].u_lane.u_read.read_flush",
-          "g_lane[*].u_lane.u_read.read_gray", "g_lane[*].u_lane.u_write.write_flush_ack",
-          "g_lane[*].u_lane.u_write.write_gray", "g_lane[*].u_lane.u_write.write_request",
-          "u_regs.config_ack", "u_regs.config_request", "u_regs.copy_valid",
-          "u_regs.load_request", "u_regs.load_request_echo", "u_regs.status_ack",
-          "u_regs.status_request"]
-reason = "Gray FIFO pointers, the flush handshake and the register toggles, each through two stages"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_noc_n"]
-to     = ["u_reset_sync_noc.u_sync.sync_stage1"]
-reason = "asynchronous reset, released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_dfi_n"]
-to     = ["u_reset_sync_dfi.u_sync.sync_stage1"]
-reason = "asynchronous reset, released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["presetn"]
-to     = ["u_reset_sync_apb.u_sync.sync_stage1"]
-reason = "asynchronous reset, released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["g_lane[*].u_lane.u_write.write_reset", "u_reset_sync_apb.u_sync.sync_stage2",
-          "u_reset_sync_dfi.u_sync.sync_stage2"]
-reason = "a domain's synchronized reset, seen by the other domain through a synchronizer (FIFO clear handshake, reset indication to the registers)"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.status_hold"]
-reason = "parity counts held still while their toggle crosses; pclk takes them one cycle after the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.config_hold"]
-reason = "register snapshot held still while its toggle crosses; clk_dfi takes it one cycle after the synchronized toggle"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_clock_controller_dfi.double_pulse", "u_clock_controller_noc.double_pulse"]
-reason = "pulse count control, loaded only by scan shift and still while the PLL clocks run"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["test_trigger"]
-to     = ["u_clock_controller_dfi.u_trigger_sync.sync_stage1", "u_clock_controller_noc.u_trigger_sync.sync_stage1"]
-reason = "capture trigger from the tester, asynchronous to both PLL clocks"
-
-[[crossing]]
-scheme = "other"
-from   = ["test_trigger"]
-to     = ["u_clock_controller_dfi.u_pulse_gate.u_icg.ENA", "u_clock_controller_noc.u_pulse_gate.u_icg.ENA"]
-reason = "level term of the pulse gate enable; the tester raises test_trigger with the counter idle and lowers it only after the pulses, so it is still at every PLL edge where the counter opens the gate"
-
-# ----------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to the next"
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[14]", "apb_wdata[15]"]
-reason = "the byte offset within a word is ignored, and bits 15:14 are unassigned in every register"
-
-# ----------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------
-
-# make signoff writes the views of the changed layout again into
-# build/eco/views/rebuilt, beside the committed ones in views/eco
-[[rebuilt]]
-committed = "views/eco/normanby_arb.lef"
-built     = "build/eco/views/rebuilt/normanby_arb.lef"
-
-[[rebuilt]]
-committed = "views/eco/normanby_arb_*.lib"
-built     = "build/eco/views/rebuilt/normanby_arb_*.lib"
-
-[[rebuilt]]
-committed = "views/eco/normanby_arb_*.sdc"
-built     = "build/eco/views/rebuilt/normanby_arb_*.sdc"
-
-[[rebuilt]]
-committed = "views/eco/normanby_arb_scan.*"
-built     = "build/eco/views/rebuilt/normanby_arb_scan.*"
-
-[[rebuilt]]
-committed = "views/eco/normanby_arb_spares.tsv"
-built     = "build/eco/views/rebuilt/normanby_arb_spares.tsv"
-
-[[rebuilt]]
-committed = "views/eco/manifest.txt"
-built     = "build/eco/views/rebuilt/manifest.txt"
