@@ -71,7 +71,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Synthesis
 # ----------------------------------------------------------------------
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # ----------------------------------------------------------------------
 # Results
