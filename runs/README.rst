@@ -103,6 +103,11 @@ R40    r35-release-13.rst          69e6ccd   Release 1.3: make signoff with --re
                                              clean clone in 3 h 58 min: PASS for the
                                              three configurations, both layouts bit
                                              for bit
+R41    r41-release-14-first-pass   4767435   Release 1.4 layouts: outline held in sites and
+       .rst                                  rows, high synthesis effort for a routed 53.9%
+R42    r41-release-14-first-pass   4767435   Release 1.4 first pass at both grades: 29 and 27
+       .rst                                  checks pass, record, views and one grade
+                                             netlist run pending
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -160,6 +165,10 @@ R37    sign-off        +127.0      0      +12.4      --          0, 41 windows  
 R38    sign-off        +127.0      0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R39    sign-off, 8000  +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
 R40    GDS, sign-off   +16.0       0      +12.4      --          0, 41 windows       19,772 um2, 53.4%
+R41    GDS, flow       +48.2 at    0      +11.1      not kept    not run             19,772 um2, 53.9%
+                       8000
+R42    GDS, sign-off   +140.1,     0      +11.2      not kept    0, 41 windows       19,772 um2, 53.9%
+                       +63.1 8000
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the runs of record, R30 for release
