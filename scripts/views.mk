@@ -60,7 +60,7 @@ VIEWS_MANIFEST  := $(VIEWS_DIR)/manifest.txt
             $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/raw/normanby_arb_$(mode).sdc)
 
 .PHONY: views views-check views-lef-check views-timing-check views-sdc-check \
-        views-bad views-lef-bad views-sdc-bad views-timing-bad
+        views-bad views-lef-bad views-sdc-bad views-timing-bad views-scan-bad
 
 views: $(VIEWS_MANIFEST)
 
@@ -121,7 +121,7 @@ VIEWS_CLOCK_TABLES = $(foreach mode,$(VIEWS_MODES),$(VIEWS_CLOCK_REPORTS)/clock_
 
 views-check: views-lef-check views-pins-check views-sdc-check views-timing-check
 
-views-bad: views-lef-bad views-pins-bad views-sdc-bad views-timing-bad
+views-bad: views-lef-bad views-pins-bad views-sdc-bad views-timing-bad views-scan-bad
 
 # Outline and pins as release 1.2 had them, so that the chip floorplan
 # takes the abstract with no change: the abstract without its obstructions
@@ -194,6 +194,27 @@ views-lef-bad: $(VIEWS_LEF)
 	! cmp -s $(VIEWS_LEF) $(VIEWS_CHECK_WORK)/lef_bad/normanby_arb.lef
 	$(EXPECT_MISS) $(VIEWS_CHECK_WORK)/lef_bad/result.txt '^FAIL pin ig0_valid' \
 	  $(PYTHON) scripts/views_check.py lef --lef $(VIEWS_CHECK_WORK)/lef_bad/normanby_arb.lef --def $(VIEWS_DEF)
+
+# The scan description of a layout whose test_mode synchronizer stages
+# are not on the chains under their names must stop with no description,
+# since the load constraint could not be written
+VIEWS_SCAN_BAD = $(VIEWS_CHECK_WORK)/scan_bad
+
+views-scan-bad: $(VIEWS_INPUT)/scan_chains.tsv $(VIEWS_DEF) scripts/views_files.py
+	mkdir -p $(VIEWS_SCAN_BAD)
+	sed 's/u_test_mode_sync\.sync_stage1/u_mode_sync.sync_stage1/' $(VIEWS_INPUT)/scan_chains.tsv \
+	  > $(VIEWS_SCAN_BAD)/scan_chains.tsv
+	sed 's/u_test_mode_sync\.sync_stage1/u_mode_sync.sync_stage1/' $(VIEWS_DEF) > $(VIEWS_SCAN_BAD)/6_final.def
+	! cmp -s $(VIEWS_INPUT)/scan_chains.tsv $(VIEWS_SCAN_BAD)/scan_chains.tsv
+	rm -f $(VIEWS_SCAN_BAD)/normanby_arb_scan.tsv
+	$(PYTHON) scripts/views_files.py scan $(VIEWS_SCAN_BAD)/normanby_arb_scan.tsv \
+	  --scan-def $(VIEWS_SCAN_BAD)/normanby_arb_scan.def --chains $(VIEWS_SCAN_BAD)/scan_chains.tsv \
+	  --def $(VIEWS_SCAN_BAD)/6_final.def --config flow/config.mk --generator scripts/views_files.py \
+	  > $(VIEWS_SCAN_BAD)/result.txt 2>&1; test $$? -eq 2
+	cat $(VIEWS_SCAN_BAD)/result.txt
+	grep -q 'u_test_mode_sync.sync_stage1.* is on no chain' $(VIEWS_SCAN_BAD)/result.txt
+	test ! -e $(VIEWS_SCAN_BAD)/normanby_arb_scan.tsv
+	@echo "views-scan-bad: missing synchronizer stages caught: PASS"
 
 # The functional constraints with case analysis on a pin that is not in
 # the netlist must fail

@@ -362,8 +362,12 @@ def write_scan(args):
         if cell.startswith("ICG"):
             continue
         if any(glob_match(pattern, plain(instance)) for pattern in exclude):
-            off.append((plain(instance), cell, "clock switch flop (SCAN_EXCLUDE), "
-                        "because shifting it would stop the shift clock"))
+            if plain(instance).startswith("u_port_enable_"):
+                off.append((plain(instance), cell, "port enable flop (SCAN_EXCLUDE), "
+                            "so that no shift, capture or load can set the enable"))
+            else:
+                off.append((plain(instance), cell, "clock switch flop (SCAN_EXCLUDE), "
+                            "because shifting it would stop the shift clock"))
             continue
         if plain(instance).startswith(spare_prefix):
             off.append((plain(instance), cell, "spare flop, inputs and clock tied low, kept off the chains "
@@ -391,6 +395,9 @@ def write_scan(args):
             lines.append(f"#   chain {chain}: {', '.join(lockups)}")
     if args.used_spares:
         lines += load_constraint(read_used_spares(args.used_spares), places, cells)
+    else:
+        plain_cells = {plain(instance): cell for instance, cell in cells.items()}
+        lines += load_constraint(chain_synchronizers(places, plain_cells), places, plain_cells)
     lines.append("#")
     lines.append("# Off the chains:")
     for instance, cell, reason in off:
@@ -411,6 +418,23 @@ def write_scan(args):
             text.append(f"  + STOP PIN scan_out[{chain}] ;")
         text += ["END SCANCHAINS", "", "END DESIGN"]
         write_text(args.scan_def, "\n".join(text) + "\n")
+
+
+# The synchronizer stages as the RTL names them, where they are chain flops
+SYNCHRONIZER_STAGES = {
+    f"u_clock_controller_{controller}.u_test_mode_sync.sync_stage{stage}$_DFF_P_":
+        (controller, f"test_mode_sync_stage{stage}")
+    for controller in ("dfi", "noc") for stage in (1, 2)}
+
+
+def chain_synchronizers(places, cells):
+    """{instance: (controller, role, cell)} of the four synchronizer flops on the chains."""
+    found = {}
+    for instance, (controller, role) in SYNCHRONIZER_STAGES.items():
+        if instance not in places:
+            raise InputError(f"{instance} is on no chain")
+        found[instance] = (controller, role, cells[instance])
+    return found
 
 
 def load_constraint(used, places, cells):
