@@ -959,7 +959,7 @@ was found later, with no outside review, while the failure rate of Block
      - medium
      - test_active is the controller's first synchronizer stage or the
        switch's scan select, and the raw test_mode is no longer sampled
-       (commit 02084fe). It reads stage 1 one edge after stage 1 sampled
+       (commit a9dc099). It reads stage 1 one edge after stage 1 sampled
        test_mode and falls at e2 or e3, the edge at which stage 2 sets, in
        the RTL and in the routed pulse tests alike. The path is untimed;
        the estimate is about 1e-21 failures per change, as for stage 2,
@@ -992,7 +992,7 @@ shift with scan_clk stopped and capture with a trigger in turn, with pclk
 low at half of the changes and high at the other half. scan_en rises no
 earlier than 20 ns after test_mode (Interface 7.3). Seven steps reset one
 domain alone after the fall, and eight assert the resets of the power-up
-reset before it. With the RTL of 02084fe the enables fall at edge 2, and a
+reset before it. With the RTL of a9dc099 the enables fall at edge 2, and a
 run of the stalls test shows about 260 ingress and 200 to 300 egress
 handshakes at edges 1 and 2 after its 67 rises, half of them at edge 2.
 

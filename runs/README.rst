@@ -103,11 +103,15 @@ R40    r35-release-13.rst          69e6ccd   Release 1.3: make signoff with --re
                                              clean clone in 3 h 58 min: PASS for the
                                              three configurations, both layouts bit
                                              for bit
-R41    r41-release-14-first-pass   4767435   Release 1.4 layouts: outline held in sites and
+R41    r41-release-14-first-pass   de29634   Release 1.4 layouts: outline held in sites and
        .rst                                  rows, high synthesis effort for a routed 53.9%
-R42    r41-release-14-first-pass   4767435   Release 1.4 first pass at both grades: 29 and 27
+R42    r41-release-14-first-pass   de29634   Release 1.4 first pass at both grades: 29 and 27
        .rst                                  checks pass, record, views and one grade
                                              netlist run pending
+R43    r43-rebuild-record.rst      45da020   The R42 layout rebuilt bit for bit on a new
+                                             machine, sign-off with --record of both grades
+                                             (29 checks pass in each), leakage and decap
+                                             again, the views check's shift hold miss traced
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -169,13 +173,17 @@ R41    GDS, flow       +48.2 at    0      +11.1      not kept    not run        
                        8000
 R42    GDS, sign-off   +140.1,     0      +11.2      not kept    0, 41 windows       19,772 um2, 53.9%
                        +63.1 8000
+R43    GDS, sign-off   +140.1,     0      +11.2      not kept    0, 41 windows       19,772 um2, 53.9%
+                       +63.1 8000
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
-runs/signoff.csv holds the figures of the runs of record, R30 for release
-1.1 (R12 before release 1.2.1, R07 for release 1.0), R31 for release 1.2
-(rows normanby_arb_eco, R17 before) and R35 for the 8000 grade (rows
-normanby_arb_8000, R23 before),
-which the sign-off command's record check compares each later run with.
+runs/signoff.csv holds the figures of the run of record of release 1.4,
+R43, for both grades (rows normanby_arb and normanby_arb_8000), which the
+sign-off command's record check compares each later run with. Before it
+held R30 for release 1.1 (R12 before release 1.2.1, R07 for release 1.0)
+and R35 for the 8000 grade (R23 before). The rows normanby_arb_eco stay
+from R31, the run of record of release 1.2, whose configuration is
+retired.
 R16's figures are the ECO script's own timing after the change, on its own
 extraction; the release 1.2 layout was routed incrementally, so it has no
 global-route overflow of its own.

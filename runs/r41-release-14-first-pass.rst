@@ -26,15 +26,21 @@ below were judged on whole layouts.
 Layout                        Commit    Synthesis  Die (um)    Setup 8000    Routed
                                         cells                  SS, flow      utilization
 ============================  ========  =========  ==========  ============  ==========
-First RTL, derived outline    38b024c   51,939     166.266 x   +50.7 ps      not kept
+First RTL, derived outline    --        51,939     166.266 x   +50.7 ps      not kept
                                                    118.800
-Outline held in sites, rows   1f90bac   51,939     166.428 x   +50.7 ps      not kept
+Outline held in sites, rows   --        51,939     166.428 x   +50.7 ps      not kept
                                                    118.800
-Enable on the first stage,    02084fe   53,112     166.428 x   +50.1 ps      54.3%
+Enable on the first stage,    --        53,112     166.428 x   +50.1 ps      54.3%
 medium effort                                      118.800
-High effort                   4767435   51,469     166.428 x   +48.2 ps      53.9%
+High effort                   de29634   51,469     166.428 x   +48.2 ps      53.9%
                                                    118.800
 ============================  ========  =========  ==========  ============  ==========
+
+The first three layouts were built from intermediate commits that never
+reached the main line, since the machine was replaced while that history
+was handed in. Their content is kept here by its figures only. The final
+state of every file stands in commits a893fc3 to 45da020, and the RTL of
+the third row is that of commit a9dc099.
 
 The outline. The floorplan derived the die from the netlist, and the
 release 1.4 netlist gave a core 3 sites narrower, 166.266 um, so every
@@ -45,7 +51,7 @@ and every PIN). The core is now given in sites and rows
 against the value of release 1.2's; the rebuilt abstract passes, and a
 copy with ig0_ready moved by one track fails (views-pins-bad).
 
-The synthesis. The change of commit 02084fe (two inputs of the enable's
+The synthesis. The change to the RTL of commit a9dc099 (two inputs of the enable's
 clear) moved the mapper to other cells across the whole netlist: 53,112
 cells and 8,135.3 um2 against 51,939 and 8,021.9 um2, registers unchanged
 at 10,318 (AO33x2 +1,175, AO32x1 -1,017, INVx1 +583 and so on). With the
@@ -71,8 +77,8 @@ is proved equal to the RTL by the equivalence check.
 ===========================
 
 ``signoff run`` of both configurations ran on the layout of commit
-4767435 (build folder of the project), before the release 1.4 views were
-committed for the grade (fb47025).
+de29634 (build folder of the project), before the release 1.4 views were
+committed for the grade (b5c3495).
 
 .. code-block:: text
 
@@ -109,7 +115,7 @@ testbench, egN_desc still while the gate is shut, a few edges after
 scan_en fell: the synchronizer flops are chain flops and shift on the PLL
 edges that the switch passes around scan_en, so the gate can pass up to
 two edges after a shift that loads nothing (Interface Specification,
-section 7.4). The testbench of af98f51 skips that check for 8 clk_dfi
+section 7.4). The testbench of d4536bf skips that check for 8 clk_dfi
 edges after each change of scan_en, the probe of tests/probe still judges
 every edge, and ``signoff run signoff/normanby_arb_8000.toml --only
 gatesim,bench`` on the same layout then passed bench (18 items) and
@@ -166,7 +172,7 @@ Rates, latency              500, 1,000, 9 cycles
 ============================================
 
 The own checks ran on the layout of R42 (final files checked unchanged
-before and after), and the testbench's own checks on the RTL of 02084fe
+before and after), and the testbench's own checks on the RTL of a9dc099
 and the final netlist. Every result is below.
 
 ==================================  ========  ===================================================
