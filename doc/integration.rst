@@ -18,33 +18,46 @@ whose PLL gives clk_dfi. APB and test are on the west edge. Function, ports
 and registers are given in the Normanby-ARB Block Specification and the
 Normanby-ARB Interface Specification.
 
-Figures in these notes come from run R11, the layout of commit 2194c7c,
-unless a table or sentence names another run. Each figure is kept in a
-table with its run. Release 1.2 is a metal-only change on that layout
-(run R16, signed off in R17), which rewires 16 nets and no cell (section
-10.5). Its timing, power and drop equal those of R11 to within 0.1 ps,
-0.01 mW and 0.001 points, so the figures below hold for both releases.
-The main figures of the block are listed below.
+Release 1.4 is a base-layer revision of the block with the outline and
+pins of release 1.2. Its RTL builds the test_mode synchronizer of each
+pulse gate from ordinary scan flops, and gives each fast domain a port
+enable that gates igL_ready and egN_valid through an AND gate after their
+flops. The layout comes from the same scripts (run R41, and run R42 as the
+first full pass). Run R43 rebuilt the layout of R42 bit for bit, with the
+same DEF, netlist and GDS checksums, ran the sign-off of both grades and
+measured leakage and decap again. Both sign-offs passed every check that
+applies but the record check, which wrote the figures of record and failed
+only on pending rows of run R42 that nothing failed under any more. The
+block's own views check still misses on the shift-mode hold of two egress
+inputs (section 11), so release 1.4 is not yet signed off. R42 and R43 describe one layout. Figures come
+from R43 unless a table or sentence names another run, and R42 is named
+where a figure is taken from its record. A figure that the layout did not
+change, such as a pin position, keeps the run that first measured it.
+Release 1.3 is the 8000 grade of the release 1.2 layout, so the two share
+one set of layout figures (runs R11 and R16). The main figures of the
+block are listed below, with those of release 1.2.
 
-==========================  ==========================================  =====
-Item                        Value                                       Run
-==========================  ==========================================  =====
-Die                         166.428 x 118.800 um (19,772 um2)           R11
-Cells                       58,123 routed (52,238 synthesized)          R11
-Spare cells                 1,022 in 42 clusters (119.9 um2)            R11
-Utilization                 52.3% placed, 53.4% routed, spares aside    R11
-SLVT share                  2.42% (1,408 of 58,123 cells)               R11
+==========================  ==========================================  =====  ======================
+Item                        Value                                       Run    Release 1.2
+==========================  ==========================================  =====  ======================
+Die                         166.428 x 118.800 um (19,772 um2)           R42    the same
+Cells                       58,332 routed (51,469 synthesized)          R42    58,123 (52,238)
+Spare cells                 1,022 in 42 clusters (119.9 um2), all       R42    the same, six used
+                            unused
+Utilization                 52.7% placed, 53.9% routed, spares aside    R42    52.3%, 53.4%
+SLVT share                  1.66% (968 of 58,332 cells)                 R42    2.42%
 RAMs                        12 x fakeregfile_32x46
 clk_dfi, clk_noc            1.111 ns (900 MHz), 1.0 ns (1.0 GHz)
 pclk, scan_clk              10 ns (100 MHz) each
-Worst setup slack           +127.0 ps (func and capture, SS)            R11
-Worst hold slack            +12.4 ps (every mode, FF)                   R11
-Power                       91.9 mW on the workload at TT               R11
-Static IR drop              1.24% on VDD, 1.23% on VSS                  R11
-Decap                       60.0 pF at TT (28,124 cells)                R11
+Worst setup slack           +140.1 ps (func and capture, SS)            R43    +127.0 ps
+Worst hold slack            +11.2 ps (capture, FF), +12.1 ps in func    R43    +12.4 ps (every mode)
+                            and shift
+Power                       91.6 mW on the workload at TT               R43    91.9 mW
+Static IR drop              1.24% on VDD, 1.23% on VSS                  R43    the same
+Decap                       60.0 pF at TT (28,078 cells)                R43    60.0 pF (28,124 cells)
 Signal layers               M2 to M7
 Supply layers               M8 and M9 (M5 over the RAMs), pins on M9
-==========================  ==========================================  =====
+==========================  ==========================================  =====  ======================
 
 The 24 instances cover 0.475 mm2 of the chip and would draw about 2.2 W if
 all of them ran the workload.
@@ -64,10 +77,11 @@ cells. The sections below refer to them where the top needs them.
 The core is 159.948 by 112.320 um, inset by 3.24 um from each die edge.
 That margin holds the M8 and M9 supply ring. The core has 416 rows of
 0.270 um on a site of 0.054 um. The logic cells with the taps and RAMs
-cover 53.4% of the core, 54.1% with the spare cells, 83.3% with the decap
-and 97.8% with the fillers (run R11). Inside the block M2 to M7 carry
-signals and M8 and M9 the supply grid, so the top should route around the
-block rather than across it.
+cover 53.9% of the core, 54.5% with the spare cells, 83.7% with the decap
+and 97.8% with the fillers (run R43). Release 1.2 covered 53.4%, 54.1%,
+83.3% and 97.8% (run R11). Inside the block M2 to M7 carry signals and M8
+and M9 the supply grid, so the top should route around the block rather
+than across it.
 
 The core is cut into four vertical slices of 39.987 um, lane 0 on the west.
 Each slice holds its lane's FIFO RAM against the north edge and the queue
@@ -98,8 +112,8 @@ R90, R270, MX90, MY90   no        the standard cells allow no rotation (symmetry
 Inside the block each RAM is placed R0 or MY with its pins facing its
 slice's logic. A mirrored block turns each RAM into the other of the two,
 and each standard cell into an orientation already used in the rows, so MY
-brings in no new cell or RAM orientation. Every check of runs R05, R06 and
-R11 ran on R0, and MY was not checked.
+brings in no new cell or RAM orientation. Every check of the block, up to
+run R43, ran on R0, and MY was not checked.
 
 An MY instance costs the top the following:
 
@@ -130,7 +144,11 @@ edges and on M4 on the west edge. All pins lie on the tracks of the block,
 12 nm plus a multiple of 48 nm from the origin. The positions in the tables are pin
 centres in um from the lower-left die corner in R0, read from the routed
 layout of run R11. The pin placement is derived from the outline, so the
-positions change only if the outline does.
+positions change only if the outline does. Release 1.4 keeps the outline
+and every pin of release 1.2. The pins check compares the abstract of the
+release 1.4 layout, less its obstructions, with that of release 1.2 and
+finds them equal (runs R41 and R42), so the tables keep the positions and
+the run of R11.
 
 3.2 North edge
 --------------
@@ -242,7 +260,7 @@ again with the real drivers and loads.
 Insertion delay is limited to 350 ps at SS, from each fast clock pin
 through its controller to every flop and RAM clock pin in every mode, and
 skew to 80 ps (Block Specification, section 14.3). The project's clock
-report measured the routed layout of run R11 with extracted parasitics, and
+report measured the routed layout of run R43 with extracted parasitics, and
 its figures are listed below in ps. Capture mode gives the same figures as
 functional mode, and the report covers SS and FF only.
 
@@ -250,38 +268,45 @@ functional mode, and the report covers SS and FF only.
 Mode   Corner  Tree  Clock     Sinks  Pin to      In          Controller  Insertion  Skew   Run
                                       controller  controller  to sinks
 =====  ======  ====  ========  =====  ==========  ==========  ==========  =========  =====  ===
-func   SS      dfi   clk_dfi   9,677  46.0        66.8        160.0       272.8      31.4   R11
-func   SS      noc   clk_noc   351    27.9        63.3        82.3        173.4      17.4   R11
-func   FF      dfi   clk_dfi   9,677  26.1        37.5        103.5       167.2      23.4   R11
-func   FF      noc   clk_noc   351    16.7        37.5        55.1        109.3      14.9   R11
-shift  SS      dfi   scan_clk  9,677  56.6        59.3        160.0       275.9      31.4   R11
-shift  SS      noc   scan_clk  351    127.3       57.9        82.3        267.4      17.4   R11
-shift  FF      dfi   scan_clk  9,677  32.3        35.7        103.5       171.5      23.4   R11
-shift  FF      noc   scan_clk  351    74.8        34.7        55.1        164.7      14.9   R11
+func   SS      dfi   clk_dfi   9,683  46.7        55.3        171.6       273.6      42.5   R43
+func   SS      noc   clk_noc   357    26.3        56.0        84.4        166.7      12.7   R43
+func   FF      dfi   clk_dfi   9,683  26.3        33.3        109.7       169.3      29.8   R43
+func   FF      noc   clk_noc   357    16.2        34.1        57.4        107.7      9.8    R43
+shift  SS      dfi   scan_clk  9,683  66.7        56.6        171.6       294.9      42.5   R43
+shift  SS      noc   scan_clk  357    139.6       57.0        84.4        280.9      12.7   R43
+shift  FF      dfi   scan_clk  9,683  38.7        34.1        109.7       182.5      29.8   R43
+shift  FF      noc   scan_clk  357    83.0        34.8        57.5        175.2      9.8    R43
 =====  ======  ====  ========  =====  ==========  ==========  ==========  =========  =====  ===
 
-The largest insertion delay is 275.9 ps, in shift through the clk_dfi
+The largest insertion delay is 294.9 ps, in shift through the clk_dfi
 controller at SS, because scan_clk enters on the west edge, far from both
-controllers. The largest skew is 31.4 ps. The clock slew at the register
-pins is at most 43.3 ps at TT against a limit of 60 ps (run R11).
+controllers. The largest skew is 42.5 ps, on the clk_dfi tree at SS.
+Release 1.2 had at most 276.0 ps and 31.4 ps (run R16). The clock slew at
+the register pins is at most 45.3 ps at TT against a limit of 60 ps (43.3
+ps in run R11).
 
 4.3 Arrival at the port registers
 ---------------------------------
 
 The port budgets of section 5 count from the mean arrival of each clock at
-the registers behind the ports. The sign-off of run R11 gives the mean
+the registers behind the ports. The sign-off of run R43 gives the mean
 arrivals below, in ps after the edge at the clock pin, with the largest
-offset of any port register from that mean.
+offset of any port register from that mean at any corner. The flop of each
+port enable is a port register of its domain, one more in each fast domain
+than in release 1.2.
 
 ========  ==============  ==============  ======  ======  ======  =======  ===
 Clock     Modes           Port registers  SS      TT      FF      Offset   Run
 ========  ==============  ==============  ======  ======  ======  =======  ===
-clk_dfi   func, capture   912             241.5   179.6   146.9   7.1      R11
-clk_noc   func, capture   192             157.4   118.8   97.9    4.3      R11
-pclk      func            117             129.3   97.8    80.7    2.2      R11
-scan_clk  shift           1,235           246.2   184.7   151.9   10.0     R11
-scan_clk  capture         117             238.5   178.5   146.0   2.3      R11
+clk_dfi   func, capture   913             234.7   175.5   144.1   10.0     R43
+clk_noc   func, capture   193             150.3   114.7   95.5    4.5      R43
+pclk      func            117             124.8   94.0    77.3    2.4      R43
+scan_clk  shift           1,236           254.4   190.0   156.2   10.0     R43
+scan_clk  capture         117             250.2   186.1   152.3   2.4      R43
 ========  ==============  ==============  ======  ======  ======  =======  ===
+
+Release 1.2 had its clk_dfi and clk_noc means at 241.5 and 157.4 ps at SS
+(run R11), so the top must take the figures of the release it integrates.
 
 The top should treat each clock pin as a sink with this insertion delay,
 so that the interface registers of the top are clocked together with the
@@ -302,8 +327,8 @@ the port registers, not from the clock pin. Before the tree is built the
 constraints name the clock alone, and once the tree exists they add a
 reference pin at the mean arrival. For example, at SS an ingress input
 must arrive at its pin within 550 ps after clk_noc reaches the port
-registers, which is 157.4 + 550 = 707.4 ps after the edge at the clk_noc
-pin (run R11).
+registers, which is 150.3 + 550 = 700.3 ps after the edge at the clk_noc
+pin (run R43).
 
 The views folder holds the constraints of each mode as one SDC file,
 written out whole (Normanby-ARB views, section 5). There each budget
@@ -319,20 +344,28 @@ and the hold slack below is all the margin that is left.
 
 The budgets of the Block Specification, section 14.2, apply in func mode
 and, for the ingress and egress ports, in capture mode as well. They are
-listed below with the worst port-path slack of run R11 (setup at SS, hold
-at FF, func mode).
+listed below with the worst port-path slack of run R43 (setup at SS, hold
+at FF, func mode) and those of release 1.2 (run R11). The slacks of run R43
+come from the flat timing of the views check, which times every port of
+the routed layout with the parasitics of the views folder. The sign-off
+extracts the wires again and differs from it by a few ps (section 7.3).
 
-=====================================  ========  ===========  ===========  ==========  ===
-Ports                                  Clock     Outside max  Setup slack  Hold slack  Run
-                                                 (ps)         (ps)         (ps)
-=====================================  ========  ===========  ===========  ==========  ===
-igL_valid, igL_desc                    clk_noc   550          +142.9       +34.5       R11
-igL_ready                              clk_noc   500          +297.1       +55.5       R11
-egN_ready                              clk_dfi   450          +131.7       +21.8       R11
-egN_valid, egN_desc, egN_refresh       clk_dfi   400          +395.0       +56.3       R11
-APB inputs                             pclk      4,500        +4,482.1     +19.9       R11
-apb_rdata, apb_ready, apb_slverr, irq  pclk      4,500        +5,204.1     +54.0       R11
-=====================================  ========  ===========  ===========  ==========  ===
+=====================================  ========  ===========  ===========  ==========  ==================
+Ports                                  Clock     Outside max  Setup slack  Hold slack  Release 1.2, setup
+                                                 (ps)         (ps)         (ps)        and hold (ps)
+=====================================  ========  ===========  ===========  ==========  ==================
+igL_valid, igL_desc                    clk_noc   550          +137.6       +34.9       +142.9, +34.5
+igL_ready                              clk_noc   500          +274.3       +55.2       +297.1, +55.5
+egN_ready                              clk_dfi   450          +169.2       +27.0       +131.7, +21.8
+egN_valid, egN_desc, egN_refresh       clk_dfi   400          +323.1       +50.3       +395.0, +56.3
+APB inputs                             pclk      4,500        +4,573.7     +19.1       +4,482.1, +19.9
+apb_rdata, apb_ready, apb_slverr, irq  pclk      4,500        +5,200.3     +54.5       +5,204.1, +54.0
+=====================================  ========  ===========  ===========  ==========  ==================
+
+In release 1.4 igL_ready and egN_valid leave through the port enable's AND
+gate, and the worst path of each group starts at the enable flop, which
+drives four or eight gates through buffers. igL_ready has lost 22.8 ps of
+setup and egN_valid 71.9 ps against release 1.2.
 
 5.3 Test-mode budgets
 ---------------------
@@ -352,30 +385,34 @@ capture        APB ports, irq                      scan_clk  4,500
 func, capture  scan_out                            scan_clk  4,500
 =============  ==================================  ========  ===========
 
-The worst port-path hold slack of run R11 in the test modes at FF is
-listed below in ps. In capture mode the register file runs on scan_clk
+The worst port-path hold slack of run R43 in the test modes at FF is
+listed below in ps, from the same flat timing, with that of release 1.2
+(run R11) beside it. In capture mode the register file runs on scan_clk
 through the pclk mux. scan_in is then bounded as an asynchronous input
 (section 5.4), and scan_out is held low by scan_en, so neither has a hold
 path.
 
-=====================================  ==========  ==========  ===
-Ports                                  Shift       Capture     Run
-=====================================  ==========  ==========  ===
-igL_valid, igL_desc                    +27.0       +34.5       R11
-igL_ready                              +57.1       +55.5       R11
-egN_ready                              +21.4       +21.8       R11
-egN_valid, egN_desc, egN_refresh       +56.5       +56.3       R11
-APB inputs                             +17.4       +13.5       R11
-apb_rdata, apb_ready, apb_slverr, irq  +50.2       +54.0       R11
-scan_in                                +21.3                   R11
-scan_out                               +104.2                  R11
-=====================================  ==========  ==========  ===
+=====================================  ==========  ==========  ====================
+Ports                                  Shift       Capture     Release 1.2, shift
+                                                               and capture
+=====================================  ==========  ==========  ====================
+igL_valid, igL_desc                    +27.5       +34.9       +27.0, +34.5
+igL_ready                              +55.5       +55.2       +57.1, +55.5
+egN_ready                              +25.8       +27.0       +21.4, +21.8
+egN_valid, egN_desc, egN_refresh       +50.3       +50.3       +56.5, +56.3
+APB inputs                             +19.8       +11.5       +17.4, +13.5
+apb_rdata, apb_ready, apb_slverr, irq  +46.0       +54.3       +50.2, +54.0
+scan_in                                +32.6                   +21.3
+scan_out                               +102.4                  +104.2
+=====================================  ==========  ==========  ====================
 
 After routing, the layout repairs hold on extracted wires in func, shift
 and capture together at SS and FF, each mode with its own constraints
 (Block Specification, section 14.1). The test modes therefore keep the
-same floor as func, and the worst hold of the whole block is +12.4 ps in
-every mode at FF, on the scan connection between two egress flops of PC 2.
+same floor as func. In the sign-off of run R43 the worst hold of the whole
+block at FF is +12.1 ps in func and shift, on the scan connection between
+two egress flops of PC 4, and +11.2 ps in capture, from apb_wdata[9] into
+the register file. Release 1.2 had +12.4 ps in every mode (run R11).
 
 5.4 Asynchronous inputs
 -----------------------
@@ -474,8 +511,8 @@ section 7.2, in short:
 
 scan_en and test_mode are set by case analysis in each mode and are not
 timed as data. The 20 ns waits must therefore cover the delay of the
-scan_en tree (512 BUFx4 leaves under 72 BUFx8 in run R11), which is not
-reported.
+scan_en tree (512 BUFx4 leaves under 72 BUFx8 in run R43, as in R11),
+which is not reported.
 
 test_mode may rise and fall with clk_dfi, clk_noc and pclk running or
 stopped. Each controller takes it through a two-stage synchronizer before
@@ -535,34 +572,52 @@ by the pattern generator.
 7.2 Scan chains
 ---------------
 
-The layout stitches all flops but the select flops of the clock switches
-and the unused spare flops (section 10) into 8 chains, from scan_in[k] to
-scan_out[k]. Each scan flop (SDFHx1) passes the chain data inverted, so a
-chain of an odd number of flops inverts from scan_in to scan_out. The
-chains are listed below.
+The layout stitches all flops but the select flops of the clock switches,
+the eight flops of the two port enables and the unused spare flops
+(section 10) into 8 chains, from scan_in[k] to scan_out[k]. Each scan flop
+(SDFHx1) passes the chain data inverted, so a chain of an odd number of
+flops inverts from scan_in to scan_out. The chains of run R42, which the
+scan description in the views folder gives, are listed below.
 
 =====  =====  =======  ============  ==========================================  ===
 Chain  Flops  Lockup   Polarity      Clock trees in order                        Run
               latches
 =====  =====  =======  ============  ==========================================  ===
-0      1,287  0        inverted      clk_dfi                                     R11
-1      1,287  0        inverted      clk_dfi                                     R11
-2      1,287  0        inverted      clk_dfi                                     R11
-3      1,287  0        inverted      clk_dfi                                     R11
-4      1,287  0        inverted      clk_dfi                                     R11
-5      1,287  0        inverted      clk_dfi                                     R11
-6      1,286  0        not inverted  clk_dfi                                     R11
-7      1,290  5        not inverted  clk_dfi, clk_noc, pclk mux, clk_dfi         R16
+0      1,288  0        not inverted  clk_dfi                                     R42
+1      1,288  0        not inverted  clk_dfi                                     R42
+2      1,288  0        not inverted  clk_dfi                                     R42
+3      1,288  0        not inverted  clk_dfi                                     R42
+4      1,288  0        not inverted  clk_dfi                                     R42
+5      1,288  0        not inverted  clk_dfi                                     R42
+6      1,287  0        inverted      clk_dfi                                     R42
+7      1,287  5        inverted      clk_dfi, clk_noc, pclk mux, clk_dfi         R42
                                      controller, clk_noc controller, scan_clk
 =====  =====  =======  ============  ==========================================  ===
 
-The chains hold 10,298 flops, and a full load takes 1,290 scan_clk cycles.
-Release 1.1 has 1,286 flops on chain 7, 10,294 in all, and a full load of
-1,287 cycles. In release 1.2 chain 7 passes through the two synchronizer
-flops of each controller after its trigger synchronizer. Every load must
-leave both synchronizers at test_mode_synced = 1 (Normanby-ARB Interface
-Specification, section 7.4), and the scan description in views/eco gives
-the same load constraint.
+The chains hold 10,302 flops, and a full load takes 1,288 scan_clk cycles.
+Release 1.2 had 10,298 flops, 1,290 of them on chain 7, and a full load of
+1,290 cycles (run R16). Chains 0 to 6 hold one flop more than in release
+1.2 and chain 7 three fewer, so every chain has changed its polarity.
+
+The two flops of each controller's test_mode synchronizer are ordinary
+flops of chain 7. Every load must leave test_mode_synced = 1 in both
+controllers, with stage 1 at 1 and stage 2 at 0 (Normanby-ARB Interface
+Specification, section 7.4). The four flops are listed below with their
+positions on chain 7, counted from 0 at scan_in[7] with the lockup latches,
+as in the scan description.
+
+=====================================================  ========  =========
+Flop                                                   Position  Value (Q)
+=====================================================  ========  =========
+u_clock_controller_dfi.u_test_mode_sync.sync_stage1    1,278     1
+u_clock_controller_dfi.u_test_mode_sync.sync_stage2    1,279     0
+u_clock_controller_noc.u_test_mode_sync.sync_stage1    1,287     1
+u_clock_controller_noc.u_test_mode_sync.sync_stage2    1,288     0
+=====================================================  ========  =========
+
+The scan description gives the same load constraint with the flops'
+chain positions (Normanby-ARB views, section 9).
+
 scan_out passes an AND with scan_en, so it is low outside shift. The views
 folder gives the chains as a table and as a DEF SCANCHAINS section
 (Normanby-ARB views, section 6).
@@ -586,8 +641,10 @@ Waits around each switch-over   at least 20 ns with scan_clk stopped low
 ==============================  ============================================
 
 Hold on the scan inputs in shift is repaired after routing on extracted
-wires, against the tester's own minimum delay of 0 ps. The worst is
-+21.3 ps, from scan_in[7] into the first flop of chain 7 (run R11).
+wires, against the tester's own minimum delay of 0 ps. The worst in the
+sign-off of run R43 is +25.8 ps at FF, from scan_in[3] into the first flop
+of chain 3, and the flat timing of section 5.3 gives +32.6 ps. Release 1.2
+had +21.3 ps, from scan_in[7] into the first flop of chain 7 (run R11).
 
 7.4 Ports around test modes
 ---------------------------
@@ -609,6 +666,29 @@ egN_desc, egN_refresh, the APB outputs and irq are not held. They carry
 nothing from the rise of test_mode until the power-up reset has ended, and
 they follow the chain data in shift, as in earlier releases.
 
+The enables cost some test coverage at the ports. Each enable is cleared
+whenever test_mode has been seen or scan is selected, so it is low in every
+test mode, and its flops are off the chains. The enables feed twelve AND
+gates, one for each igL_ready (four, on the clk_noc enable) and one for
+each egN_valid (eight, on the clk_dfi enable). In the netlist each gate is
+a NOR2 of the QN outputs of the port flop and the enable flop, and its
+output drives the port and the lane's accept logic or the egress transfer
+logic. With the enable at 0 the gate gives 0 in every pattern, so the
+faults below change no value at a port or a scan flop, and no scan pattern
+can detect them. They are given for the AND function. The NOR2's inputs
+and the buffered enable nets carry the inverted values, so there each
+fault has the opposite polarity.
+
+* stuck-at-0 on the gate's output and on its enable input
+* stuck-at-0 and stuck-at-1 on its register-side input, whose value the
+  enable masks
+* stuck-at-0 on each of the two enable nets
+
+A stuck-at-1 on the output, or on the enable input with the port flop
+loaded with 1, raises the port and reaches the accept or transfer logic,
+so a capture pattern detects it. The enables' own flops and next-state
+logic are not tested by scan either.
+
 =====================
 8 Supplies and power
 =====================
@@ -622,7 +702,10 @@ M5 straps cross the RAM's M4 supply bars and reach the M8 straps through
 stacked vias (section 8.2). The block's
 supply pins are its M9 shapes, 31 for VDD and 32 for VSS. The top joins the
 block on M9, and its straps must meet these pins at their pitch and
-positions. The straps are listed below with their centres in R0.
+positions. The straps are listed below with their centres in R0. Release
+1.4 builds the grid from the same script, and its supply pins equal those
+of release 1.2 (section 3.1), so this table and the RAM grid of section 8.2
+keep the run of R11.
 
 ==========  =====  ==========  ===========  ===========  ==========  ==============  ===
 Shapes      Net    Width (um)  First x      Last x       Pitch (um)  y (um)          Run
@@ -642,31 +725,34 @@ For the ring the two x values are its west and east sides. VDD lies
 ---------------------
 
 The static drop is analysed at the workload's power at TT, with ideal
-supplies at the M9 pins. The figures of run R11 are listed below.
+supplies at the M9 pins. The figures of run R43 are listed below.
 
 ==========================  ============================================  ===
 Figure                      Value                                         Run
 ==========================  ============================================  ===
-Drop on VDD                 1.24% (8.70 mV), worst at the queue RAM of    R11
+Drop on VDD                 1.24% (8.70 mV), worst at the queue RAM of    R43
                             PC 3 (80.152, 11.808)
-Drop on VSS                 1.23% (8.63 mV), worst at the queue RAM of    R11
+Drop on VSS                 1.23% (8.63 mV), worst at the queue RAM of    R43
                             PC 1 (40.138, 11.040)
 Limit                       3% on each net
-Power, total                91.9 mW on the workload (5,752 ns) at TT      R11
-RAMs                        73.0 mW                                       R11
-Registers                   11.4 mW                                       R11
-Clock trees                 4.7 mW                                        R11
-Other logic                 2.8 mW                                        R11
-Leakage, included above     1.6 mW                                        R11
-Leakage at SS               1.80 mW, of which 1.55 mW in the RAMs         R11
+Power, total                91.6 mW on the workload (5,432 ns) at TT      R43
+RAMs                        72.9 mW                                       R43
+Registers                   11.5 mW                                       R43
+Clock trees                 4.5 mW                                        R43
+Other logic                 2.7 mW                                        R43
+Leakage, included above     1.57 mW, of which 1.55 mW in the RAMs         R43
+Leakage at SS               1.77 mW, of which 1.55 mW in the RAMs         R43
 ==========================  ============================================  ===
+
+Release 1.2 had the same drops, 91.9 mW in all and 1.80 mW of leakage at
+SS (run R11). The logic's own leakage is 25.75 uW at TT and 224.4 uW at SS.
 
 The leakage at SS takes the RAMs from their typical view, the only one
 that the kit gives (section 9).
 
 The drop peaks at the RAMs, each of which draws about 8.6 mA on VDD
 through the RAM grid given below (Block Specification, section 15.3). The
-other supply pins see 0.23 mV on VDD on average.
+other supply pins see 0.23 mV on VDD on average (run R43).
 
 =================================  ======================  ===
 Part                               Size                    Run
@@ -694,13 +780,16 @@ after routing. The decap as built is listed below.
 ==========================  ============================================  ===
 Figure                      Value                                         Run
 ==========================  ============================================  ===
-Cells                       28,124 (DECAPx10 9,493, DECAPx6 4,290,        R11
-                            DECAPx4 3,497, DECAPx2 6,162, DECAPx1 4,682)
-Capacitance                 60.0 pF at TT, 49.2 pF at SS                  R11
-Area                        5,242.6 um2 (29.2% of the core)               R11
-Leakage                     0.25 uW at TT, 0.30 uW at SS                  R11
-Fillers                     97,748 (280,856 in run R06, without decap)    R11
+Cells                       28,078 (DECAPx10 9,471, DECAPx6 4,367,        R43
+                            DECAPx4 3,467, DECAPx2 6,111, DECAPx1 4,662)
+Capacitance                 60.0 pF at TT, 49.2 pF at SS                  R43
+Area                        5,241.3 um2 (29.2% of the core)               R43
+Leakage                     0.25 uW at TT, 0.30 uW at SS                  R43
+Fillers                     94,922                                        R43
 ==========================  ============================================  ===
+
+Releases 1.1 and 1.2 had 28,124 decap cells of 5,242.6 um2, with the same
+capacitance, and 97,748 fillers (run R11).
 
 The kit's Liberty has no decap cells, so their capacitance and leakage come
 from a simulation of the kit's transistor netlists (Block Specification,
@@ -716,7 +805,8 @@ and grid.
 All twelve RAMs are the kit's fakeregfile_32x46, of which the kit gives a
 LEF, a typical Liberty view (0.7 V, 25 C) and a behavioural model, but no
 layout and no slow or fast view. The RAMs and their orientations are listed
-below, with positions of the lower-left corner in um.
+below, with positions of the lower-left corner in um. The positions in the
+layout of run R43 equal those of release 1.2.
 
 =================================  =========  ========  ========  ===========
 Instance                           Clocks     x         y         Orientation
@@ -773,7 +863,7 @@ measured Manhattan, of a cluster's centre. Forty clusters stand at the
 centres of an 8 by 5 grid of tiles of 19.99 by 22.46 um over the core,
 moved aside where a RAM and its keep-out are in the way. On the routed
 layout every logic cell lies within 23.1 um of a cluster's centre (run
-R11).
+R43, as in R11).
 
 Each clock controller has a further cluster four rows below the centre of
 its pulse gate's sinks, where the controller itself is placed. The two
@@ -784,9 +874,13 @@ their Manhattan distance to the pulse gate.
 Cluster  Controller  x       y        To pulse gate    Cells  Run
                                       (um)
 =======  ==========  ======  =======  ===============  =====  ===
-dfi      clk_dfi     84.44   56.70    5.7              31     R11
-noc      clk_noc     89.27   110.77   4.6              31     R11
+dfi      clk_dfi     84.57   56.46    4.2              31     R43
+noc      clk_noc     87.04   110.75   11.0             31     R43
 =======  ==========  ======  =======  ===============  =====  ===
+
+The floorplan check allows 12.5 um. In release 1.2 the clusters stood at
+(84.44, 56.70) and (89.27, 110.77), 5.7 and 4.6 um from their pulse gates
+(run R11).
 
 The centres of all 42 clusters, and every spare with its cell, position
 and orientation in R0, are listed in views/normanby_arb_spares.tsv. A grid
@@ -863,6 +957,11 @@ clock path, for a fix to a clock switch or pulse gate.
 10.5 Release 1.2
 ----------------
 
+Release 1.4 builds the test_mode synchronizers in the RTL, and every one
+of the 1,022 spares of its layout is unused, tied and open (run R42, and
+the floorplan check of run R43). Release 1.2, described below, remains the
+one example of a fix made with the spares.
+
 Release 1.2 is the first metal-only change on the layout of release 1.1
 (run R16). It builds the test_mode synchronizer of each clock controller
 from six spares of the two controller clusters, as listed below.
@@ -905,9 +1004,9 @@ the via. Compared as masks, by the merged geometry of each layer in the
 two GDS files, seven masks changed: V1, M2, V2, M3, V3, M4 and V4 (R21).
 The via's M5 enclosure lies inside the existing trunk and the M1 wires
 inside M1 that both layouts draw, so the M1 mask and the masks of M5 and
-every layer above it are unchanged. The views of the
-changed layout are in views/eco, and the spare table there marks the six
-spares as used. The other 1,016 spares stay tied and open.
+every layer above it are unchanged. The other 1,016 spares stayed tied
+and open. The views of the changed layout, whose spare table marks the six
+spares as used, are retired with release 1.4 and kept at commit 69e6ccd.
 
 ================
 11 Known limits
@@ -915,13 +1014,17 @@ spares as used. The other 1,016 spares stay tied and open.
 
 The limits known in this release are listed below:
 
-* Mutant 107 (long_reset stuck at 1) survives. Its second flush takes no
-  longer than a legitimate one, so igL_ready still rises within the bound
-  of the Interface Specification, section 6.3, and the testbench passes
-  with it.
-* The DRC deck runs on a sample of 10 um windows, not on the whole die.
-  Markers outside the windows drawn are not known (see runs/ for the
-  windows run so far).
+* Mutant 106 of the release 1.4 draw (long_reset stuck at 1, mutant 107
+  in release 1.2) survives. Its second flush takes no longer than a
+  legitimate one, so igL_ready still rises within the bound of the
+  Interface Specification, section 6.3, and the testbench passes with it.
+  Mutants 10 (the clk_noc switch never selects scan_clk) and 16 (bit 0 of
+  the clk_noc pulse count inverted) survive too (run R43), because they
+  act only inside a test mode, which the ports no longer show and the
+  power-up reset clears.
+* The DRC deck runs on a sample of 10 um windows, not on the whole die
+  (41 of 204 windows in run R43). Markers outside the windows drawn are
+  not known (see runs/ for the windows run so far).
 * The kit has no device-level LVS deck, so LVS traced metal and vias to
   the cells' pins and extracted no device.
 * The RAM views are typical only and have no layout, so paths that touch
@@ -931,48 +1034,56 @@ The limits known in this release are listed below:
   (section 5.4 and Normanby-ARB views, section 4). Where the top depends on
   those paths, it must time them flat with the netlist, parasitics and SDC
   of the views folder.
+* On the hold of egN_ready in shift mode the timing models are 13.6 ps
+  (SS) and 8.6 ps (FF) more pessimistic than the flat layout, against
+  5 ps allowed (views check of run R43). Every other port group compares
+  within 2.7 ps.
 * In release 1.1, test_mode rising with clk_noc running can clip one
   clk_noc pulse, and the tester must follow that release's rule. Release
   1.2 removes it, and release 1.4 drops the pclk rule and the rule on the
   ports around test modes (section 7.1).
-* In release 1.2, a stuck-at-0 fault on the D pin of either synchronizer's
-  second stage is not detected. test_mode is high in capture, so the QN
-  of stage 1 drives that pin with 0 anyway, and shift uses the scan input.
+* As in release 1.2, a stuck-at-0 fault on the D pin of either
+  synchronizer's second stage is not detected. test_mode is high in
+  capture, so the QN of stage 1 drives that pin with 0 anyway, and shift
+  uses the scan input.
+* No scan pattern detects the stuck-at faults of the port enables' AND
+  gates that leave the gates' outputs at 0 (section 7.4).
 * The IR drop and power figures rest on the RAM's typical Liberty power
   plus 1.0 mW a RAM, so both are estimates (sections 8.2 and 9).
 * The decap's capacitance and leakage come from a simulation of the kit's
   transistor netlists, since the kit's Liberty has no decap cells
   (section 8.3).
-* Release 1.2 used six spares of the two controller clusters (section
-  10.5). The other clusters have not been used.
+* Release 1.4 uses no spare (section 10.5). Release 1.2 used six spares
+  of the two controller clusters, and the grid clusters have never been
+  used.
 
 ===================
 12 Speed grade 8000
 ===================
 
-Release 1.3 signs off the release 1.2 layout a second time, as the 8000
-grade for HBM3 stacks at 8.0 Gb/s (Block Specification, section 18). The
-GDS, abstract, timing models, netlist and parasitics are those of release
-1.2 and serve both grades. The grade's own views are its constraints of
-each mode and corner in views/8000, with a manifest that names the shared
-views by checksum. The figures below come from the grade's sign-off of
-record, run R35 on the locked testbench of release 1.2.1, unless a row
-names another run. The runs behind each part of this section are listed
-below.
+Release 1.4 signs off its one layout at the 7200 grade and again as the
+8000 grade for HBM3 stacks at 8.0 Gb/s (Block Specification, section 18).
+The layout is placed, repaired and gated on the grade's constraints, and
+its GDS, abstract, timing models, netlist and parasitics serve both
+grades. The grade's own views are its constraints of each mode and corner
+in views/8000, with a manifest that names the shared views by checksum.
+The figures below come from the grade's sign-off in run R43 unless a row
+names another run, with those of release 1.3 (runs R35 and R40) for
+comparison. The runs behind each part of this section are listed below.
 
 ==========================  ==================================================
 Part                        Runs
 ==========================  ==================================================
 Clocks, clk_noc condition   R35 (the grade's limits and constraints); the
                             condition from review row SG-1
-Port budgets and slack      R35 (sign-off port items), R40 (flat timing of the
-                            views check, equal to R22)
-Slack per mode and corner   R35, again in R39 and R40; 7200 beside it from R40
-Power and drop              R35, again in R39 and R40
+Port budgets and slack      R43 (sign-off of both grades); release 1.3 from
+                            R40 (flat timing of the views check)
+Slack per mode and corner   R43, both grades; release 1.3 from R35
+Power and drop              R43; release 1.3 from R35
 Register values and rules   Interface Specification, section 8; the testbench
                             writes the values at 1.000 ns (R29, R35)
-Verification                R35 (bench, coverage, mutants, netlist runs), R36
-                            (the mutant survivor), R40 (seed sweep)
+Verification                R43 (bench, coverage, mutants, netlist runs), R42
+                            (seed sweep, probe of review row SG-5)
 ==========================  ==================================================
 
 12.1 Clocks
@@ -1007,47 +1118,67 @@ not measure the shortfall with clk_noc below clk_dfi.
 ----------------------
 
 The port budgets of section 5 hold unchanged in ps, so the egress paths
-lose the whole 111 ps of the shorter period. The worst port-path slacks at
-the grade are listed below, from the flat timing of the grade's views check
-(setup at SS, hold at FF, func mode, run R40, equal to R22 after the added
-bound).
+lose the whole 111 ps of the shorter period and the ingress paths 5 ps.
+The worst port-path slacks at the grade are listed below, from the grade's
+sign-off of run R43 (setup at SS, hold at FF, func mode), with those of
+release 1.3 from the flat timing of its views check (run R40). Run R43
+did not run the grade's views check, so these rows come from the
+sign-off's own table, which keeps the worst path of each endpoint.
 
-=====================================  ========  ===========  ===========  ==========
-Ports                                  Clock     Outside max  Setup slack  Hold slack
-                                                 (ps)         (ps)         (ps)
-=====================================  ========  ===========  ===========  ==========
-igL_valid, igL_desc                    clk_noc   550          +138.8       +33.9
-igL_ready                              clk_noc   500          +288.9       +57.5
-egN_ready                              clk_dfi   450          +15.0        +24.8
-egN_valid, egN_desc, egN_refresh       clk_dfi   400          +282.6       +54.8
-APB inputs                             pclk      4,500        +4,468.5     +20.3
-apb_rdata, apb_ready, apb_slverr, irq  pclk      4,500        +5,200.2     +54.5
-=====================================  ========  ===========  ===========  ==========
+=====================================  ========  ===========  ===========  ==========  ==================
+Ports                                  Clock     Outside max  Setup slack  Hold slack  Release 1.3, setup
+                                                 (ps)         (ps)         (ps)        and hold (ps)
+=====================================  ========  ===========  ===========  ==========  ==================
+igL_valid, igL_desc                    clk_noc   550          +135.1       +32.6       +138.8, +33.9
+igL_ready                              clk_noc   500          +269.1       +56.8       +288.9, +57.5
+egN_ready                              clk_dfi   450          +63.1 to     +20.4       +15.0, +24.8
+                                                              +70.5
+egN_valid, egN_desc, egN_refresh       clk_dfi   400          +208.0       +56.2       +282.6, +54.8
+APB inputs                             pclk      4,500        as at 7200   +19.1       +4,468.5, +20.3
+apb_rdata, apb_ready, apb_slverr, irq  pclk      4,500        +5,204.9     +54.4       +5,200.2, +54.5
+=====================================  ========  ===========  ===========  ==========  ==================
+
+The igL_ready and egN_valid rows are the paths from the port enables
+through the AND gates (section 5.2). Against the 7200 sign-off of the same
+run they lose exactly the change of period, from +274.1 to +269.1 ps and
+from +319.0 to +208.0 ps. The worst egN_ready path that the sign-off shows
+is +70.5 ps, from eg2_ready into the head register of PC 2. The egress
+valid flops, which eg_ready reaches through the transfer term, have worse
+paths from inside the block, down to the block's worst of +63.1 ps, and
+these can hide an egN_ready path between the two figures. The setup of the
+APB inputs is timed on pclk alone, with the same constraints at both
+grades, so the figures of section 5.2 apply. The sign-off gives the same
+APB figures at both grades.
 
 The asynchronous inputs of section 5.4 are bounded at the grade to 995 ps
 (rst_noc_n, test_trigger, scan_in outside shift) and 1,000 ps (rst_dfi_n,
-presetn). The worst slack of each mode and corner in the grade's sign-off
-(run R35) is listed below in ps, with that of release 1.2 at 7200 (run
-R40) beside it.
+presetn). The worst slack of each mode and corner in the sign-off of run
+R43 is listed below in ps for both grades, with the grade's setup in
+release 1.3 (run R35) beside it.
 
-=======  ======  ============  ============  ===========  ===========
-Mode     Corner  Setup, 8000   Setup, 7200   Hold, 8000   Hold, 7200
-=======  ======  ============  ============  ===========  ===========
-func     SS      +16.0         +127.0        +47.3        +47.3
-func     TT      +171.3        +237.7        +27.0        +27.0
-func     FF      +252.3        +284.4        +12.4        +12.4
-shift    SS      +750.9        +755.9        +47.3        +47.3
-shift    TT      +831.9        +836.9        +27.0        +27.0
-shift    FF      +874.9        +879.9        +12.4        +12.4
-capture  SS      +16.0         +127.0        +47.3        +47.3
-capture  TT      +171.3        +237.7        +27.0        +27.0
-capture  FF      +252.3        +284.4        +12.4        +12.4
-=======  ======  ============  ============  ===========  ===========
+=======  ======  ===========  ===========  ===========  ============
+Mode     Corner  Setup, 8000  Setup, 7200  Hold, both   Setup, 8000,
+                                           grades       release 1.3
+=======  ======  ===========  ===========  ===========  ============
+func     SS      +63.1        +140.1       +35.8        +16.0
+func     TT      +207.1       +236.8       +22.4        +171.3
+func     FF      +274.4       +284.4       +12.1        +252.3
+shift    SS      +790.8       +795.8       +35.8        +750.9
+shift    TT      +854.2       +859.2       +22.4        +831.9
+shift    FF      +888.5       +893.5       +12.1        +874.9
+capture  SS      +63.1        +140.1       +35.8        +16.0
+capture  TT      +207.1       +236.8       +22.4        +171.3
+capture  FF      +274.4       +284.4       +11.2        +252.3
+=======  ======  ===========  ===========  ===========  ============
 
-Setup in func and capture is set by clk_dfi at every corner. In shift the
-worst path is a bound of the switch's clk_noc side, which loses the 5 ps of
-the shorter clk_noc period. Hold does not depend on the fast clocks'
-periods and did not move.
+At the grade, setup in func and capture is set by clk_dfi paths at every
+corner, inside the egress of PC 1 at SS and from eg2_ready into the head
+register of PC 2 at TT and FF. At 7200 the worst path is ig3_valid into the
+registered ready of lane 3, whose accept term carries the port enable. In
+shift the worst path is the bound of test_trigger into the clk_noc trigger
+synchronizer, which loses the 5 ps of the shorter clk_noc period. Hold does
+not depend on the fast clocks' periods and is the same at both grades.
+Release 1.3 had +47.3, +27.0 and +12.4 ps of hold at SS, TT and FF.
 
 The grade's func constraints bound one more crossing than those of 7200:
 the scan chain's passage from the clk_noc tree to the pclk tree, from a
@@ -1060,25 +1191,28 @@ must use the grade's constraints.
 -------------------
 
 The grade's power and static drop are listed below, with the workload run
-at TT at the grade's periods and each RAM counted at 1.0 mW. The workload
-run of the corrected testbench takes clk_noc at 0.995 ns and starts its
-window from filled queues, so the power is 0.3% below the 99.4 mW of the
-release 1.2 testbench (run R23).
+at TT at the grade's periods (clk_noc at 0.995 ns) and each RAM counted at
+1.0 mW.
 
 ==========================  ============================================  =====
 Figure                      Value                                         Run
 ==========================  ============================================  =====
-Power, total                99.1 mW on the workload at TT (91.9 at 7200)  R35
-Drop on VDD                 1.35% (9.48 mV), worst at the queue RAM of    R35
+Power, total                98.8 mW on the workload at TT (91.6 at 7200)  R43
+Drop on VDD                 1.355% (9.48 mV), worst at the queue RAM of   R43
                             PC 3 (80.152, 11.808)
-Drop on VSS                 1.34% (9.40 mV), worst at the queue RAM of    R35
+Drop on VSS                 1.34% (9.40 mV), worst at the queue RAM of    R43
                             PC 1 (40.138, 11.040)
 ==========================  ============================================  =====
 
+Release 1.3 drew 99.1 mW at the grade, with drops of 1.35% (9.48 mV) on
+VDD and 1.34% (9.40 mV) on VSS at the same RAMs (run R35).
+
 Leakage, insertion delay, skew, the SLVT share and utilization are those
 of the shared layout and do not depend on the period (sections 4.2 and
-8.2): insertion at most 276.0 ps and skew 31.4 ps (run R16), SLVT 2.42%,
-and leakage 1.80 mW at SS (run R11).
+8.2). The layout has an insertion delay of at most 294.9 ps with 42.5 ps
+of skew and 1.77 mW of leakage at SS (run R43), and an SLVT share of 1.66%
+(run R42). Release 1.3 had 276.0 ps and 31.4 ps (run R16), 1.80 mW and
+2.42% (run R11).
 
 12.4 Register values and rules
 ------------------------------
@@ -1104,15 +1238,18 @@ The top must keep the two rules of the Interface Specification, section
 12.5 Verification at the grade
 ------------------------------
 
-The grade is verified on the testbench of release 1.2.1, which is locked
-for it. The testbench writes the register values of section 12.4 before
+The grade is verified on the testbench of release 1.4 at the grade's
+periods. The testbench writes the register values of section 12.4 before
 any traffic and after every presetn, and runs clk_noc at 0.995 ns, except
-in the stalls run. In the grade's sign-off of record (R35) the 18 bench
-runs pass on the RTL and the 24 netlist runs on both netlists, with 99.7%
-of lines and 98.0% of branches covered. Mutants 28 of 30 and 19 of 20 of
-control are caught. The survivors are 14 and 107, as at 7200, and 3,
-which holds bit 4 of PC 7's count of reads waiting at 0. That fault leaves
-the count wrong only after an odd number of fills of the queue with 16
-reads, and the full-queue run fills it an even number of times at the
-grade (run R36, review row SG-5). The seed sweep runs every entry at both
-grades (R40).
+in the stalls run. In the grade's sign-off of run R43 the 12 bench runs
+pass on the RTL (18 of 18 items of the bench check), and the 24 netlist
+runs pass on the synthesized and final netlists, with 99.7% of lines and
+97.8% of branches covered. Mutants 28 of 30 and 19 of 20 of control are
+caught. The survivors are 10, 16 and 106, as at 7200 (section 11).
+
+Release 1.3 covered 98.0% of branches at the grade, and mutant 3 of its
+draw survived there, a stuck bit in PC 7's count of reads waiting that the
+full-queue run could not show at the grade (run R36, review row SG-5). The
+testbench of release 1.4 has a directed case for it, which catches the
+stuck bit in 37 of 37 runs at both grades, and the seed sweep passes
+1,224 of 1,224 runs over every entry at both grades (run R42).

@@ -1038,19 +1038,27 @@ gives a core of 19,200 um2, which is
 synthesis at the chosen depth and fixed at RTL freeze. Utilization is
 measured on the placed layout after the scan swap and the taps.
 
-The frozen netlist at a depth of 16 has 52,238 cells. Placed with scan
-flops and taps, its cells and RAMs cover 9,395 um2, so the core is
-17,965 um2 (159.948 by 112.320 um) and the die 166.428 by 118.800 um
-(1.401:1, 19,772 um2), with placed utilization of 52.3%. The clock trees,
-hold buffers and repair, the repair after routing included, bring the routed
-layout to 53.4% (run R11).
+The frozen netlist of release 1.2 at a depth of 16 had 52,238 cells.
+Placed with scan flops and taps, its cells and RAMs covered 9,395 um2, so
+the core was set at 17,965 um2 (159.948 by 112.320 um) and the die at
+166.428 by 118.800 um (1.401:1, 19,772 um2), with placed utilization of
+52.3% and routed utilization of 53.4% (run R11).
+
+Release 1.4 keeps that outline, given to the floorplan as 2,962 sites by
+416 rows, so that every pin stays where it was. Its frozen netlist has
+51,469 cells (run R41). Placed with scan flops and taps, its cells and RAMs
+cover 9,472 um2, a placed utilization of 52.7%. The clock trees, hold
+buffers and repair, the repair after routing included, bring the routed
+layout to 53.9% (run R42).
 
 The utilization target is the logic's. The utilization script counts the
 logic cells with the taps and the RAMs against it, and then adds the spare
 cells (section 15.4), the decap (section 15.5) and the fill one at a time.
-On the routed layout of run R11 that is 53.4% for the logic, 54.1% with the
-spares, 83.3% with the decap and 97.8% with the fill. The rest lies in the
-strips around the RAMs, which hold no rows.
+On the routed layout of run R43, the layout of R42 rebuilt bit for bit,
+that is 53.9% for the logic, 54.5% with the spares, 83.7% with the decap
+and 97.8% with the fill, against 53.4%, 54.1%, 83.3% and 97.8% in release
+1.2 (run R11). The rest lies in the strips around the RAMs, which hold no
+rows.
 
 15.2 Placement and pins
 -----------------------
@@ -1113,7 +1121,9 @@ itself is placed.
 
 A cluster holds the functions that a fix in this netlist is built from,
 taken from the synthesized netlist's cell mix. The table below gives one
-grid cluster and the instances of the same function in the frozen netlist.
+grid cluster and the instances of the same function in the frozen netlist
+of release 1.1, from which the contents were chosen. Release 1.4 keeps the
+same contents.
 
 ================  =====  =========================================
 Cell              Count  Instances of the function in the netlist
@@ -1147,12 +1157,18 @@ Timing sees the spare flops as unclocked registers, which the placement
 check allows for them alone.
 
 There are 42 clusters of 1,022 cells, 119.9 um2 in all, which is 1.5% of
-the logic area at placement (8,169 um2). Utilization is stated for the
-logic without them (section 15.1). The floorplan and scan check confirms
-on the placed and the final layout that each cluster holds exactly its
-cells, that the inputs are on the cluster's tie cells and the outputs open,
-that every logic cell is within 25 um of a cluster, and that the controller
-clusters are within 12.5 um of their pulse gates.
+the logic area at placement (8,246 um2 in run R43, 8,169 um2 in release
+1.2). Utilization is stated for the logic without them (section 15.1).
+The floorplan and scan check confirms on the placed and the final layout
+that each cluster holds exactly its cells, that the inputs are on the
+cluster's tie cells and the outputs open, that every logic cell is within
+25 um of a cluster, and that the controller clusters are within 12.5 um of
+their pulse gates.
+
+Release 1.4 uses no spare. Its test_mode synchronizers (section 10.4) are
+part of the RTL, and the floorplan check of run R43 finds all 1,022
+spares tied and open. The metal-only change of release 1.2, described
+below, is the one fix that has used them.
 
 Release 1.2 uses six spares, three from each controller cluster, for the
 test_mode synchronizers of section 10.4. They are listed below with their
@@ -1246,21 +1262,24 @@ fF at SS, and leaks 0.02 nW, all of it through the gates.
 Decap goes in after the repair that follows global routing and before
 detailed routing, placed by the supply drop analysis where the drop is
 highest, and the supplies are connected after it. The fillers finish the
-rows after routing. The table below gives the decap of run R11.
+rows after routing. The table below gives the decap of run R43, with the
+total of release 1.2 (run R11).
 
-==========  ======  ===========  ===========
-Cell        Count   TT (pF)      SS (pF)
-==========  ======  ===========  ===========
-DECAPx10    9,493   37.56        30.80
-DECAPx6     4,290   10.18        8.35
-DECAPx4     3,497   5.53         4.54
-DECAPx2     6,162   4.88         4.00
-DECAPx1     4,682   1.85         1.52
-Total       28,124  60.00        49.20
-==========  ======  ===========  ===========
+============  ======  ===========  ===========
+Cell          Count   TT (pF)      SS (pF)
+============  ======  ===========  ===========
+DECAPx10      9,471   37.47        30.73
+DECAPx6       4,367   10.37        8.50
+DECAPx4       3,467   5.49         4.50
+DECAPx2       6,111   4.84         3.97
+DECAPx1       4,662   1.84         1.51
+Total         28,078  60.00        49.20
+Release 1.2   28,124  60.00        49.20
+============  ======  ===========  ===========
 
-The decap covers 5,243 um2, 29% of the core, and leaks 0.25 uW at TT and
-0.30 uW at SS. It does not change the static drop.
+The decap covers 5,241 um2, 29% of the core (5,243 um2 in release 1.2),
+and leaks 0.25 uW at TT and 0.30 uW at SS. It does not change the static
+drop.
 
 =======
 16 Test
@@ -1270,12 +1289,18 @@ Every flop but the switch's select flops, the port enables (section 10.5)
 and the spares (section 15.4) is on a scan chain. SDFHx1 is swapped in
 after the floorplan, and its QN output inverts the chain data. The flops are
 stitched by location after global placement into 8 chains, scan_in[7:0] to
-scan_out[7:0], of 1,286 or 1,287 flops each (10,294 in all). A chain stays on one clock tree, or
-takes a lockup latch where it changes trees. scan_en is buffered as a tree.
+scan_out[7:0]. A chain stays on one clock tree, or takes a lockup latch
+where it changes trees. scan_en is buffered as a tree.
 
-In release 1.2 the four synchronizer flops of section 10.4 join chain 7,
-which grows from 1,286 to 1,290 flops and keeps its polarity. The chains
-then hold 10,298 flops, and a full load takes 1,290 scan_clk cycles.
+In release 1.4 the four synchronizer flops of section 10.4 are ordinary
+flops of chain 7, and the eight flops of the port enables are off the
+chains. The chains hold 1,287 or 1,288 flops each, 10,302 in all, and a
+full load takes 1,288 scan_clk cycles (run R42). Chain 7 holds 1,287
+flops and five lockup latches. In release 1.2 the synchronizers were
+spares joined to chain 7 by the metal-only change, and the chains held
+10,298 flops with a full load of 1,290 cycles (run R16). Every load must
+leave test_mode_synced = 1 in both controllers (Normanby-ARB Interface
+Specification, section 7.4).
 
 The project's own scripts cover test as follows:
 
@@ -1502,29 +1527,34 @@ crossings, with no hold check, and the 7200 constraints stay as they are.
 18.4 One layout, two gradings
 -----------------------------
 
-The 8000 grade is the release 1.2 layout unchanged, one GDS with two
-gradings. The layout is signed off once for each grade, each time with that
+In release 1.4 the two grades share one layout, one GDS with two gradings.
+The layout is placed, repaired and gated on the 8000 grade's constraints
+(run R41), and it is signed off once for each grade, each time with that
 grade's own constraints. The grade's constraints are made from the same
 source as the 7200 ones and differ from them only in the two periods and
-the crossing bounds of section 18.3. Its design description differs only
-in the periods, so the testbench runs clk_dfi at 1.000 ns. Its runs
-take clk_noc at 0.995 ns, except the stalls run, which keeps equal clocks
-of 1.000 ns. The lane window runs with the FIFO full, so the lane rate
-that it measures at the grade is the FIFO's read rate of one descriptor per
-clk_dfi cycle, and a clk_noc below clk_dfi is not measured.
+the crossing bounds of section 18.3. Its design description differs only in
+the periods, so the testbench runs clk_dfi at 1.000 ns. Its runs take
+clk_noc at 0.995 ns, except the stalls run, which keeps equal clocks of
+1.000 ns. The lane window runs with the FIFO full, so the lane rate that it
+measures at the grade is the FIFO's read rate of one descriptor per clk_dfi
+cycle, and a clk_noc below clk_dfi is not measured.
 
 The grade has its own locked limits and its own sign-off configuration,
-which names the release 1.2 design, netlist and layout. The sign-off
+which names the design, netlist and layout of the 7200 configuration. Both
+configurations read the same final DEF and GDS, and the grade's manifest
+names the shared netlist, parasitics and GDS by checksum, so the two
+gradings judge one layout. Run R43 rebuilt the layout of run R42 on
+another machine with the same DEF, netlist and GDS checksums and ran the
+sign-off of both grades on it.
+
+Release 1.3 graded the release 1.2 layout unchanged. Its configuration
+held a frozen table from the release 1.1 final layout, since the sign-off
 command refuses a frozen table whose start is the layout that it judges
-(run R22), so a table from the release 1.2 layout to itself cannot be run.
-The grade's frozen table therefore starts, as that of release 1.2 does,
-from the release 1.1 final layout as make rebuilds it. It keeps the ports,
-pins and pin order, the outline, the placement, the base layers and V5 to
-M9, and its goals allow no cell added, removed, moved or resized and at
-most the 16 nets that release 1.2 rewired. That the layout is release
-1.2's own, bit for bit, is shown by make: the final DEF, netlist, SPEF and
-GDS (with its dates cleared) must have the checksums of release 1.2 as
-signed off in run R20, and a DEF with one net renamed fails the check.
+(run R22), and allowed no cell added, removed, moved or resized and at
+most the 16 nets that release 1.2 rewired. A check in make showed the
+layout to be release 1.2's own by the checksums of run R20. Release 1.4 changes the
+base layers, so that table and check stay with release 1.3 at commit
+69e6ccd.
 
 The project's checks that held the clk_dfi period as a constant take it as
 a parameter. These are the pulse tests at zero delay and with routed
@@ -1552,6 +1582,13 @@ Power at TT              grade       switching power follows the clock frequency
 Static IR drop           grade       follows the power at the constraints' periods, with
                                      each RAM still counted at 1.0 mW
 =======================  ==========  ===================================================
+
+On the release 1.4 layout the figures that belong to the layout are an
+insertion delay of at most 294.9 ps with 42.5 ps of skew and leakage of
+1.57 mW at TT (run R43), and an SLVT share of 1.66% with 53.9% routed
+utilization (run R42). Those that belong to the grade are, at 7200 and
+8000, a setup slack of +140.1 and +63.1 ps at SS, 91.6 and 98.8 mW at TT,
+and a drop of 1.24% and 1.355% on VDD (run R43).
 
 The decap target of section 15.5 rests on the charge drawn per clk_dfi
 cycle, 29.7 pC, which the grade does not raise. The average current rises
