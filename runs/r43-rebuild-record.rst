@@ -124,8 +124,8 @@ from its pin (8.1 ps of wire under a ramp), and eg6_ready's input buffer
 21 um from its pin, beside PC 6's queue RAM.
 
 OpenROAD's timing-model writer was tried as a stand-in on the same
-layout. Its hold arcs for eg1_ready, eg4_ready and eg6_ready read 15 to
-17 ps less than its own session's timing, which would make the model
+layout. Its hold arcs for eg1_ready, eg4_ready and eg6_ready read 16.6 to
+17.4 ps less than its own session's timing, which would make the model
 optimistic, so it cannot stand in. The check and its 5 ps stay as they
 are, and the row stays in signoff/pending. Since the own checks of
 ``make signoff`` stop at this miss, release 1.4 cannot pass its release
