@@ -39,31 +39,43 @@ holds igL_ready and egN_valid low from the gate's last edge after
 test_mode rises until the power-up reset that must follow every test
 mode, so the fabric and the bank sequencer need no rule around test
 modes. **Release 1.4 is not signed off yet. Release 1.3 (commit 69e6ccd)
-is the release for hand-off.** The first full pass (R42, layout inputs of
-commit 4767435) gave 29 passing checks at 7200 and 27 at 8000, and the
-misses stand in [signoff/pending](signoff/pending). The RTL is frozen at
-commit 02084fe, the last RTL change, which the first pass, the testbench's
-runs and the own checks call for no change of. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+is the release for hand-off.** The run of record (R43, the layout of R42
+rebuilt bit for bit from commit 45da020) passed every check of the
+sign-off at both grades but record, which wrote the figures of record.
+The own views check still misses on the shift-mode hold of two egress
+inputs, where the timing models are 13.6 ps (SS) and 8.6 ps (FF) more
+pessimistic than the flat layout against 5 ps allowed. That row stands in
+[signoff/pending](signoff/pending), and `make signoff` stops on it. The
+RTL is frozen at commit a9dc099. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
-The figures below are those of R42 at both grades. Run records are in
-[runs/](runs/README.rst).
+The figures below are those of R42 and R43 at both grades, one layout.
+Run records are in [runs/](runs/README.rst).
 
 | Target | Limit | 7200 | 8000 | Run |
 |---|---|---|---|---|
-| Setup, func and capture | met at SS, TT, FF | +140.1 ps SS, +236.8 TT, +284.4 FF | +63.1 ps SS, +207.1 TT, +274.4 FF | R42 |
+| Setup, func and capture | met at SS, TT, FF | +140.1 ps SS, +236.8 TT, +284.4 FF | +63.1 ps SS, +207.1 TT, +274.4 FF | R42, SS again in R43 |
 | Setup, shift | met | +795.8 ps SS | +790.8 ps SS | R42 |
-| Hold, every mode | met at FF with 8 ps | +11.2 ps FF | +11.2 ps FF | R42 |
+| Hold, every mode | met at FF with 8 ps | +11.2 ps FF | +11.2 ps FF | R42, R43 |
 | Worst enable-to-port path | port budget less insertion | igL_ready +274.3, egN_valid +323.1 ps | +269.3, +212.1 ps | R42 |
-| Insertion delay, skew | at most 350 ps, 80 ps | 294.9 ps (shift, SS), 42.5 ps | same layout | R42 |
+| Insertion delay, skew | at most 350 ps, 80 ps | 294.9 ps (shift, SS), 42.5 ps | same layout | R42, R43 |
 | IR drop | at most 3% per rail | 1.24% VDD | 1.36% VDD | R42 |
 | Die, utilization | at most 19,800 um2, 52% | 19,772 um2; 52.7% placed, 53.9% routed | same layout | R42 |
 | SLVT share | under 25% | 1.66% (968 of 58,332 routed logic cells) | same layout | R42 |
-| Rates, latency | 500 and 1,000 per 1,000 cycles, at most 12 | 500, 1,000, 9 | 500, 1,000, 9 | R42 |
-| Power at TT, leakage | reported | 91.6 mW, leakage 1.57 mW | 98.8 mW | R42 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | | R42 |
-| Cells | about 50,000 | 51,469 synthesized, 59,354 placed with taps, trees and spares | same layout | R41 |
+| Rates, latency | 500 and 1,000 per 1,000 cycles, at most 12 | 500, 1,000, 9 | 500, 1,000, 9 | R43 |
+| Power at TT | reported | 91.6 mW | 98.8 mW | R43 |
+| Leakage at SS (TT) | reported | 1.77 mW (1.57 mW), of which RAMs 1.55 mW | same layout | R43 |
+| Spares, decap | all unused, 60 pF at TT | all unused, 60.00 pF (28,078 cells) | same layout | R43 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | | R42, R43 |
+| Cells | about 50,000 | 51,469 synthesized, 59,354 placed with taps, trees and spares | same layout | R41, R43 |
 | Outline and pins | those of release 1.2 | equal (`make views-pins-check`) | same layout | R41 |
+| Hand-off views | equal to the layout's, within 5 ps | shift-mode egress hold 13.6 ps (SS), 8.6 ps (FF) off; rest within 2.6 ps | same views | R42, R43 |
+
+Against release 1.2 and 1.3 (runs R11, R16 and R35): setup +127.0 ps at
+7200 and +16.0 ps at 8000, hold +12.4 ps, insertion 276.0 ps and skew
+31.4 ps, power 91.9 and 99.1 mW, leakage at SS 1.80 mW, SLVT 2.42%,
+routed utilization 53.4%, 52,238 synthesized cells, six spares used and
+60.0 pF of decap from 28,124 cells.
 
 Commit 69e6ccd builds releases 1.1 to 1.3, which the main line no longer
 builds: check it out and run `make signoff SIGNOFF_FLAGS=--release` in an
@@ -79,7 +91,7 @@ bit). Their status at their close is kept in
 | 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20, again up to R40 |
 | 1.2.1 | d0c019f | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
 | 1.3 | 69e6ccd | the 8000 grade of the release 1.2 layout | R35, R39, R40 |
-| 1.4 | not yet | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | first pass R42 |
+| 1.4 | not yet | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | first pass R42, run of record R43; views check open |
 
 ## Closed and open
 
@@ -89,15 +101,21 @@ which replaces the port and pclk rules of release 1.3; review rows RB-1 to
 RB-6 in the design review with their tests; the RTL, with the collision
 assertion's reset condition (TB-13); the retirement of the metal-only
 change's build; the layout from the same scripts with the outline and
-pins of release 1.2, repaired at the 8000 grade's constraints; the hand-off
-views of release 1.4 (views/, views/8000).
+pins of release 1.2, repaired at the 8000 grade's constraints; the run of
+record of both grades (R43, runs/signoff.csv); the hand-off views of
+release 1.4 (views/, views/8000), with the synchronizers' load constraint
+in the scan description; the integration notes at release 1.4's figures.
 
 Open:
 
-- The sign-off's record figures of both configurations, the grade's
-  stalls run on the final netlist, and the views check's shift-mode
-  egress hold (13.6 ps against 5 ps), each in signoff/pending.
-- The release itself: the run of record, `--release`, the clean clone.
+- The views check's shift-mode egress hold (13.6 ps at SS and 8.6 ps at
+  FF against 5 ps), in signoff/pending. At eg4_ready the timing-model
+  writer is 13.2 ps tighter than its own timing on paths through a full
+  adder cell, and at eg6_ready 8.3 ps come from the port drivers on routed
+  against lumped port loads (runs/r43-rebuild-record.rst). The models are
+  pessimistic there, but the release run stops on the miss.
+- The release itself: `--release` and the clean clone, which wait on the
+  views check.
 - Mutants 10 (clk_noc switch never selects scan_clk) and 16 (clk_noc
   pulse count bit 0 inverted) of the release 1.4 draw survive, since they
   act only inside a test mode, which the ports no longer show and the
@@ -128,9 +146,9 @@ the planted faults that the testbench must catch, the probe of mutant 3,
 synthesis, the layout through placement with its checks, equivalence of
 the placed netlist with the RTL, the early sign-off of the placed layout,
 the floorplan and scan check and the netlist checks, each own check with
-its bad input (scripts/ci.sh). On a clean clone of commit 3fb4b3b with an
-empty HOME, `.ci/run` passed its 15 steps in 17 minutes 9 seconds on this
-machine (function checks 477 s, the grade's bench 284 s, early sign-off
+its bad input (scripts/ci.sh). On a clean clone of the files of commit
+45da020 with an empty HOME, `.ci/run` passed its 15 steps in 17 minutes 9
+seconds on the machine before this one (function checks 477 s, the grade's bench 284 s, early sign-off
 96 s, placement 54 s).
 
 `make signoff` builds the layout to GDS, runs the own checks
