@@ -38,16 +38,18 @@ pulse gate is in the RTL, and each fast domain has a port enable that
 holds igL_ready and egN_valid low from the gate's last edge after
 test_mode rises until the power-up reset that must follow every test
 mode, so the fabric and the bank sequencer need no rule around test
-modes. **Release 1.4 is not signed off yet. Release 1.3 (commit 69e6ccd)
+modes. **Release 1.4 is not released yet. Release 1.3 (commit 69e6ccd)
 is the release for hand-off.** The run of record (R43, the layout of R42
-rebuilt bit for bit from commit 45da020) passed every check of the
-sign-off at both grades but record, which wrote the figures of record.
-The own views check still misses on the shift-mode hold of two egress
-inputs, where the timing models are 13.6 ps (SS) and 8.6 ps (FF) more
-pessimistic than the flat layout against 5 ps allowed. That row stands in
-[signoff/pending](signoff/pending), and `make signoff` stops on it. The
-RTL is frozen at commit a9dc099. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+rebuilt bit for bit from commit 45da020) wrote the figures of record, and
+`signoff run --release` then ended in SIGNOFF PASS for both grades, with
+30 checks each (R44, commit d36cb72). A clean clone of d36cb72 rebuilt
+the layout bit for bit. The own views check still misses on the
+shift-mode hold of two egress inputs, where the timing models are 13.6 ps
+(SS) and 8.6 ps (FF) more pessimistic than the flat layout against 5 ps
+allowed, so `make signoff` stops there and release 1.4 is not released.
+That row stands in [signoff/pending](signoff/pending). The RTL is frozen
+at commit a9dc099. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 The figures below are those of R42 and R43 at both grades, one layout.
 Run records are in [runs/](runs/README.rst).
@@ -91,7 +93,7 @@ bit). Their status at their close is kept in
 | 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20, again up to R40 |
 | 1.2.1 | d0c019f | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
 | 1.3 | 69e6ccd | the 8000 grade of the release 1.2 layout | R35, R39, R40 |
-| 1.4 | not yet | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | first pass R42, run of record R43; views check open |
+| 1.4 | not released | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | SIGNOFF PASS with --release in R44 (d36cb72); views check open |
 
 ## Closed and open
 
@@ -114,8 +116,8 @@ Open:
   adder cell, and at eg6_ready 8.3 ps come from the port drivers on routed
   against lumped port loads (runs/r43-rebuild-record.rst). The models are
   pessimistic there, but the release run stops on the miss.
-- The release itself: `--release` and the clean clone, which wait on the
-  views check.
+- The release itself: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  clone stops at the views check (R44), so release 1.4 waits on it.
 - Mutants 10 (clk_noc switch never selects scan_clk) and 16 (clk_noc
   pulse count bit 0 inverted) of the release 1.4 draw survive, since they
   act only inside a test mode, which the ports no longer show and the
@@ -146,10 +148,11 @@ the planted faults that the testbench must catch, the probe of mutant 3,
 synthesis, the layout through placement with its checks, equivalence of
 the placed netlist with the RTL, the early sign-off of the placed layout,
 the floorplan and scan check and the netlist checks, each own check with
-its bad input (scripts/ci.sh). On a clean clone of the files of commit
-45da020 with an empty HOME, `.ci/run` passed its 15 steps in 17 minutes 9
-seconds on the machine before this one (function checks 477 s, the grade's bench 284 s, early sign-off
-96 s, placement 54 s).
+its bad input (scripts/ci.sh). On a clean clone of commit 81ee21c with an
+empty HOME, `.ci/run` passed its 15 steps in 44 minutes 56 seconds on a
+machine shared with a release run (R44). Alone, on the same files before
+the machine was replaced, it took 17 minutes 9 seconds (function checks
+477 s, the grade's bench 284 s, early sign-off 96 s, placement 54 s).
 
 `make signoff` builds the layout to GDS, runs the own checks
 (`make final-checks`, `make grade-checks`, `make bench-checks`) and then
