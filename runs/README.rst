@@ -112,6 +112,10 @@ R43    r43-rebuild-record.rst      45da020   The R42 layout rebuilt bit for bit 
                                              machine, sign-off with --record of both grades
                                              (29 checks pass in each), leakage and decap
                                              again, the views check's shift hold miss traced
+R44    r44-release-runs.rst        d36cb72   Release bars: SIGNOFF PASS with --release for
+                                             both grades in the project folder and in a
+                                             clean clone, layout bit for bit; the views
+                                             check holds release 1.4 back
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -174,6 +178,8 @@ R41    GDS, flow       +48.2 at    0      +11.1      not kept    not run        
 R42    GDS, sign-off   +140.1,     0      +11.2      not kept    0, 41 windows       19,772 um2, 53.9%
                        +63.1 8000
 R43    GDS, sign-off   +140.1,     0      +11.2      not kept    0, 41 windows       19,772 um2, 53.9%
+                       +63.1 8000
+R44    GDS, sign-off   +140.1,     0      +11.2      not kept    0, 41 windows       19,772 um2, 53.9%
                        +63.1 8000
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
