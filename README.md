@@ -43,7 +43,7 @@ is the release for hand-off.** The run of record (R43, the layout of R42
 rebuilt bit for bit from commit 45da020) wrote the figures of record, and
 `signoff run --release` then ended in SIGNOFF PASS for both grades, with
 30 checks each (R44, commit d36cb72). A clean clone of d36cb72 rebuilt
-the layout bit for bit. The own views check still misses on the
+the layout bit for bit and passed both sign-offs with --release too. The own views check still misses on the
 shift-mode hold of two egress inputs, where the timing models are 13.6 ps
 (SS) and 8.6 ps (FF) more pessimistic than the flat layout against 5 ps
 allowed, so `make signoff` stops there and release 1.4 is not released.
