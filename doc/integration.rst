@@ -425,8 +425,10 @@ widths and overlaps of section 6 and section 7.
 ===================================  ===========  ================================
 Pin                                  Bound (ps)   Reaches
 ===================================  ===========  ================================
-rst_noc_n                            1,000        clk_noc reset synchronizer
-rst_dfi_n                            1,111        clk_dfi reset synchronizer
+rst_noc_n                            1,000        clk_noc reset synchronizer and
+                                                  its copy on clk_dfi
+rst_dfi_n                            1,000        clk_dfi reset synchronizer and
+                                                  its copy on clk_noc
 presetn                              1,111        pclk reset synchronizer
 test_trigger                         1,000        both trigger synchronizers and
                                                   pulse gates
@@ -1151,8 +1153,8 @@ grades, so the figures of section 5.2 apply. The sign-off gives the same
 APB figures at both grades.
 
 The asynchronous inputs of section 5.4 are bounded at the grade to 995 ps
-(rst_noc_n, test_trigger, scan_in outside shift) and 1,000 ps (rst_dfi_n,
-presetn). The worst slack of each mode and corner in the sign-off of run
+(rst_noc_n, rst_dfi_n, test_trigger, scan_in outside shift) and 1,000 ps
+(presetn). The worst slack of each mode and corner in the sign-off of run
 R43 is listed below in ps for both grades, with the grade's setup in
 release 1.3 (run R35) beside it.
 

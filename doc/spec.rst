@@ -1507,9 +1507,9 @@ Paths                                                 7200 (ns)  8000 (ns)
 clk_noc to clk_dfi and back                           1.000      0.995
 pclk to clk_dfi and back                              1.111      1.000
 scan_clk and the PLL clocks both ways, outside shift  1.000      0.995
-clk_dfi to scan_clk, capture                          1.111      1.000
-rst_noc_n, test_trigger, scan_in outside shift        1.000      0.995
-rst_dfi_n, presetn                                    1.111      1.000
+rst_noc_n, rst_dfi_n, test_trigger                    1.000      0.995
+scan_in, outside shift                                1.000      0.995
+presetn                                               1.111      1.000
 clk_noc to pclk, func                                 none       0.995
 ====================================================  =========  =========
 

@@ -56,8 +56,9 @@ set_max_delay 995 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clo
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_dfi clk_noc}]
 
 # Status counts and the reset indication back to the register file are
-# held under their own toggle, and keep their functional bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_dfi] -to [get_clocks scan_clk]
+# held under their own toggle. They take one clk_noc period, the bound that
+# scan.sdc gives every path from the PLL domains to scan_clk.
+set_max_delay 995 -ignore_clock_latency -from [get_clocks clk_dfi] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk_dfi] -to [get_clocks scan_clk]
 
 # ----------------------------------------------------------------------
