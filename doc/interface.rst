@@ -125,7 +125,9 @@ change igL_valid and igL_desc freely between transfers.
 
 A lane takes bursts at one descriptor per clk_noc cycle until its FIFO is
 full and sustains one per clk_dfi cycle while the queues of its two PCs
-have free entries. A descriptor whose queue is full stops its lane, and
+have free entries. A lane's FIFO holds 32 descriptors, each counted until
+its removal has crossed back to clk_noc, so igL_ready falls once 32 wait
+behind a full queue. A descriptor whose queue is full stops its lane, and
 igL_ready falls once the FIFO has filled behind it. igL_ready is also low
 while the clk_noc domain is in reset and while the lane's FIFO is flushed
 (section 6), and around test modes (section 3.4).
@@ -140,8 +142,9 @@ A descriptor transfers at a rising clk_dfi edge at which egN_valid and
 egN_ready are both high. egN_valid, egN_desc and egN_refresh come from
 flops. Once egN_valid is high, it and both other outputs hold until the
 transfer, except at a rise of test_mode, when egN_valid can fall without
-one (section 3.4). egN_ready may change in any cycle, and no output
-depends on it within the cycle.
+one (section 3.4), and when a clk_dfi reset reaches the logic
+(section 6.2). egN_ready may change in any cycle, and no output depends on
+it within the cycle.
 
 A data transfer has egN_refresh low, and egN_desc is a descriptor accepted
 on lane N/2 with pc bit N mod 2 and good parity, unchanged. Every such
@@ -150,9 +153,11 @@ transfers keep the spacing rules of the Normanby-ARB Block Specification,
 section 6.3, so a port carries at most one data transfer every two cycles.
 
 A refresh transfer has egN_refresh high and the descriptor below. The
-refreshed bank is blocked for data requests from the refresh's issue to
-t_rfcpb cycles after its transfer, and it is not refreshed again in that
-time.
+refreshed bank is blocked for data requests from the refresh's issue to a
+distance of t_rfcpb after its transfer, and it is not refreshed again in
+that time. No data request to the bank transfers at a distance of t_rfcpb
+or less after the refresh's transfer (Normanby-ARB Block Specification,
+section 6.3).
 
 ============  =========================================
 Bits          Value
@@ -284,7 +289,8 @@ Address  Register     Bits   Field            Access  Reset  Description
 0x02C    PERR_COUNT3  15:0   count            RO      0      as above, lane 3
 =======  ===========  =====  ===============  ======  =====  ===================================================
 
-irq is the OR of IRQ_STATUS and IRQ_MASK taken bit by bit, from a flop.
+irq is high, from a flop, while an IRQ_STATUS bit and its IRQ_MASK bit are
+both set.
 
 4.2 Register behaviour
 ----------------------
@@ -292,15 +298,19 @@ irq is the OR of IRQ_STATUS and IRQ_MASK taken bit by bit, from a flop.
 The clk_dfi logic works from a copy of the configuration fields. A write
 reaches the copy by a snapshot that crosses from pclk within eight pclk
 cycles after its access phase. The previous values apply until then, and
-the latest write always arrives. While CTRL.enable is low no request is
-picked, no refresh issues and the starvation counters stand still.
+the latest write always arrives. A new ref_interval applies from the next
+due count. While CTRL.enable is low no request is picked, no refresh issues
+and the starvation counters stand still, and the mode still follows the
+rules of the Normanby-ARB Block Specification, section 6.1.
 Requests already picked still leave, and the lanes fill and then stop.
 
 The parity error counts are kept in clk_dfi, cleared by rst_dfi_n, and
 copied to pclk by the same kind of handshake. IRQ_STATUS bit L sets when a
 new copy of PERR_COUNTL arrives that differs from the last and is not zero.
 The first copy after presetn sets no bit. A new event takes priority over a
-write that clears the same bit in the same cycle.
+write that clears the same bit in the same cycle. A dropped descriptor
+shows in PERR_COUNTL and IRQ_STATUS within ten pclk cycles after its drop
+in the lane.
 
 The values below are required for defined behaviour.
 
@@ -329,10 +339,11 @@ Requests of one direction to one bank          kept in lane order
 A read and a write to one address              free, so the fabric must not have both
                                                outstanding
 Requests to different banks                    free, a later request may pass an earlier one
-A refresh and a data request to its bank       no data request to the bank transfers within
-                                               t_rfcpb cycles after the refresh's transfer, and
-                                               a request picked before the refresh issued may
-                                               transfer before the refresh
+A refresh and a data request to its bank       no data request to the bank transfers at a
+                                               distance of t_rfcpb or less after the
+                                               refresh's transfer (Block Specification,
+                                               section 6.3), and a request picked before the
+                                               refresh issued may transfer before the refresh
 Two refreshes of one bank                      at least t_rfcpb cycles apart
 Two lanes on one PC's queue, engine or port    cannot meet, because lane L feeds only PC 2L and
                                                PC 2L+1
@@ -390,7 +401,8 @@ rst_dfi_n   egN_valid is low. Descriptors in the queues and egress pipelines are
             descriptor lost is older than every descriptor that leaves after the
             reset. No request is picked and no refresh issues until the registers
             have been copied again, so the first requests leave with the programmed
-            spacing.
+            spacing. This holds when rst_noc_n has been high for at least six
+            clk_noc cycles when rst_dfi_n falls (section 6.3).
 rst_noc_n   igL_ready is low. Every descriptor accepted while igL_ready was high
             is kept and leaves normally, and the egress ports go on.
 presetn     apb_ready is low and no APB transfer completes. The registers,
@@ -404,8 +416,9 @@ presetn     apb_ready is low and no APB transfer completes. The registers,
 ----------------------
 
 When rst_dfi_n and rst_noc_n overlap, for any length down to a single
-clk_noc cycle, each lane's FIFO is either flushed on both sides or kept as
-for two separate resets. A flush happens when the clk_dfi side, while in
+clk_noc cycle, or rst_dfi_n falls less than six clk_noc cycles after
+rst_noc_n rises, each lane's FIFO is either flushed on both sides or kept
+as for two separate resets. A flush happens when the clk_dfi side, while in
 reset, sees the clk_noc side in reset, so an overlap of a few cycles may
 give either outcome. A flush loses every descriptor in the FIFO. While it
 lasts igL_ready is low and the lane passes nothing to its PCs, and
@@ -713,8 +726,8 @@ Specification, section 6.5, are as follows.
 =================================================  ==============================  ==============================
 Case                                               7200                            8000
 =================================================  ==============================  ==============================
-One write among a read stream, or one read among   128 + 12 + 32 = 172 cycles      128 + 14 + 32 = 174 cycles
-writes above wm_high                               (191.1 ns)                      (174 ns)
+One write among a read stream, or one read among   128 + 12 + 16 + 24 = 180        128 + 14 + 20 + 24 = 186
+writes above wm_high                               cycles (200.0 ns)               cycles (186 ns)
 One read to stack ID 1 among a stack ID 0 stream   2 x 8 + 4 + 32 = 52 cycles      2 x 8 + 5 + 32 = 53 cycles
                                                    (57.8 ns)                       (53 ns)
 =================================================  ==============================  ==============================

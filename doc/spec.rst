@@ -183,9 +183,10 @@ state only: the entry flops with their blocked bits, the age bits, the mode,
 the stack ID burst state and the egress credit count. It forms the read and
 write eligibility masks, reduces each against the age bits to a one-hot
 oldest entry, lets the direction engine choose one of them or none, and
-clears the chosen entry's valid bit. Nothing from a port, the egress
-buffer's ready input or a RAM enters the loop. A new entry joins the age
-matrix as the youngest.
+clears the chosen entry's valid bit. Each pick sees the mode, the waiting
+counts and the stack ID burst state that the pick of the cycle before
+left. Nothing from a port, the egress buffer's ready input or a RAM enters
+the loop. A new entry joins the age matrix as the youngest.
 
 The loop is estimated at about 14 gate levels, which leaves about 70 ps of
 slack at SS with RVT cells against 1,111 ps less 33 ps of uncertainty and
@@ -229,7 +230,8 @@ direction waits.
 6.2 Stack ID burst
 ------------------
 
-While reads to another stack ID wait, the stack ID of the last read issued
+While reads to another stack ID wait, not blocked by a refresh, the stack
+ID of the last read issued
 keeps the bus for at most sid_burst reads, counted since a read of another
 stack ID last issued. Its reads are then masked until a read of another
 stack ID has issued. Every read therefore leaves within a bounded time.
@@ -289,13 +291,14 @@ the request at ingress, with a free entry in its queue at that time.
 =================================================  ===============================================
 Case                                               Transfers within (clk_dfi cycles)
 =================================================  ===============================================
-One write among a read stream, or one read among   starve_limit + max(t_rtw, t_wtr_l) + 32
-writes above wm_high
+One write among a read stream, or one read among   starve_limit + max(t_rtw, t_wtr_s, t_wtr_l)
+writes above wm_high                               + 4 x max(2, t_sid) + 24
 One read to stack ID 1 among a stack ID 0 stream   2 x sid_burst + t_sid + 32
 =================================================  ===============================================
 
-The 32 cycles cover the latency of section 4.1, four buffered requests
-ahead of the request, the switch itself and forced refreshes.
+The 24 cycles cover the latency of section 4.1, the switch itself and
+forced refreshes. The four buffered requests ahead of the request are
+spaced by at most max(2, t_sid).
 
 ==================
 7 Refresh slotting
@@ -303,18 +306,26 @@ ahead of the request, the switch itself and forced refreshes.
 
 Each PC keeps a 4-bit due count for each of its 64 banks, saturating at 15.
 Every ref_interval cycles the next bank in turn, 0 to 63 round robin, gains
-one due count. The refresh candidate is the unblocked bank with the highest
-due count above zero, ties going to the lowest index. It is offered while
-the release queue has a free entry, and it is forced when its count has
-reached postpone_limit.
+one due count. A new ref_interval applies from the next due count. The
+refresh candidate is the unblocked bank with the highest due count above
+zero, ties going to the lowest index. It is offered while the release queue
+has a free entry, and it is forced when its count has reached
+postpone_limit. The search reads eight banks a cycle and restarts at each
+issue, so one PC issues at most one refresh every 11 cycles, and a new due
+count is offered up to 18 cycles after it is gained. An issue in that time
+restarts the search, which then offers the count within 10 cycles after
+the issue. At a higher demand the counts saturate.
 
 When a refresh issues, its bank's count decrements, and the bank joins the
 blocked set and the release queue. The bank stays blocked from that issue
-edge until t_rfcpb cycles after the refresh's egress transfer. Refreshes
-transfer in issue order, so the four-entry release queue releases banks in
-issue order. A blocked bank is never offered, forced or not, so a bank has
-at most one entry in the release queue and is never refreshed again while
-its refresh runs. No refresh issues while the release queue is full.
+edge until t_rfcpb cycles after the refresh's egress transfer. The block
+uses the t_rfcpb in force at the refresh's transfer. Refreshes transfer in
+issue order, and the four-entry release queue releases banks in issue
+order, so after t_rfcpb is lowered a bank can stay blocked until the banks
+refreshed before it have been released. A blocked bank is never offered,
+forced or not, so a bank has at most one entry in the release queue and is
+never refreshed again while its refresh runs. No refresh issues while the
+release queue is full.
 
 Four entries are enough at the default values. A bank is blocked for about
 t_rfcpb plus the issue-to-transfer time, about 150 cycles, and a refresh
@@ -761,7 +772,8 @@ rst_dfi_n   Queues, age matrices, engines, refresh counts, egress pipelines and
             so nothing held in a lane is lost. The FIFOs keep their words and
             pointers, and the lanes go on accepting until their FIFOs fill.
             Picks resume once the registers have been loaded again
-            (section 11.3).
+            (section 11.3). This holds when rst_noc_n has been high for at
+            least six clk_noc cycles when rst_dfi_n falls (section 11.2).
 rst_noc_n   igL_ready is low. A descriptor accepted on the edge at which the
             reset arrives is still written to the FIFO, so nothing accepted is
             lost. The FIFOs keep their words and pointers, the read sides drain
