@@ -52,6 +52,15 @@ package arb_ref_model;
     LOSS_TEST
   } loss_kind_t;
 
+  // What a clk_dfi reset leaves of the record of transfers. Only a reset
+  // that overlaps rst_noc_n clears it, and one that comes within two
+  // clk_dfi cycles of an overlap may do either.
+  typedef enum int {
+    RECORD_KEPT,
+    RECORD_EITHER,
+    RECORD_CLEARED
+  } record_kind_t;
+
   // ----------------------------------------------------------------------
   // Register map
   // ----------------------------------------------------------------------
@@ -330,6 +339,9 @@ package arb_ref_model;
     arb_request order   [128][$];
     int         outstanding;
 
+    // Release of the last clk_dfi reset that kept the record
+    int kept_release;
+
     // Reads of one stack ID in a row
     int run_sid;
     int run_cycles [$];
@@ -341,9 +353,13 @@ package arb_ref_model;
     int writes;
     int near;
 
-    // Refresh accounting since the last clk_dfi reset
+    // Refresh accounting since the due counts last started from zero. Where
+    // a reset may or may not have cleared them, the counts that it may have
+    // kept are a credit on top of those gained since.
     int epoch_start;
     int epoch_refreshes [64];
+    int epoch_credit    [64];
+    int bank_refreshes  [64];
     int interval_floor;
     int liveness_start;
     int interval_ceiling;
@@ -358,15 +374,16 @@ package arb_ref_model;
       reads             = 0;
       writes            = 0;
       near              = 0;
+      foreach (bank_refreshes[bank]) bank_refreshes[bank] = 0;
       clear_history();
+      clear_burst();
       start_epoch(0, null, null);
     endfunction
 
     function void clear_history();
-      last_data = NEVER;
-      last_read = NEVER;
-      run_sid   = -1;
-      run_cycles.delete();
+      last_data    = NEVER;
+      last_read    = NEVER;
+      kept_release = NEVER;
       foreach (last_write_group[group]) last_write_group[group] = NEVER;
       foreach (last_read_sid[sid]) last_read_sid[sid] = NEVER;
       foreach (last_refresh[bank]) begin
@@ -375,13 +392,22 @@ package arb_ref_model;
       end
     endfunction
 
+    // The direction engine clears at every clk_dfi reset
+    function void clear_burst();
+      run_sid = -1;
+      run_cycles.delete();
+    endfunction
+
     // The interval timer restarts with the refresh counts. Before the new
     // snapshot it may run with the default interval, which only matters for
     // the earliest refresh, because the due counts are only relied on once
     // the registers have surely been loaded.
     function void start_epoch(int cycle, arb_settings low, arb_settings high);
       epoch_start = cycle;
-      foreach (epoch_refreshes[bank]) epoch_refreshes[bank] = 0;
+      foreach (epoch_refreshes[bank]) begin
+        epoch_refreshes[bank] = 0;
+        epoch_credit[bank]    = 0;
+      end
       interval_floor   = int'(DEFAULT_REF_INTERVAL);
       interval_ceiling = int'(DEFAULT_REF_INTERVAL);
       rfcpb_ceiling    = int'(DEFAULT_T_RFCPB);
@@ -392,6 +418,45 @@ package arb_ref_model;
       end
       liveness_start = cycle + LOAD_CYCLES;
       refresh_cycles.delete();
+    endfunction
+
+    // Due counts and the interval timer run on through a clk_dfi reset
+    // alone, while the copy of the registers may hold the defaults until it
+    // is loaded again. The counts carried over are not relied on, so the
+    // refreshes owed are counted again from the load.
+    function void carry_epoch(int cycle, arb_settings low, arb_settings high);
+      if (DEFAULT_REF_INTERVAL < interval_floor) interval_floor = int'(DEFAULT_REF_INTERVAL);
+      if (low.ref_interval < interval_floor) interval_floor = low.ref_interval;
+      if (high.t_rfcpb > rfcpb_ceiling) rfcpb_ceiling = high.t_rfcpb;
+      interval_ceiling = high.ref_interval;
+      liveness_start   = cycle + LOAD_CYCLES;
+      refresh_cycles.delete();
+    endfunction
+
+    // Most due counts that bank can have gained by a cycle: its k-th count
+    // comes no earlier than (64 (k - 1) + bank) intervals after the epoch
+    // starts, beyond the credit
+    function int due_at_most(int bank, int cycle);
+      int intervals;
+      if (cycle < epoch_start) return epoch_credit[bank];
+      intervals = (cycle - epoch_start) / interval_floor;
+      return epoch_credit[bank] + (intervals < bank ? 0 : (intervals - bank) / 64 + 1);
+    endfunction
+
+    // A reset that may have cleared the counts or kept them. A cleared count
+    // restarts the turn of the banks from bank 0, so a new epoch starts with
+    // all that may have been kept as its credit, and one count more for the
+    // bank that the running turn would reach next.
+    function void fork_epoch(int cycle, arb_settings low, arb_settings high);
+      foreach (epoch_credit[bank]) epoch_credit[bank] = due_at_most(bank, cycle) - epoch_refreshes[bank] + 1;
+      foreach (epoch_refreshes[bank]) epoch_refreshes[bank] = 0;
+      epoch_start = cycle;
+      carry_epoch(cycle, low, high);
+    endfunction
+
+    // Suffix for a distance that reaches back across a clk_dfi reset
+    function string across(int earlier);
+      return earlier < kept_release ? ", the first before a clk_dfi reset alone" : "";
     endfunction
 
     // Due counts that must have been gained by a cycle
@@ -700,30 +765,36 @@ package arb_ref_model;
 
       // Spacing against every earlier transfer
       if (cycle - port.last_data < 2)
-        error($sformatf("PC %0d bus hold: data transfers %0d cycles apart (%s)", port_index, cycle - port.last_data, request.text()));
+        error($sformatf("PC %0d bus hold: data transfers %0d cycles apart%s (%s)", port_index, cycle - port.last_data,
+                        port.across(port.last_data), request.text()));
       if (request.is_write()) begin
         if (cycle - port.last_read < limit.t_rtw)
-          error($sformatf("PC %0d t_rtw: write %0d cycles after a read, t_rtw %0d (%s)",
-                          port_index, cycle - port.last_read, limit.t_rtw, request.text()));
+          error($sformatf("PC %0d t_rtw: write %0d cycles after a read, t_rtw %0d%s (%s)",
+                          port_index, cycle - port.last_read, limit.t_rtw, port.across(port.last_read), request.text()));
       end
       else begin
         for (int other = 0; other < 4; other++) begin
           int need = other == group ? limit.t_wtr_l : limit.t_wtr_s;
           if (cycle - port.last_write_group[other] < need)
-            error($sformatf("PC %0d %s: read to bank group %0d %0d cycles after a write to bank group %0d, limit %0d (%s)",
+            error($sformatf("PC %0d %s: read to bank group %0d %0d cycles after a write to bank group %0d, limit %0d%s (%s)",
                             port_index, other == group ? "t_wtr_l" : "t_wtr_s", group,
-                            cycle - port.last_write_group[other], other, need, request.text()));
+                            cycle - port.last_write_group[other], other, need,
+                            port.across(port.last_write_group[other]), request.text()));
         end
         for (int other = 0; other < 4; other++) begin
           if (other != sid && cycle - port.last_read_sid[other] < limit.t_sid)
-            error($sformatf("PC %0d t_sid: read to stack ID %0d %0d cycles after a read to stack ID %0d, t_sid %0d (%s)",
-                            port_index, sid, cycle - port.last_read_sid[other], other, limit.t_sid, request.text()));
+            error($sformatf("PC %0d t_sid: read to stack ID %0d %0d cycles after a read to stack ID %0d, t_sid %0d%s (%s)",
+                            port_index, sid, cycle - port.last_read_sid[other], other, limit.t_sid,
+                            port.across(port.last_read_sid[other]), request.text()));
         end
       end
+      // The bank is blocked until t_rfcpb cycles after the refresh's
+      // transfer, so a data transfer at exactly that distance is early.
       blocked = limit.t_rfcpb < port.refresh_rfcpb[bank] ? limit.t_rfcpb : port.refresh_rfcpb[bank];
-      if (cycle - port.last_refresh[bank] < blocked)
-        error($sformatf("PC %0d t_rfcpb: data transfer to bank %0d %0d cycles after its refresh, t_rfcpb %0d (%s)",
-                        port_index, bank, cycle - port.last_refresh[bank], blocked, request.text()));
+      if (cycle - port.last_refresh[bank] <= blocked)
+        error($sformatf("PC %0d t_rfcpb: data transfer to bank %0d %0d cycles after its refresh, t_rfcpb %0d%s (%s)",
+                        port_index, bank, cycle - port.last_refresh[bank], blocked,
+                        port.across(port.last_refresh[bank]), request.text()));
       else if (cycle - port.last_refresh[bank] < blocked + RELEASE_SLACK)
         port.near++;
 
@@ -824,14 +895,14 @@ package arb_ref_model;
       // Blocked bank
       blocked = limit.t_rfcpb < port.refresh_rfcpb[bank] ? limit.t_rfcpb : port.refresh_rfcpb[bank];
       if (cycle - port.last_refresh[bank] < blocked)
-        error($sformatf("PC %0d refreshed bank %0d again %0d cycles after its last refresh, t_rfcpb %0d",
-                        port_index, bank, cycle - port.last_refresh[bank], blocked));
+        error($sformatf("PC %0d refreshed bank %0d again %0d cycles after its last refresh, t_rfcpb %0d%s",
+                        port_index, bank, cycle - port.last_refresh[bank], blocked, port.across(port.last_refresh[bank])));
 
-      // Due counts: bank b gains its k-th count no earlier than
-      // (64 (k - 1) + b) intervals after the counts cleared.
+      // Due counts
       count    = ++port.epoch_refreshes[bank];
-      earliest = port.epoch_start + longint'(64 * (count - 1) + bank) * port.interval_floor;
-      if (cycle < earliest)
+      earliest = port.epoch_start + longint'(64 * (count - port.epoch_credit[bank] - 1) + bank) * port.interval_floor;
+      port.bank_refreshes[bank]++;
+      if (count > port.due_at_most(bank, cycle))
         error($sformatf("PC %0d refresh number %0d of bank %0d at cycle %0d, before it can be due (cycle %0d, interval %0d)",
                         port_index, count, bank, cycle, earliest, port.interval_floor));
 
@@ -845,15 +916,38 @@ package arb_ref_model;
     // Resets
     // ------------------------------------------------------------------
 
-    // Spacing and refresh state restart after the clk_dfi reset ends
-    function void dfi_reset_release();
+    // At the end of a clk_dfi reset. The record of transfers and the due
+    // counts are kept unless the reset overlapped rst_noc_n. Where either
+    // outcome is allowed, the spacing history is dropped and the due counts
+    // may have been kept or cleared.
+    function void dfi_reset_release(record_kind_t kind);
       foreach (ports[port]) begin
-        ports[port].clear_history();
-        ports[port].start_epoch(cycle, rules(), ceiling());
+        ports[port].clear_burst();
+        if (kind == RECORD_CLEARED) begin
+          ports[port].clear_history();
+          ports[port].start_epoch(cycle, rules(), ceiling());
+        end
+        else if (kind == RECORD_EITHER) begin
+          ports[port].clear_history();
+          ports[port].fork_epoch(cycle, rules(), ceiling());
+        end
+        else begin
+          ports[port].kept_release = cycle;
+          ports[port].carry_epoch(cycle, rules(), ceiling());
+        end
       end
       foreach (parity_total[lane]) begin
         parity_base[lane]      = parity_total[lane];
         parity_last_read[lane] = 0;
+      end
+    endfunction
+
+    // rst_noc_n fell so soon after the end of a clk_dfi reset that the block
+    // may have cleared the record after all
+    function void dfi_record_unsure();
+      foreach (ports[port]) begin
+        ports[port].clear_history();
+        ports[port].fork_epoch(cycle, rules(), ceiling());
       end
     endfunction
 

@@ -28,7 +28,7 @@ CASES := spacing_last_transfer picks_before_snapshot burst_full_after_reset \
          read_starved_early waiting_count_bit sid_timer_wraps capture_gate_open \
          sid_count_new_read noc_switch_never_scan due_count_cleared flush_one_cycle \
          starved_write_yields flush_extra_rounds fifo_pointer_faults sid_spacing_early \
-         egress_buffer_faults queue_pick_faults refresh_issue_faults
+         egress_buffer_faults queue_pick_faults refresh_issue_faults spacing_timers_reset
 
 RUN_spacing_last_transfer         := +test=latency
 EXPECT_spacing_last_transfer      := t_wtr_l
@@ -72,6 +72,8 @@ RUN_queue_pick_faults             := +test=resets +seed=1 +max_errors=100000
 EXPECT_queue_pick_faults          := u_queue\.one_pick
 RUN_refresh_issue_faults          := +test=refresh +max_errors=100000
 EXPECT_refresh_issue_faults       := u_refresh\.transfer_after_issue
+RUN_spacing_timers_reset          := +test=resets +seed=1
+EXPECT_spacing_timers_reset       := record across a clk_dfi reset: read to bank [0-9]* left [0-9]* cycles after the write
 
 # Listed misses: cases that the bench is known not to catch, run and
 # reported all the same. noc_switch_never_scan keeps the clk_noc switch on
