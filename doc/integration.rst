@@ -474,7 +474,10 @@ presetn     apb_ready rises at the third or fourth pclk edge
 
 A reset of one domain alone at run time loses the requests held in that
 domain's part of the block, as given in the Interface Specification,
-sections 6.2 and 6.3. The same power-up sequence, counted from the fall of
+sections 6.2 and 6.3. A clk_dfi reset alone keeps the spacing and refresh
+record, so the sequencer may run on through it. A reset of rst_dfi_n and
+rst_noc_n together clears that record, so the sequencer must then be reset
+too, or idle for t_rfcpb and the largest spacing distance. The same power-up sequence, counted from the fall of
 test_mode, is required after every test mode (section 7.1).
 
 ======

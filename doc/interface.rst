@@ -401,8 +401,14 @@ rst_dfi_n   egN_valid is low. Descriptors in the queues and egress pipelines are
             descriptor lost is older than every descriptor that leaves after the
             reset. No request is picked and no refresh issues until the registers
             have been copied again, so the first requests leave with the programmed
-            spacing. This holds when rst_noc_n has been high for at least six
-            clk_noc cycles when rst_dfi_n falls (section 6.3).
+            spacing. The block keeps its record of what it has sent to the memory.
+            Every spacing distance holds against the transfers before the reset as
+            well, and no data request to a bank transfers at a distance of t_rfcpb
+            or less after a refresh of that bank that transferred before the reset.
+            The due counts and the refresh interval run on. A refresh that has
+            issued but not transferred when the reset reaches the logic never
+            transfers and stays due. This holds when rst_noc_n has been high for at
+            least six clk_noc cycles when rst_dfi_n falls (section 6.3).
 rst_noc_n   igL_ready is low. Every descriptor accepted while igL_ready was high
             is kept and leaves normally, and the egress ports go on.
 presetn     apb_ready is low and no APB transfer completes. The registers,
@@ -426,6 +432,14 @@ igL_ready rises only after both resets and the flush have ended. A
 descriptor accepted after igL_ready rises again is never flushed, no
 descriptor leaves twice and no stale word is read, whatever the overlap.
 presetn is independent of the other two.
+
+When rst_dfi_n and rst_noc_n are both low at one clk_dfi edge, the reset
+also clears the record that a clk_dfi reset alone keeps (section 6.2), as
+at power-up. The first requests after it are then spaced from no earlier
+transfer, and no bank is taken as refreshing or as owing a refresh, so the
+sequencer must be reset with the block or have been idle for t_rfcpb and
+the largest spacing distance. When the two resets come within two clk_dfi cycles of
+being low together, the record may be kept or cleared.
 
 With both clocks running, igL_ready rises within 32 clk_noc cycles after
 the later of rst_dfi_n and rst_noc_n rises, unless the lane kept its FIFO

@@ -316,9 +316,11 @@ count is offered up to 18 cycles after it is gained. An issue in that time
 restarts the search, which then offers the count within 10 cycles after
 the issue. At a higher demand the counts saturate.
 
-When a refresh issues, its bank's count decrements, and the bank joins the
-blocked set and the release queue. The bank stays blocked from that issue
-edge until t_rfcpb cycles after the refresh's egress transfer. The block
+When a refresh issues, its bank joins the blocked set and the release
+queue. Its count decrements two edges after the refresh's egress transfer,
+while the bank is still blocked, so a refresh that a reset cancels stays
+due. The bank stays blocked from that issue edge until t_rfcpb cycles after
+the refresh's egress transfer. The block
 uses the t_rfcpb in force at the refresh's transfer. Refreshes transfer in
 issue order, and the four-entry release queue releases banks in issue
 order, so after t_rfcpb is lowered a bank can stay blocked until the banks
@@ -764,9 +766,19 @@ one domain alone has the effects below.
 ==========  ==================================================================
 Reset       Effect
 ==========  ==================================================================
-rst_dfi_n   Queues, age matrices, engines, refresh counts, egress pipelines and
-            the parity error counters clear, and egN_valid is low. Requests in
-            the queues and egress pipelines are lost. The lanes' read stages
+rst_dfi_n   Queues, age matrices, engines, the refresh search, egress pipelines
+            and the parity error counters clear, and egN_valid is low. Requests
+            in the queues and egress pipelines are lost. The record of what has
+            been sent to the memory runs on through the reset: the spacing
+            timers, the due counts with the interval, the blocked set and the
+            release queue. A refresh that has issued but not transferred is
+            cancelled from the second edge of the reset, so its bank is
+            released in queue order and its count, which decrements only at
+            the transfer, stays due. The register copy holds the defaults
+            during the reset, so an interval that ends there restarts with the
+            default ref_interval. Only a reset in which the clk_dfi reset and
+            the clk_dfi copy of the clk_noc reset are high at one edge clears
+            the record, as at power-up. The lanes' read stages
             clear and fetch again from their committed read pointers, which
             advance only when a descriptor passes into a queue or is dropped,
             so nothing held in a lane is lost. The FIFOs keep their words and
@@ -1358,32 +1370,35 @@ are listed below.
 ===========  =======================================================================
 Run          Content
 ===========  =======================================================================
-workload     steady read streams of one stack ID per PC and lanes alternating PCs,
-             every block busy, prints pc_rate_permille and lane_rate_permille and
-             gives the activity for power
+workload     steady read streams of one stack ID per PC and lanes alternating PCs
+             from empty queues with forced refreshes, prints pc_rate_permille
+             and lane_rate_permille, then mixed traffic with every block busy
+             for the activity for power
 latency      single requests into empty queues, prints latency_cycles; write and
              read sequences over two bank groups for t_wtr_l against every
              earlier write, and spacing registers at their largest values
 resets       each reset alone in mid-traffic, overlapping resets at random phases,
              rst_dfi_n falling one clk_noc cycle before rst_noc_n rises, a
-             clk_dfi reset alone with programmed spacing, and an access in the
-             first cycle after each reset ends
+             clk_dfi reset alone with programmed spacing, the spacing and
+             t_rfcpb against transfers from before a clk_dfi reset alone, and
+             an access in the first cycle after each reset ends
 stalls       long and random egN_ready stalls with a loss scoreboard, and capture
              mode with no trigger, in which every output must hold
 starvation   the cases of section 6.5, and saturated mixed traffic after a long
              egN_ready stall
 refresh      ref_interval below t_rfcpb, refreshes in consecutive idle cycles
-             followed by a read to the first bank, random egN_ready, and every
-             bank due with idle-cycle and forced refreshes
+             followed by a read to the first bank, random egN_ready, every
+             bank due with idle-cycle and forced refreshes, and forced
+             refreshes resuming after a clk_dfi reset alone
 fullqueue    a full queue behind a backlogged lane, unique tags, then lone
              requests into the emptied queues
 parity       bad-parity descriptors and register accesses in mid-traffic
 random       mixed traffic with several seeds
 ===========  =======================================================================
 
-There are at most twelve runs, which together simulate in about 5
-seconds. Building the testbench in the simulator takes about 40 seconds
-more. The
+There are at most twelve runs, which together simulate in 25 to 40
+seconds on a shared machine, most of it in the workload and stalls runs.
+Building the testbench in the simulator takes about 40 seconds more. The
 same runs must pass on the synthesized and final netlists, and they also
 serve the coverage and mutant checks of sign-off.
 
@@ -1392,7 +1407,12 @@ serve the coverage and mutant checks of sign-off.
 
 The testbench prints the figures below. The two rates are measured over a
 steady-state window of at least 1,000 clk_dfi cycles and scaled to 1,000
-cycles. The latency is the number of clk_dfi edges after the accepting
+cycles. The workload run starts the read stream from empty queues with due
+counts built up to one below postpone_limit while picks are disabled, so
+that refreshes are forced each on its own turn, as after about
+64 x postpone_limit x ref_interval cycles of the stream. It measures three
+windows of 4,000 cycles after one round of the banks and takes the fewest.
+A figure below its target does not fail the run, and the sign-off judges it. The latency is the number of clk_dfi edges after the accepting
 clk_noc edge, up to and including the edge after which egN_valid is high,
 and the worst case over every run counts.
 
@@ -1410,7 +1430,14 @@ latency_cycles         ingress to egress latency as defined in section 4.1,  at 
 
 The throughput targets sit exactly at the bus's own limits. The bus hold of
 2 allows 500 transfers per 1,000 cycles, and a lane that alternates its two
-PCs feeds 500 to each.
+PCs feeds 500 to each. Neither the port nor the lane has any surplus, so a
+slot lost is never made up. A stream at full rate keeps one stack ID on a
+PC because of t_sid, and so uses 16 of its 64 banks, and each forced
+refresh of one of them holds the reads to it for t_rfcpb. When every valid
+entry of a queue waits on a refreshing bank, its port loses a slot, and a
+descriptor that meets a full queue stops its lane, so the other PC loses
+one too. With forced refreshes the block therefore falls short of both
+targets by a few slots in 4,000 cycles (run R45).
 
 ===================
 18 Speed grade 8000

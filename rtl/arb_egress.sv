@@ -8,6 +8,7 @@ module arb_egress #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   history_rst,
 
   // Configuration
   input  logic [5:0]             t_rtw,
@@ -265,14 +266,17 @@ module arb_egress #(
   // Spacing timers
   // ----------------------------------------------------------------------
 
-  // Cycles since the last data transfer of each kind, saturating at 63
+  // Cycles since the last data transfer of each kind, saturating at 63.
+  // The transfers are already on the memory's bus, so a clk_dfi reset alone
+  // keeps the timers running and the first picks after it keep their
+  // distance from the transfers before it.
   assign data_transfer = transfer & ~head_refresh_q;
   assign head_write    = head_desc_q[DESC_DIR];
   assign head_sid      = head_desc_q[DESC_SID_HI:DESC_SID_LO];
   assign head_group    = head_desc_q[DESC_BG_HI:DESC_BG_LO];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (history_rst) begin
       since_read_q <= '1;
     end else if (data_transfer && !head_write) begin
       since_read_q <= 6'd1;
@@ -283,7 +287,7 @@ module arb_egress #(
 
   for (genvar index = 0; index < 4; index++) begin : g_timer
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (history_rst) begin
         since_write_group_q[index] <= '1;
       end else if (data_transfer && head_write && head_group == 2'(index)) begin
         since_write_group_q[index] <= 6'd1;
@@ -293,7 +297,7 @@ module arb_egress #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (history_rst) begin
         since_read_sid_q[index] <= '1;
       end else if (data_transfer && !head_write && head_sid == 2'(index)) begin
         since_read_sid_q[index] <= 6'd1;

@@ -8,6 +8,7 @@ module arb_pc #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             history_rst,
 
   // Configuration
   input  arb_pkg::config_t cfg,
@@ -164,6 +165,7 @@ module arb_pc #(
   arb_refresh u_refresh (
     .clk           (clk),
     .rst           (rst),
+    .history_rst   (history_rst),
     .cfg           (cfg),
     .ref_request   (ref_request),
     .ref_forced    (ref_forced),
@@ -185,6 +187,7 @@ module arb_pc #(
   ) u_egress (
     .clk              (clk),
     .rst              (rst),
+    .history_rst      (history_rst),
     .t_rtw            (cfg.t_rtw),
     .t_wtr_s          (cfg.t_wtr_s),
     .t_wtr_l          (cfg.t_wtr_l),

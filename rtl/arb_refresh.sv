@@ -7,6 +7,7 @@ module arb_refresh
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  history_rst,
   /* verilator lint_off UNUSEDSIGNAL */
   input  config_t               cfg,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -40,14 +41,30 @@ module arb_refresh
     return (high.count > low.count) ? high : low;
   endfunction
 
-  // The count decrement and the release queue act on a registered copy of
-  // the issue, to keep the late issue decision off most of the unit. Only
-  // the blocked set, the sweep restart and the candidate take ref_issue
-  // itself. ref_bank holds the issued bank until the restarted sweep ends.
+  // The release queue acts on a registered copy of the issue, to keep the
+  // late issue decision off most of the unit. Only the blocked set, the
+  // sweep restart and the candidate take ref_issue itself. ref_bank holds
+  // the issued bank until the restarted sweep ends.
+  //
+  // The due counts, the interval, the blocked set and the release queue
+  // record what the memory has been sent, so only history_rst clears them.
+  // A clk_dfi reset alone restarts the search and cancels the refreshes
+  // that have issued but not transferred, which stay due.
   logic issue_seen;
 
+  // Release queue state, also read by the count update
+  logic [ENTRIES-1:0]    entry_valid;
+  logic [ENTRIES-1:0]    entry_started;
+  logic [ENTRIES-1:0]    entry_expired;
+  logic [BANK_WIDTH-1:0] entry_bank  [ENTRIES];
+  logic [9:0]            entry_timer [ENTRIES];
+  logic [1:0]            write_pointer;
+  logic [1:0]            start_pointer;
+  logic [1:0]            release_pointer;
+  logic                  transfer_seen;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (history_rst)
       issue_seen <= 1'b0;
     else
       issue_seen <= ref_issue;
@@ -64,7 +81,7 @@ module arb_refresh
   assign interval_elapsed = interval_count <= 10'd1;
 
   always_ff @(posedge clk) begin
-    if (rst || interval_elapsed)
+    if (history_rst || interval_elapsed)
       interval_count <= cfg.ref_interval;
     else
       interval_count <= interval_count - 10'd1;
@@ -75,6 +92,7 @@ module arb_refresh
   // ====================================================================
 
   logic [3:0]            due_count [BANKS];
+  logic                  decrement_seen;
   logic                  increment_owed;
   logic                  increment_done;
   logic [BANK_WIDTH-1:0] increment_bank;
@@ -84,17 +102,19 @@ module arb_refresh
   logic [3:0]            update_count;
   logic [3:0]            update_value;
 
-  // The counts have one write port, whose bank is chosen a cycle ahead. The
-  // decrement lands one edge after its issue, while the bank is blocked and
-  // ignored by the search, and an increment that meets it waits one cycle.
-  // Only an interval of one cycle can lose a tick that way.
-  assign update_valid        = issue_seen || increment_owed;
+  // The counts have one write port, whose bank is chosen a cycle ahead. A
+  // count decrements at its refresh's transfer, so a refresh cancelled by a
+  // reset stays due. The decrement lands two edges after the transfer,
+  // while the bank is still blocked and ignored by the search, and an
+  // increment that meets it waits one cycle. Only an interval of one cycle
+  // can lose a tick that way.
+  assign update_valid        = decrement_seen || increment_owed;
   assign update_count        = due_count[update_bank];
-  assign increment_done      = increment_owed && !issue_seen;
+  assign increment_done      = increment_owed && !decrement_seen;
   assign increment_bank_next = increment_bank + BANK_WIDTH'(increment_done);
 
   always_comb begin
-    if (issue_seen)
+    if (decrement_seen)
       update_value = update_count - 4'd1;
     else if (update_count == 4'(COUNT_MAX))
       update_value = update_count;
@@ -103,10 +123,13 @@ module arb_refresh
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (history_rst) begin
+      decrement_seen <= 1'b0;
       increment_owed <= 1'b0;
       increment_bank <= '0;
     end else begin
+      decrement_seen <= transfer_seen;
+
       if (interval_elapsed)
         increment_owed <= 1'b1;
       else if (increment_done)
@@ -114,12 +137,12 @@ module arb_refresh
 
       increment_bank <= increment_bank_next;
     end
-    update_bank <= ref_issue ? ref_bank : increment_bank_next;
+    update_bank <= transfer_seen ? entry_bank[start_pointer] : increment_bank_next;
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (rst)
+      if (history_rst)
         due_count[bank] <= '0;
       else if (update_valid && update_bank == BANK_WIDTH'(bank))
         due_count[bank] <= update_value;
@@ -173,7 +196,8 @@ module arb_refresh
       window_pair[i] = higher(window_leaf[2 * i], window_leaf[2 * i + 1]);
   end
 
-  // An issue restarts the sweep, because the counts read so far predate it
+  // An issue restarts the sweep, because the blocked bits read so far
+  // predate it
   always_ff @(posedge clk) begin
     if (rst || ref_issue) begin
       read_select  <= GROUPS'(1);
@@ -255,39 +279,54 @@ module arb_refresh
     if (rst) begin
       ref_request <= 1'b0;
       ref_forced  <= 1'b0;
-      ref_bank    <= '0;
     end else begin
       ref_request <= request_next;
       ref_forced  <= request_next && candidate_forced_next;
-      if (sweep_done && !ref_issue)
-        ref_bank <= sweep_best.bank;
     end
+
+    // An issue on the edge that a reset arrives still writes its queue
+    // entry with this bank one edge later
+    if (history_rst)
+      ref_bank <= '0;
+    else if (sweep_done && !ref_issue)
+      ref_bank <= sweep_best.bank;
   end
 
   // ====================================================================
   // Release queue
   // ====================================================================
 
-  logic [ENTRIES-1:0]    entry_valid;
-  logic [ENTRIES-1:0]    entry_started;
-  logic [ENTRIES-1:0]    entry_expired;
-  logic [BANK_WIDTH-1:0] entry_bank  [ENTRIES];
-  logic [9:0]            entry_timer [ENTRIES];
-  logic [1:0]            write_pointer;
-  logic [1:0]            start_pointer;
-  logic [1:0]            release_pointer;
-  logic                  transfer_seen;
+  logic [ENTRIES-1:0]    entry_cancel;
 
   // ref_transfer follows egress ready, so it is registered before use. The
   // timer then starts one edge late and the entry releases at a count of two,
   // which still clears the bank t_rfcpb edges after its transfer (two at
   // least). The expired flag holds that comparison in a flop.
+  //
+  // From the second edge of a reset every entry that has not started is
+  // cancelled, except one that its transfer starts on the same edge. The
+  // port can still transfer in the first cycle of the reset, and after that
+  // the egress pipeline has lost the other refreshes, so their entries
+  // expire at once and release their banks in queue order. An entry written
+  // while the reset lasts is cancelled as it is written.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= rst;
+  end
+
   assign release_valid = entry_valid[release_pointer] && entry_expired[release_pointer];
   assign release_bank  = entry_bank[release_pointer];
   assign release_full  = entry_valid == '1 && !release_valid;
 
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++)
+      entry_cancel[entry] = reset_seen && entry_valid[entry] && !entry_started[entry]
+                            && !(transfer_seen && start_pointer == 2'(entry));
+  end
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (history_rst) begin
       transfer_seen   <= 1'b0;
       entry_valid     <= '0;
       entry_started   <= '0;
@@ -304,13 +343,20 @@ module arb_refresh
 
       if (issue_seen) begin
         entry_valid[write_pointer]   <= 1'b1;
-        entry_started[write_pointer] <= 1'b0;
+        entry_started[write_pointer] <= reset_seen;
         write_pointer                <= write_pointer + 2'd1;
       end
 
       if (transfer_seen) begin
         entry_started[start_pointer] <= 1'b1;
         start_pointer                <= start_pointer + 2'd1;
+      end
+
+      if (reset_seen) begin
+        for (int entry = 0; entry < ENTRIES; entry++)
+          if (entry_cancel[entry])
+            entry_started[entry] <= 1'b1;
+        start_pointer <= write_pointer + 2'(issue_seen);
       end
     end
   end
@@ -322,13 +368,19 @@ module arb_refresh
 
       if (transfer_seen && start_pointer == 2'(entry))
         entry_timer[entry] <= cfg.t_rfcpb;
+      else if (entry_cancel[entry] || (reset_seen && issue_seen && write_pointer == 2'(entry)))
+        entry_timer[entry] <= 10'd0;
       else if (entry_started[entry] && entry_timer[entry] != 10'd0)
         entry_timer[entry] <= entry_timer[entry] - 10'd1;
 
-      if (rst || (issue_seen && write_pointer == 2'(entry)))
+      if (history_rst)
         entry_expired[entry] <= 1'b0;
+      else if (issue_seen && write_pointer == 2'(entry))
+        entry_expired[entry] <= reset_seen;
       else if (transfer_seen && start_pointer == 2'(entry))
         entry_expired[entry] <= cfg.t_rfcpb <= 10'd2;
+      else if (entry_cancel[entry])
+        entry_expired[entry] <= 1'b1;
       else if (entry_started[entry] && entry_timer[entry] != 10'd0)
         entry_expired[entry] <= entry_timer[entry] <= 10'd3;
     end
@@ -340,7 +392,7 @@ module arb_refresh
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (rst)
+      if (history_rst)
         blocked[bank] <= 1'b0;
       else if (ref_issue && ref_bank == BANK_WIDTH'(bank))
         blocked[bank] <= 1'b1;
@@ -369,7 +421,7 @@ module arb_refresh
   issue_not_blocked:    assert property (@(posedge clk) disable iff (rst || reset_edges < 8) ref_issue |-> !blocked[ref_bank]);
   issue_bank_held:      assert property (@(posedge clk) disable iff (rst || reset_edges < 8) ref_issue |=> $stable(ref_bank));
   issue_has_space:      assert property (@(posedge clk) disable iff (rst || reset_edges < 8) issue_seen |-> !entry_valid[write_pointer]);
-  count_above_zero:     assert property (@(posedge clk) disable iff (rst || reset_edges < 8) issue_seen |-> update_count != 4'd0);
+  count_above_zero:     assert property (@(posedge clk) disable iff (history_rst || reset_edges < 8) decrement_seen |-> update_count != 4'd0);
   transfer_after_issue: assert property (@(posedge clk) disable iff (rst || reset_edges < 8)
                                          transfer_seen |-> entry_valid[start_pointer] && !entry_started[start_pointer]);
 `endif

@@ -168,6 +168,13 @@ module normanby_arb #(
     .rst   (dfi_rst_seen_noc)
   );
 
+  // The record of transfers already sent to the memory clears only in a
+  // reset that overlaps rst_noc_n, as at power-up. A clk_dfi reset alone
+  // keeps it, since the memory does not see that reset.
+  logic dfi_history_rst;
+
+  assign dfi_history_rst = dfi_rst & noc_rst_seen_dfi;
+
   arb_port_enable u_port_enable_dfi (
     .clk            (clk_dfi_tree),
     .rst            (dfi_rst),
@@ -311,6 +318,7 @@ module normanby_arb #(
     ) u_pc (
       .clk         (clk_dfi_tree),
       .rst         (dfi_rst),
+      .history_rst (dfi_history_rst),
       .cfg         (config_dfi),
       .cfg_loaded  (config_loaded),
       .port_enable (dfi_port_enable),
