@@ -1318,7 +1318,13 @@ where it changes trees. scan_en is buffered as a tree.
 
 In release 1.4 the four synchronizer flops of section 10.4 are ordinary
 flops of chain 7, and the eight flops of the port enables are off the
-chains. The chains hold 1,287 or 1,288 flops each, 10,302 in all, and a
+chains. Each second stage follows its first stage on the chain, so that
+its scan input is the net of its D input. For a cycle or two after scan_en
+rises the switch still passes PLL edges, and a shift at such an edge then
+loads the second stage with the value that it would capture, which keeps
+the pulse gate shut while the switch moves. Stitched by location alone,
+the second stage can take another flop's output there and open the gate
+to one PLL pulse, which the pulse test showed on a layout of this release. The chains hold 1,287 or 1,288 flops each, 10,302 in all, and a
 full load takes 1,288 scan_clk cycles (run R42). Chain 7 holds 1,287
 flops and five lockup latches. In release 1.2 the synchronizers were
 spares joined to chain 7 by the metal-only change, and the chains held
@@ -1331,7 +1337,8 @@ The project's own scripts cover test as follows:
 * The chain check lists every sequential cell off the chains and fails on
   any but the select flops of the two switches and the flops of the two
   port enables, which it names from the flow's scan exclusion, and the
-  spare flops of section 15.4.
+  spare flops of section 15.4. It also fails when a test_mode
+  synchronizer's second stage has a scan input other than its D net.
 * A shift simulation passes data through every chain.
 * A four-state simulation shows that no control output is unknown after
   reset.

@@ -136,8 +136,10 @@ place-checks: place
 
 # The small bad layout must fail with exit code 1, a failed item, and not
 # with a crash or a parse error (exit code 2). So must the placed layout
-# with one spare cluster taken out.
+# with one spare cluster taken out, and the placed layout with the scan
+# input of the clk_dfi test_mode synchronizer's second stage taken off.
 SPARES_BAD_DEF = $(FLOW_WORK)/cases/spares_bad.def
+SYNC_BAD_DEF   = $(FLOW_WORK)/cases/sync_bad.def
 
 check-floorplan-case: place
 	python3 scripts/check_floorplan.py --config tests/cases/floorplan_bad/config.mk \
@@ -148,6 +150,10 @@ check-floorplan-case: place
 	! cmp -s $(PLACED_DEF) $(SPARES_BAD_DEF)
 	scripts/expect_miss.sh $(FLOW_WORK)/cases/spares_bad.txt '^FAIL  spare clusters .*spare_2_3 missing' \
 	  python3 scripts/check_floorplan.py --config flow/config.mk --def $(SPARES_BAD_DEF) --chains $(PLACED_CHAINS)
+	sed 's/ ( u_clock_controller_dfi\.u_test_mode_sync\.sync_stage2\$$_DFF_P_ SI )//' $(PLACED_DEF) > $(SYNC_BAD_DEF)
+	! cmp -s $(PLACED_DEF) $(SYNC_BAD_DEF)
+	scripts/expect_miss.sh $(FLOW_WORK)/cases/sync_bad.txt '^FAIL  test_mode synchronizer shift .*dfi.*SI on None' \
+	  python3 scripts/check_floorplan.py --config flow/config.mk --def $(SYNC_BAD_DEF) --chains $(PLACED_CHAINS)
 
 # ----------------------------------------------------------------------
 # Picture

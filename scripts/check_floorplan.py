@@ -569,6 +569,15 @@ def check_chains(report, layout, macros, settings, chain_path):
     report.item("chain ends", not bad_ends,
                 "no synchronizer first stage at a chain end or lockup" + (f"; {bad_ends[:3]}" if bad_ends else ""))
 
+    # A shift edge that still comes from the PLL clock must load the second
+    # stage with what it would capture
+    seconds = sorted(name for name in components if "u_test_mode_sync.sync_stage2" in name)
+    unlike = [f"{name} SI on {pin_net.get((name, 'SI'))}, D on {pin_net.get((name, 'D'))}"
+              for name in seconds if pin_net.get((name, "SI")) is None
+              or pin_net.get((name, "SI")) != pin_net.get((name, "D"))]
+    report.item("test_mode synchronizer shift", len(seconds) == 2 and not unlike,
+                f"{len(seconds)} second stages, scan input on the D net" + (f"; {unlike}" if unlike else ""))
+
     listed = {}
     with open(chain_path) as handle:
         for line in handle:

@@ -239,13 +239,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set root [lindex $piece 0]
     set members [serpentine [dict get $strips $chain,$root] $point [expr {0.54 * $dbu}]]
 
+    # Each test_mode synchronizer's second stage follows its first stage,
+    # so that its scan input is the net of its D input. The switched clock
+    # still carries PLL edges for a cycle or two after scan_en rises, and a
+    # shift there must load the second stage with what it would capture,
+    # or the pulse gate opens to the PLL clock while the switch moves.
+    foreach second [lsearch -all -inline -glob -index 3 $members *u_test_mode_sync.sync_stage2*] {
+      set first_name [string map {sync_stage2 sync_stage1} [lindex $second 3]]
+      set members [lsearch -all -inline -not -exact -index 3 $members [lindex $second 3]]
+      set index [lsearch -exact -index 3 $members $first_name]
+      if {$index < 0} {
+        utl::error FLW 946 "[lindex $second 3] has no first stage on its clock tree piece."
+      }
+      set members [linsert $members [expr {$index + 1}] $second]
+    }
+
     # Never leave a synchronizer's first stage at the end of a piece,
-    # where it would drive a port or a lockup latch
+    # where it would drive a port or a lockup latch. The flop swapped in
+    # is none of a test_mode synchronizer's pair.
     set last [lindex $members end]
     if {[string match *sync_stage1* [lindex $last 3]]} {
       set swap -1
       for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-        if {![string match *sync_stage1* [lindex $members $index 3]]} {
+        set name [lindex $members $index 3]
+        if {![string match *sync_stage1* $name] && ![string match *u_test_mode_sync.sync_stage* $name]} {
           set swap $index
           break
         }
