@@ -581,31 +581,33 @@ The layout stitches all flops but the select flops of the clock switches,
 the eight flops of the two port enables and the unused spare flops
 (section 10) into 8 chains, from scan_in[k] to scan_out[k]. Each scan flop
 (SDFHx1) passes the chain data inverted, so a chain of an odd number of
-flops inverts from scan_in to scan_out. The chains of run R42, which the
+flops inverts from scan_in to scan_out. The chains of run R45, which the
 scan description in the views folder gives, are listed below.
 
 =====  =====  =======  ============  ==========================================  ===
 Chain  Flops  Lockup   Polarity      Clock trees in order                        Run
               latches
 =====  =====  =======  ============  ==========================================  ===
-0      1,288  0        not inverted  clk_dfi                                     R42
-1      1,288  0        not inverted  clk_dfi                                     R42
-2      1,288  0        not inverted  clk_dfi                                     R42
-3      1,288  0        not inverted  clk_dfi                                     R42
-4      1,288  0        not inverted  clk_dfi                                     R42
-5      1,288  0        not inverted  clk_dfi                                     R42
-6      1,287  0        inverted      clk_dfi                                     R42
-7      1,287  5        inverted      clk_dfi, clk_noc, pclk mux, clk_dfi         R42
+0      1,290  0        not inverted  clk_dfi                                     R45
+1      1,290  0        not inverted  clk_dfi                                     R45
+2      1,290  0        not inverted  clk_dfi                                     R45
+3      1,290  0        not inverted  clk_dfi                                     R45
+4      1,290  0        not inverted  clk_dfi                                     R45
+5      1,290  0        not inverted  clk_dfi                                     R45
+6      1,289  0        inverted      clk_dfi                                     R45
+7      1,289  5        inverted      clk_dfi, clk_noc, pclk mux, clk_dfi         R45
                                      controller, clk_noc controller, scan_clk
 =====  =====  =======  ============  ==========================================  ===
 
-The chains hold 10,302 flops, and a full load takes 1,288 scan_clk cycles.
+The chains hold 10,318 flops, and a full load takes 1,290 scan_clk cycles.
 Release 1.2 had 10,298 flops, 1,290 of them on chain 7, and a full load of
-1,290 cycles (run R16). Chains 0 to 6 hold one flop more than in release
-1.2 and chain 7 three fewer, so every chain has changed its polarity.
+1,290 cycles (run R16). Chains 0 to 5 hold three flops more than in
+release 1.2, and chains 6 and 7 one more and one fewer, so every chain has
+changed its polarity.
 
 The two flops of each controller's test_mode synchronizer are ordinary
-flops of chain 7. Every load must leave test_mode_synced = 1 in both
+flops of chain 7, each second stage directly behind its first stage.
+Every load must leave test_mode_synced = 1 in both
 controllers, with stage 1 at 1 and stage 2 at 0 (Normanby-ARB Interface
 Specification, section 7.4). The four flops are listed below with their
 positions on chain 7, counted from 0 at scan_in[7] with the lockup latches,
@@ -614,10 +616,10 @@ as in the scan description.
 =====================================================  ========  =========
 Flop                                                   Position  Value (Q)
 =====================================================  ========  =========
-u_clock_controller_dfi.u_test_mode_sync.sync_stage1    1,278     1
-u_clock_controller_dfi.u_test_mode_sync.sync_stage2    1,279     0
-u_clock_controller_noc.u_test_mode_sync.sync_stage1    1,287     1
-u_clock_controller_noc.u_test_mode_sync.sync_stage2    1,288     0
+u_clock_controller_dfi.u_test_mode_sync.sync_stage1    1,280     1
+u_clock_controller_dfi.u_test_mode_sync.sync_stage2    1,281     0
+u_clock_controller_noc.u_test_mode_sync.sync_stage1    1,289     1
+u_clock_controller_noc.u_test_mode_sync.sync_stage2    1,290     0
 =====================================================  ========  =========
 
 The scan description gives the same load constraint with the flops'

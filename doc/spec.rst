@@ -1324,11 +1324,12 @@ rises the switch still passes PLL edges, and a shift at such an edge then
 loads the second stage with the value that it would capture, which keeps
 the pulse gate shut while the switch moves. Stitched by location alone,
 the second stage can take another flop's output there and open the gate
-to one PLL pulse, which the pulse test showed on a layout of this release. The chains hold 1,287 or 1,288 flops each, 10,302 in all, and a
-full load takes 1,288 scan_clk cycles (run R42). Chain 7 holds 1,287
-flops and five lockup latches. In release 1.2 the synchronizers were
-spares joined to chain 7 by the metal-only change, and the chains held
-10,298 flops with a full load of 1,290 cycles (run R16). Every load must
+to one PLL pulse, which the pulse test showed on a layout of this release.
+The chains hold 1,289 or 1,290 flops each, 10,318 in all, and a full load
+takes 1,290 scan_clk cycles (run R45). Chain 7 holds 1,289 flops and five
+lockup latches. In release 1.2 the synchronizers were spares joined to
+chain 7 by the metal-only change, and the chains held 10,298 flops with a
+full load of 1,290 cycles (run R16). Every load must
 leave test_mode_synced = 1 in both controllers (Normanby-ARB Interface
 Specification, section 7.4).
 
