@@ -116,6 +116,11 @@ R44    r44-release-runs.rst        d36cb72   Release bars: SIGNOFF PASS with --r
                                              both grades in the project folder and in a
                                              clean clone, layout bit for bit; the views
                                              check holds release 1.4 back
+R45    r45-release-14-repairs.rst  8dd0b7d   Repairs in one new layout: record across a
+                                             clk_dfi reset alone, rst_dfi_n bound, rates
+                                             with forced refreshes (miss: 499 and 496/993),
+                                             stitch rule for the test_mode synchronizers;
+                                             views check passes; --record of both grades
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -181,12 +186,15 @@ R43    GDS, sign-off   +140.1,     0      +11.2      not kept    0, 41 windows  
                        +63.1 8000
 R44    GDS, sign-off   +140.1,     0      +11.2      not kept    0, 41 windows       19,772 um2, 53.9%
                        +63.1 8000
+R45    GDS, sign-off   +116.4,     0      +10.8      1 track     0, 41 windows       19,772 um2, 53.1%
+                       +63.6 8000
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the run of record of release 1.4,
-R43, for both grades (rows normanby_arb and normanby_arb_8000), which the
-sign-off command's record check compares each later run with. Before it
-held R30 for release 1.1 (R12 before release 1.2.1, R07 for release 1.0)
+R45, for both grades (rows normanby_arb and normanby_arb_8000), which the
+sign-off command's record check compares each later run with; at 7200 the
+slack figures are R45's and the others, within 2% of R45's, are R43's.
+Before it held R43 for the first layout of release 1.4, R30 for release 1.1 (R12 before release 1.2.1, R07 for release 1.0)
 and R35 for the 8000 grade (R23 before). The rows normanby_arb_eco stay
 from R31, the run of record of release 1.2, whose configuration is
 retired.

@@ -37,41 +37,45 @@ Release 1.4 is a base-layer revision: the test_mode synchronizer of each
 pulse gate is in the RTL, and each fast domain has a port enable that
 holds igL_ready and egN_valid low from the gate's last edge after
 test_mode rises until the power-up reset that must follow every test
-mode, so the fabric and the bank sequencer need no rule around test
-modes. **Release 1.4 is not released yet. Release 1.3 (commit 69e6ccd)
-is the release for hand-off.** The run of record (R43, the layout of R42
-rebuilt bit for bit from commit 45da020) wrote the figures of record, and
-`signoff run --release` then ended in SIGNOFF PASS for both grades, with
-30 checks each (R44, commit d36cb72). A clean clone of d36cb72 rebuilt
-the layout bit for bit and passed both sign-offs with --release too. The own views check still misses on the
-shift-mode hold of two egress inputs, where the timing models are 13.6 ps
-(SS) and 8.6 ps (FF) more pessimistic than the flat layout against 5 ps
-allowed, so `make signoff` stops there and release 1.4 is not released.
-That row stands in [signoff/pending](signoff/pending). The RTL is frozen
-at commit a9dc099. A later RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+mode. Its layout was built again in run R45 (commit 8dd0b7d) with three
+repairs: a clk_dfi reset alone now keeps the record of what was sent to
+the memory (spacing, refresh blocks and due counts), rst_dfi_n is bounded
+to one clk_noc period, and the workload run measures the rates with forced
+refreshes. The same layout needed a scan stitch rule for the test_mode
+synchronizers, which the pulse test found (runs/r45-release-14-repairs.rst).
 
-The figures below are those of R42 and R43 at both grades, one layout.
-Run records are in [runs/](runs/README.rst).
+**Release 1.4 is not signed off and not released. Release 1.3 (commit
+69e6ccd) is the release for hand-off.** With forced refreshes the block
+gives 499 transfers per 1,000 cycles on the worst PC port against the
+target of 500 at 7200, and 496 and 993 per lane against 500 and 1,000 at 8000, so the sign-off's rate goals miss. These
+misses stand in [signoff/pending](signoff/pending), and the sign-off ends
+SIGNOFF OPEN. Every other check of both configurations passed on R45, and
+the own views check, which held release 1.4 back on the layout of R43, now
+passes. The RTL was frozen at commit a9dc099; the mend of R45 (aceb559)
+names its failing test.
+
+The figures below are those of R45 at both grades, one layout. Run
+records are in [runs/](runs/README.rst).
 
 | Target | Limit | 7200 | 8000 | Run |
 |---|---|---|---|---|
-| Setup, func and capture | met at SS, TT, FF | +140.1 ps SS, +236.8 TT, +284.4 FF | +63.1 ps SS, +207.1 TT, +274.4 FF | R42, SS again in R43 |
-| Setup, shift | met | +795.8 ps SS | +790.8 ps SS | R42 |
-| Hold, every mode | met at FF with 8 ps | +11.2 ps FF | +11.2 ps FF | R42, R43 |
-| Worst enable-to-port path | port budget less insertion | igL_ready +274.3, egN_valid +323.1 ps | +269.3, +212.1 ps | R42 |
-| Insertion delay, skew | at most 350 ps, 80 ps | 294.9 ps (shift, SS), 42.5 ps | same layout | R42, R43 |
-| IR drop | at most 3% per rail | 1.24% VDD | 1.36% VDD | R42 |
-| Die, utilization | at most 19,800 um2, 52% | 19,772 um2; 52.7% placed, 53.9% routed | same layout | R42 |
-| SLVT share | under 25% | 1.66% (968 of 58,332 routed logic cells) | same layout | R42 |
-| Rates, latency | 500 and 1,000 per 1,000 cycles, at most 12 | 500, 1,000, 9 | 500, 1,000, 9 | R43 |
-| Power at TT | reported | 91.6 mW | 98.8 mW | R43 |
-| Leakage at SS (TT) | reported | 1.77 mW (1.57 mW), of which RAMs 1.55 mW | same layout | R43 |
-| Spares, decap | all unused, 60 pF at TT | all unused, 60.00 pF (28,078 cells) | same layout | R43 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | | R42, R43 |
-| Cells | about 50,000 | 51,469 synthesized, 59,354 placed with taps, trees and spares | same layout | R41, R43 |
-| Outline and pins | those of release 1.2 | equal (`make views-pins-check`) | same layout | R41 |
-| Hand-off views | equal to the layout's, within 5 ps | shift-mode egress hold 13.6 ps (SS), 8.6 ps (FF) off; rest within 2.6 ps | same views | R42, R43 |
+| Setup, func and capture | met at SS, TT, FF | +116.4 ps SS, +244.4 TT, +288.5 FF | +63.6 ps SS, +201.1 TT, +265.8 FF | R45 |
+| Setup, shift | met | +716.6 ps SS | +711.6 ps SS | R45 |
+| Hold, every mode | met at FF with 8 ps | +10.8 ps FF | +10.8 ps FF | R45 |
+| Insertion delay, skew | at most 350 ps, 80 ps | 290.3 ps (shift, SS), 35.2 ps | same layout | R45 |
+| IR drop | at most 3% per rail | 1.24% VDD, 1.23% VSS | 1.36% VDD, 1.35% VSS | R45 |
+| Die, utilization | at most 19,800 um2, 52% | 19,772 um2; 52.2% placed, 53.1% routed | same layout | R45 |
+| SLVT share | under 25% | 2.43% (1,396 of 57,393 routed logic cells) | same layout | R45 |
+| PC rate with forced refreshes | at least 500 per 1,000 cycles | **499 (miss)** | **496 (miss)** | R45 |
+| Lane rate with forced refreshes | at least 1,000 per 1,000 cycles | 1,000 | **993 (miss)** | R45 |
+| Latency | at most 12 cycles | 9 | 9 | R45 |
+| Power at TT | reported | 92.5 mW | 100.1 mW | R45 |
+| Leakage at SS (TT) | reported | 1.80 mW (1.58 mW) | same layout | R45 |
+| Spares, decap | all unused, 60 pF at TT | all unused, 60.0 pF (28,492 cells) | same layout | R45 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | | R45 |
+| Cells | about 50,000 | 51,206 synthesized, 58,415 placed with taps, trees and spares | same layout | R45 |
+| Outline and pins | those of release 1.2 | equal (`make views-pins-check`) | same layout | R45 |
+| Hand-off views | equal to the layout's, within 5 ps | within 4.1 ps in every mode and port group | within 5 ps | R45 |
 
 Against release 1.2 and 1.3 (runs R11, R16 and R35): setup +127.0 ps at
 7200 and +16.0 ps at 8000, hold +12.4 ps, insertion 276.0 ps and skew
@@ -93,43 +97,54 @@ bit). Their status at their close is kept in
 | 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20, again up to R40 |
 | 1.2.1 | d0c019f | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
 | 1.3 | 69e6ccd | the 8000 grade of the release 1.2 layout | R35, R39, R40 |
-| 1.4 | not released | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | SIGNOFF PASS with --release in R44 (d36cb72); views check open |
+| 1.4 | not released | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | first layout SIGNOFF PASS with --release in R44 (d36cb72); the repaired layout R45 (8dd0b7d) misses the rate goals with forced refreshes |
 
 ## Closed and open
 
-Closed for release 1.4: the specification of the port enables, their edge
-tables and failure rate, and the power-up reset rule after a test mode,
-which replaces the port and pclk rules of release 1.3; review rows RB-1 to
-RB-6 in the design review with their tests; the RTL, with the collision
-assertion's reset condition (TB-13); the retirement of the metal-only
-change's build; the layout from the same scripts with the outline and
-pins of release 1.2, repaired at the 8000 grade's constraints; the run of
-record of both grades (R43, runs/signoff.csv); the hand-off views of
-release 1.4 (views/, views/8000), with the synchronizers' load constraint
-in the scan description; the integration notes at release 1.4's figures.
+Closed in R45 (commits dab7771 to 8dd0b7d): a clk_dfi reset alone keeps
+the spacing timers, the refresh blocks and the due counts, and only a
+reset that overlaps rst_noc_n clears them, with its directed test and
+the model's checks across such a reset; rst_dfi_n bounded to one clk_noc
+period at both grades, and capture's clk_dfi to scan_clk bound equal to
+the one in force; the workload run measuring the rates from empty queues
+with forced refreshes; each test_mode synchronizer's second stage stitched
+behind its first stage, with its check; the views of the new layout, and
+the own views check, which now passes at both grades (within 4.1 ps); the
+record of both grades renewed; the specification corrections of resets
+close together, the waiting-time bound, irq and the rules that were left
+to the reader (6292c56).
+
+After R45, commit COMMITFIX registers t_rfcpb with the refresh's
+transfer. A refresh that transferred in the first cycle of a clk_dfi reset
+was timed with the default t_rfcpb, because the register copy takes its
+defaults on that same edge; the resets run's new phase, which also catches
+mutant 102, shows it (a read 149 cycles after its bank's refresh with
+t_rfcpb 400). That RTL has passed the seed sweep on RTL (108 runs) and
+CI's steps, but **no layout and no sign-off of it has run**: the figures
+above are those of R45, commit 8dd0b7d.
 
 Open:
 
-- The views check's shift-mode egress hold (13.6 ps at SS and 8.6 ps at
-  FF against 5 ps), in signoff/pending. At eg4_ready the timing-model
-  writer is 13.2 ps tighter than its own timing on paths through a full
-  adder cell, and at eg6_ready 8.3 ps come from the port drivers on routed
-  against lumped port loads (runs/r43-rebuild-record.rst). The models are
-  pessimistic there, but the release run stops on the miss.
-- The release itself: `make signoff SIGNOFF_FLAGS=--release` from a clean
-  clone stops at the views check (R44), so release 1.4 waits on it.
-- Mutants 10 (clk_noc switch never selects scan_clk) and 16 (clk_noc
-  pulse count bit 0 inverted) of the release 1.4 draw survive, since they
-  act only inside a test mode, which the ports no longer show and the
-  power-up reset clears; 106 (long_reset stuck at 1) survives as in
-  earlier releases. Planted faults that act only inside the block (a
-  transfer on the ungated valid, a second take, leaking gates) are caught
-  by the probe of tests/probe, which the sign-off's bench may not hold.
-- The routed pulse tests now take about 30 minutes a corner.
+- The rates with forced refreshes: 499 per 1,000 cycles on the worst PC
+  at 7200, and 496 per PC and 993 per lane at 8000, against 500 and 1,000
+  (signoff/pending). A full-rate stream uses 16 banks per PC, a forced
+  refresh holds the reads to its bank for t_rfcpb, and neither the port
+  nor the lane has the surplus to make up a lost slot (Block
+  Specification, section 17.2). No mend that fits the outline was found.
+- The layout and sign-off of the RTL after R45 (t_rfcpb at the transfer).
+- The routed pulse tests at SS and FF did not finish within their 60-minute
+  limit on R45 on a loaded machine (twice), so they are not judged. The
+  zero-delay pulse test on the RTL and both netlists passes.
+- The grade timing tables (enable-to-port paths) and the full seed sweep
+  with netlists were not run on R45; the release bars and a clean clone
+  neither.
+- Mutants 10 and 16 (the clk_noc switch and pulse count, inside a test
+  mode) and 107 (long_reset stuck at 1) survive as before. Planted faults
+  that act only inside the block are caught by the probe of tests/probe,
+  which the sign-off's bench may not hold.
 - The port enable reads the first synchronizer stage over a path that no
-  mode times, since test_mode is a case constant. The routed pulse tests
-  show it falling at the same edges as the RTL, but the margin of that
-  path is not measured (Block Specification, section 10.6).
+  mode times, since test_mode is a case constant (Block Specification,
+  section 10.6).
 - The tester raises scan_en at least 20 ns after test_mode (Interface
   Specification, section 7.3).
 - The DRC deck runs on sampled windows, and the kit has no LVS deck and
@@ -150,7 +165,8 @@ the placed netlist with the RTL, the early sign-off of the placed layout,
 the floorplan and scan check and the netlist checks, each own check with
 its bad input (scripts/ci.sh). On a clean clone of commit 81ee21c with an
 empty HOME, `.ci/run` passed its 15 steps in 44 minutes 56 seconds on a
-machine shared with a release run (R44). Alone, on the same files before
+machine shared with a release run (R44); it has not been timed again since
+the workload run grew to about 4 seconds. Alone, on the same files before
 the machine was replaced, it took 17 minutes 9 seconds (function checks
 477 s, the grade's bench 284 s, early sign-off 96 s, placement 54 s).
 
