@@ -2268,6 +2268,89 @@ module normanby_arb_tb;
     end
   endtask
 
+  // Refreshes wait at stalled ports, then rst_dfi_n falls alone and each
+  // port's egN_ready rises one to five edges after the fall, so that some
+  // refreshes transfer before the reset reaches the logic, some in its
+  // first cycle and some never. A refresh that transfers in that first
+  // cycle keeps its bank blocked for t_rfcpb, which reads sent to it during
+  // the reset must respect. Every refresh still queued behind it is
+  // cancelled and stays due, so every PC must refresh again once the
+  // registers are loaded.
+  task automatic refreshes_into_dfi_reset(arb_settings kept);
+    localparam int ROUNDS  = 3;
+    localparam int OFFSETS = 5;
+    localparam int FILL    = 64;
+    arb_settings s = base_settings();
+    int          first_cycle = 0;
+
+    drain(3000);
+    s.ref_interval   = 30;
+    s.t_rfcpb        = 400;
+    s.postpone_limit = 1;
+    write_settings(s);
+    settle();
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      arb_request reads [$];
+      int         held [8];
+      int         bound  = held_offer_bound();
+      int         waited = 0;
+      longint     fall;
+      int         taken;
+
+      // Refreshes gather behind the stalled ports
+      for (int port = 0; port < 8; port++) stall(port, 100000);
+      while ((eg_valid.and() & eg_refresh.and()) !== 1'b1 && waited < bound) begin
+        wait_dfi(1);
+        waited++;
+      end
+      for (int port = 0; port < 8; port++) begin
+        if (eg_valid[port] !== 1'b1 || eg_refresh[port] !== 1'b1)
+          fail($sformatf("refreshes into a clk_dfi reset: PC %0d offered no refresh within %0d cycles, round %0d", port, bound, round));
+      end
+      wait_dfi(FILL);
+
+      // rst_dfi_n alone, early in a clk_dfi cycle
+      @(posedge clk_dfi);
+      #(real'(between(150, 400)) / 1000.0);
+      fall = dfi_edges;
+      for (int port = 0; port < 8; port++) begin
+        held[port]        = desc_bank(eg_desc[port]);
+        stall_until[port] = fall + 1 + (port + round) % OFFSETS;
+      end
+      rst_dfi_n = 1'b0;
+      reset_pins_changed(0, 1'b0);
+
+      // Reads to the held and the last refreshed banks, accepted in the reset
+      wait_dfi(RESET_EDGES + 2);
+      for (int port = 0; port < 8; port++) begin
+        reads.push_back(make_request(port / 2, port % 2, 0, held[port], 1'b0));
+        if (hot_bank[port] >= 0 && hot_bank[port] != held[port])
+          reads.push_back(make_request(port / 2, port % 2, 0, hot_bank[port], 1'b0));
+      end
+      foreach (reads[entry]) send(reads[entry].lane, reads[entry], 0);
+      wait_dfi(between(1, 4));
+      set_reset(0, 1'b1);
+
+      taken = 0;
+      for (int port = 0; port < 8; port++) begin
+        if (latest_refresh(port) == fall + RESET_EDGES) taken++;
+      end
+      first_cycle += taken;
+      $display("refreshes into a clk_dfi reset: round %0d, rst_dfi_n fell after clk_dfi edge %0d, %0d PCs transferred a refresh in the first cycle of the reset",
+               round, fall, taken);
+
+      await_refresh('{0, 1, 2, 3, 4, 5, 6, 7}, "refreshes into a clk_dfi reset");
+      wait_departed(reads, s.t_rfcpb + 300);
+    end
+
+    // The phase is void unless some refresh met the reset
+    if (first_cycle == 0)
+      fail("refreshes into a clk_dfi reset: no refresh transferred in the first cycle of any reset");
+    write_settings(kept);
+    settle();
+  endtask
+
   task automatic test_resets();
     arb_settings s = base_settings();
     arb_settings near_max;
@@ -2347,6 +2430,9 @@ module normanby_arb_tb;
     write_settings(s);
     settle();
     wait_dfi(200);
+
+    // Refreshes at the ports as rst_dfi_n alone arrives
+    refreshes_into_dfi_reset(s);
 
     // Probes held in the FIFOs across rst_dfi_n alone
     probes_across_dfi_reset(s, 1'b0);
