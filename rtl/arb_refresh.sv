@@ -62,6 +62,7 @@ module arb_refresh
   logic [1:0]            start_pointer;
   logic [1:0]            release_pointer;
   logic                  transfer_seen;
+  logic [9:0]            transfer_rfcpb;
 
   always_ff @(posedge clk) begin
     if (history_rst)
@@ -301,7 +302,9 @@ module arb_refresh
   // ref_transfer follows egress ready, so it is registered before use. The
   // timer then starts one edge late and the entry releases at a count of two,
   // which still clears the bank t_rfcpb edges after its transfer (two at
-  // least). The expired flag holds that comparison in a flop.
+  // least). The expired flag holds that comparison in a flop. t_rfcpb is
+  // registered with the transfer, because a reset in the transfer's cycle
+  // sets the register copy to its defaults on that same edge.
   //
   // From the second edge of a reset every entry that has not started is
   // cancelled, except one that its transfer starts on the same edge. The
@@ -362,12 +365,16 @@ module arb_refresh
   end
 
   always_ff @(posedge clk) begin
+    transfer_rfcpb <= cfg.t_rfcpb;
+  end
+
+  always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (issue_seen && write_pointer == 2'(entry))
         entry_bank[entry] <= ref_bank;
 
       if (transfer_seen && start_pointer == 2'(entry))
-        entry_timer[entry] <= cfg.t_rfcpb;
+        entry_timer[entry] <= transfer_rfcpb;
       else if (entry_cancel[entry] || (reset_seen && issue_seen && write_pointer == 2'(entry)))
         entry_timer[entry] <= 10'd0;
       else if (entry_started[entry] && entry_timer[entry] != 10'd0)
@@ -378,7 +385,7 @@ module arb_refresh
       else if (issue_seen && write_pointer == 2'(entry))
         entry_expired[entry] <= reset_seen;
       else if (transfer_seen && start_pointer == 2'(entry))
-        entry_expired[entry] <= cfg.t_rfcpb <= 10'd2;
+        entry_expired[entry] <= transfer_rfcpb <= 10'd2;
       else if (entry_cancel[entry])
         entry_expired[entry] <= 1'b1;
       else if (entry_started[entry] && entry_timer[entry] != 10'd0)
