@@ -1388,7 +1388,8 @@ latency      single requests into empty queues, prints latency_cycles; write and
 resets       each reset alone in mid-traffic, overlapping resets at random phases,
              rst_dfi_n falling one clk_noc cycle before rst_noc_n rises, a
              clk_dfi reset alone with programmed spacing, the spacing and
-             t_rfcpb against transfers from before a clk_dfi reset alone, and
+             t_rfcpb against transfers from before a clk_dfi reset alone,
+             refreshes that transfer in the first cycle of such a reset, and
              an access in the first cycle after each reset ends
 stalls       long and random egN_ready stalls with a loss scoreboard, and capture
              mode with no trigger, in which every output must hold

@@ -165,7 +165,9 @@ Mutant survivors: 10 and 16 (the clk_noc switch and pulse count, inside a
 test mode, as before), 107 (long_reset stuck at 1, as before), and 102, new:
 the cancel of the release queue spares the entry that a transfer starts in
 the first cycle of a reset, and with that condition inverted no run
-fails.
+failed. A later phase of the resets run (5715f08) catches it, and found
+that such a refresh was timed with the default t_rfcpb; the mend
+(3654092) has not been laid out.
 
 5 Own checks
 ============

@@ -25,7 +25,7 @@ their tests in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout of release 1.4](doc/images/normanby_arb_routed.png)
 
-The routed release 1.4 layout of run R42, 166.4 x 118.8 um: FIFO RAMs along
+The routed release 1.4 layout of run R45, 166.4 x 118.8 um: FIFO RAMs along
 the north edge under their lanes, queue RAMs along the south edge beside
 their egress pins, one slice of two pseudo-channels per lane from west to
 east (`make routed-image`; [placed](doc/images/normanby_arb_placed.png) by
@@ -47,9 +47,10 @@ synchronizers, which the pulse test found (runs/r45-release-14-repairs.rst).
 **Release 1.4 is not signed off and not released. Release 1.3 (commit
 69e6ccd) is the release for hand-off.** With forced refreshes the block
 gives 499 transfers per 1,000 cycles on the worst PC port against the
-target of 500 at 7200, and 496 and 993 per lane against 500 and 1,000 at 8000, so the sign-off's rate goals miss. These
-misses stand in [signoff/pending](signoff/pending), and the sign-off ends
-SIGNOFF OPEN. Every other check of both configurations passed on R45, and
+target of 500 at 7200, and 496 and 993 per lane against 500 and 1,000 at 8000, so the sign-off's rate goals miss. These misses stand in
+[signoff/pending](signoff/pending). The sign-offs of R45 ended SIGNOFF
+FAIL on them and, at 7200, on the record of the earlier layout, both run
+before the rows were listed and the record renewed. Every other check of both configurations passed on R45, and
 the own views check, which held release 1.4 back on the layout of R43, now
 passes. The RTL was frozen at commit a9dc099; the mend of R45 (aceb559)
 names its failing test.
@@ -114,14 +115,15 @@ record of both grades renewed; the specification corrections of resets
 close together, the waiting-time bound, irq and the rules that were left
 to the reader (6292c56).
 
-After R45, commit COMMITFIX registers t_rfcpb with the refresh's
+After R45, commit 3654092 registers t_rfcpb with the refresh's
 transfer. A refresh that transferred in the first cycle of a clk_dfi reset
 was timed with the default t_rfcpb, because the register copy takes its
 defaults on that same edge; the resets run's new phase, which also catches
 mutant 102, shows it (a read 149 cycles after its bank's refresh with
-t_rfcpb 400). That RTL has passed the seed sweep on RTL (108 runs) and
-CI's steps, but **no layout and no sign-off of it has run**: the figures
-above are those of R45, commit 8dd0b7d.
+t_rfcpb 400). That RTL has passed the seed sweep on RTL (108 runs),
+synthesis with equivalence and placement with the floorplan check, but
+**no routed layout and no sign-off of it has run**: the figures above are
+those of R45, commit 8dd0b7d.
 
 Open:
 
