@@ -1,4 +1,4 @@
 # ----------------------------------------------------------------------
 # cut_link.sed: scan input of one chain flop tied low
 # ----------------------------------------------------------------------
-/^ *SDFHx1_ASAP7_75t_[A-Z]* \\g_pc\[3\]\.u_pc\.u_refresh\.blocked\[18\]\$_SDFFE_PP0P_ /,/;/ s/\.SI([^()]*)/.SI(1'b0)/
+/^ *SDFHx1_ASAP7_75t_[A-Z]* \\g_pc\[3\]\.u_pc\.u_refresh\.blocked\[18\]\$_[A-Z0-9_]* /,/;/ s/\.SI([^()]*)/.SI(1'b0)/
