@@ -19,10 +19,11 @@ UTILIZATION_TOLERANCE ?= 2
 SLVT_LIMIT            ?= 25
 
 # A hung simulation fails after this many seconds. A pulse test with routed
-# delays runs for about half an hour, since every phase of the test_mode
-# sweep is followed by a power-up reset and new traffic.
+# delays runs for half an hour alone (R41) and for 70 to 80 minutes beside
+# a sign-off (R46), since every phase of the test_mode sweep is followed by
+# a power-up reset and new traffic; at an hour it was cut off twice (R45).
 CHECK_TIME_LIMIT   ?= 600
-ATSPEED_TIME_LIMIT ?= 3600
+ATSPEED_TIME_LIMIT ?= 7200
 
 CHECK_LEFS = $(addprefix --lef $(CHECKS_LEF_DIR)/, \
                asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
