@@ -581,28 +581,28 @@ The layout stitches all flops but the select flops of the clock switches,
 the eight flops of the two port enables and the unused spare flops
 (section 10) into 8 chains, from scan_in[k] to scan_out[k]. Each scan flop
 (SDFHx1) passes the chain data inverted, so a chain of an odd number of
-flops inverts from scan_in to scan_out. The chains of run R45, which the
+flops inverts from scan_in to scan_out. The chains of run R46, which the
 scan description in the views folder gives, are listed below.
 
 =====  =====  =======  ============  ==========================================  ===
 Chain  Flops  Lockup   Polarity      Clock trees in order                        Run
               latches
 =====  =====  =======  ============  ==========================================  ===
-0      1,290  0        not inverted  clk_dfi                                     R45
-1      1,290  0        not inverted  clk_dfi                                     R45
-2      1,290  0        not inverted  clk_dfi                                     R45
-3      1,290  0        not inverted  clk_dfi                                     R45
-4      1,290  0        not inverted  clk_dfi                                     R45
-5      1,290  0        not inverted  clk_dfi                                     R45
-6      1,289  0        inverted      clk_dfi                                     R45
-7      1,289  5        inverted      clk_dfi, clk_noc, pclk mux, clk_dfi         R45
+0      1,300  0        not inverted  clk_dfi                                     R46
+1      1,300  0        not inverted  clk_dfi                                     R46
+2      1,300  0        not inverted  clk_dfi                                     R46
+3      1,300  0        not inverted  clk_dfi                                     R46
+4      1,300  0        not inverted  clk_dfi                                     R46
+5      1,300  0        not inverted  clk_dfi                                     R46
+6      1,299  0        inverted      clk_dfi                                     R46
+7      1,299  5        inverted      clk_dfi, clk_noc, pclk mux, clk_dfi         R46
                                      controller, clk_noc controller, scan_clk
 =====  =====  =======  ============  ==========================================  ===
 
-The chains hold 10,318 flops, and a full load takes 1,290 scan_clk cycles.
+The chains hold 10,398 flops, and a full load takes 1,300 scan_clk cycles.
 Release 1.2 had 10,298 flops, 1,290 of them on chain 7, and a full load of
-1,290 cycles (run R16). Chains 0 to 5 hold three flops more than in
-release 1.2, and chains 6 and 7 one more and one fewer, so every chain has
+1,290 cycles (run R16). Chains 0 to 5 hold 13 flops more than in
+release 1.2, chain 6 11 more and chain 7 nine more, so every chain has
 changed its polarity.
 
 The two flops of each controller's test_mode synchronizer are ordinary
@@ -616,10 +616,10 @@ as in the scan description.
 =====================================================  ========  =========
 Flop                                                   Position  Value (Q)
 =====================================================  ========  =========
-u_clock_controller_dfi.u_test_mode_sync.sync_stage1    1,280     1
-u_clock_controller_dfi.u_test_mode_sync.sync_stage2    1,281     0
-u_clock_controller_noc.u_test_mode_sync.sync_stage1    1,289     1
-u_clock_controller_noc.u_test_mode_sync.sync_stage2    1,290     0
+u_clock_controller_dfi.u_test_mode_sync.sync_stage1    1,292     1
+u_clock_controller_dfi.u_test_mode_sync.sync_stage2    1,293     0
+u_clock_controller_noc.u_test_mode_sync.sync_stage1    1,299     1
+u_clock_controller_noc.u_test_mode_sync.sync_stage2    1,300     0
 =====================================================  ========  =========
 
 The scan description gives the same load constraint with the flops'

@@ -1325,8 +1325,8 @@ loads the second stage with the value that it would capture, which keeps
 the pulse gate shut while the switch moves. Stitched by location alone,
 the second stage can take another flop's output there and open the gate
 to one PLL pulse, which the pulse test showed on a layout of this release.
-The chains hold 1,289 or 1,290 flops each, 10,318 in all, and a full load
-takes 1,290 scan_clk cycles (run R45). Chain 7 holds 1,289 flops and five
+The chains hold 1,299 or 1,300 flops each, 10,398 in all, and a full load
+takes 1,300 scan_clk cycles (run R46). Chain 7 holds 1,299 flops and five
 lockup latches. In release 1.2 the synchronizers were spares joined to
 chain 7 by the metal-only change, and the chains held 10,298 flops with a
 full load of 1,290 cycles (run R16). Every load must
@@ -1446,7 +1446,7 @@ refresh of one of them holds the reads to it for t_rfcpb. When every valid
 entry of a queue waits on a refreshing bank, its port loses a slot, and a
 descriptor that meets a full queue stops its lane, so the other PC loses
 one too. With forced refreshes the block therefore falls short of both
-targets by a few slots in 4,000 cycles (run R45).
+targets by a few slots in 4,000 cycles (runs R45 and R46).
 
 ===================
 18 Speed grade 8000
