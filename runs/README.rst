@@ -121,6 +121,9 @@ R45    r45-release-14-repairs.rst  8dd0b7d   Repairs in one new layout: record a
                                              with forced refreshes (miss: 499 and 496/993),
                                              stitch rule for the test_mode synchronizers;
                                              views check passes; --record of both grades
+R46    r46-release-14-layout.rst   b160d85   Layout of the t_rfcpb mend (3654092): 29 checks
+                                             pass at each grade, the record too; rate goals
+                                             open (499, 496/993); every own check passes
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07
@@ -188,12 +191,16 @@ R44    GDS, sign-off   +140.1,     0      +11.2      not kept    0, 41 windows  
                        +63.1 8000
 R45    GDS, sign-off   +116.4,     0      +10.8      1 track     0, 41 windows       19,772 um2, 53.1%
                        +63.6 8000
+R46    GDS, sign-off   +133.6,     0      +9.7       1 track     0, 41 windows       19,772 um2, 53.3%
+                       +64.8 8000
 =====  ==============  ==========  =====  =========  ==========  ==================  ===================
 
 runs/signoff.csv holds the figures of the run of record of release 1.4,
 R45, for both grades (rows normanby_arb and normanby_arb_8000), which the
 sign-off command's record check compares each later run with; at 7200 the
 slack figures are R45's and the others, within 2% of R45's, are R43's.
+R46 passed the record check against them at both grades, so the file
+was not renewed.
 Before it held R43 for the first layout of release 1.4, R30 for release 1.1 (R12 before release 1.2.1, R07 for release 1.0)
 and R35 for the 8000 grade (R23 before). The rows normanby_arb_eco stay
 from R31, the run of record of release 1.2, whose configuration is

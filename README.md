@@ -25,7 +25,7 @@ their tests in [doc/design_review.rst](doc/design_review.rst).
 
 ![Routed layout of release 1.4](doc/images/normanby_arb_routed.png)
 
-The routed release 1.4 layout of run R45, 166.4 x 118.8 um: FIFO RAMs along
+The routed release 1.4 layout of run R46, 166.4 x 118.8 um: FIFO RAMs along
 the north edge under their lanes, queue RAMs along the south edge beside
 their egress pins, one slice of two pseudo-channels per lane from west to
 east (`make routed-image`; [placed](doc/images/normanby_arb_placed.png) by
@@ -43,40 +43,43 @@ the memory (spacing, refresh blocks and due counts), rst_dfi_n is bounded
 to one clk_noc period, and the workload run measures the rates with forced
 refreshes. The same layout needed a scan stitch rule for the test_mode
 synchronizers, which the pulse test found (runs/r45-release-14-repairs.rst).
+Run R46 laid out and signed off the RTL of commit 3654092, which times a
+refresh with the t_rfcpb registered at its transfer
+(runs/r46-release-14-layout.rst); its views are commit b160d85.
 
 **Release 1.4 is not signed off and not released. Release 1.3 (commit
 69e6ccd) is the release for hand-off.** With forced refreshes the block
 gives 499 transfers per 1,000 cycles on the worst PC port against the
-target of 500 at 7200, and 496 and 993 per lane against 500 and 1,000 at 8000, so the sign-off's rate goals miss. These misses stand in
-[signoff/pending](signoff/pending). The sign-offs of R45 ended SIGNOFF
-FAIL on them and, at 7200, on the record of the earlier layout, both run
-before the rows were listed and the record renewed. Every other check of both configurations passed on R45, and
-the own views check, which held release 1.4 back on the layout of R43, now
-passes. The RTL was frozen at commit a9dc099; the mend of R45 (aceb559)
-names its failing test.
+target of 500 at 7200, and 496 and 993 per lane against 500 and 1,000 at
+8000, so the sign-off's rate goals miss. These misses stand in
+[signoff/pending](signoff/pending), and the sign-offs of R46 end SIGNOFF
+OPEN on them alone: 29 checks pass at each grade, the record check
+included, and every own check passes, the routed pulse tests at both
+grades and the full seed sweep among them. The RTL was frozen at commit
+a9dc099; the mends after it (aceb559, 3654092) name their failing tests.
 
-The figures below are those of R45 at both grades, one layout. Run
+The figures below are those of R46 at both grades, one layout (commit b160d85). Run
 records are in [runs/](runs/README.rst).
 
 | Target | Limit | 7200 | 8000 | Run |
 |---|---|---|---|---|
-| Setup, func and capture | met at SS, TT, FF | +116.4 ps SS, +244.4 TT, +288.5 FF | +63.6 ps SS, +201.1 TT, +265.8 FF | R45 |
-| Setup, shift | met | +716.6 ps SS | +711.6 ps SS | R45 |
-| Hold, every mode | met at FF with 8 ps | +10.8 ps FF | +10.8 ps FF | R45 |
-| Insertion delay, skew | at most 350 ps, 80 ps | 290.3 ps (shift, SS), 35.2 ps | same layout | R45 |
-| IR drop | at most 3% per rail | 1.24% VDD, 1.23% VSS | 1.36% VDD, 1.35% VSS | R45 |
-| Die, utilization | at most 19,800 um2, 52% | 19,772 um2; 52.2% placed, 53.1% routed | same layout | R45 |
-| SLVT share | under 25% | 2.43% (1,396 of 57,393 routed logic cells) | same layout | R45 |
-| PC rate with forced refreshes | at least 500 per 1,000 cycles | **499 (miss)** | **496 (miss)** | R45 |
-| Lane rate with forced refreshes | at least 1,000 per 1,000 cycles | 1,000 | **993 (miss)** | R45 |
-| Latency | at most 12 cycles | 9 | 9 | R45 |
-| Power at TT | reported | 92.5 mW | 100.1 mW | R45 |
-| Leakage at SS (TT) | reported | 1.80 mW (1.58 mW) | same layout | R45 |
-| Spares, decap | all unused, 60 pF at TT | all unused, 60.0 pF (28,492 cells) | same layout | R45 |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | | R45 |
-| Cells | about 50,000 | 51,206 synthesized, 58,415 placed with taps, trees and spares | same layout | R45 |
-| Outline and pins | those of release 1.2 | equal (`make views-pins-check`) | same layout | R45 |
-| Hand-off views | equal to the layout's, within 5 ps | within 4.1 ps in every mode and port group | within 5 ps | R45 |
+| Setup, func and capture | met at SS, TT, FF | +133.6 ps SS, +234.1 TT, +284.4 FF | +64.8 ps SS, +206.1 TT, +271.6 FF | R46 |
+| Setup, shift | met | +772.4 ps SS | +767.4 ps SS | R46 |
+| Hold, every mode | met at FF with 8 ps | +9.7 ps FF | +9.7 ps FF | R46 |
+| Insertion delay, skew | at most 350 ps, 80 ps | 287.2 ps (shift, SS), 40.4 ps | same layout | R46 |
+| IR drop | at most 3% per rail | 1.24% VDD, 1.23% VSS | 1.36% VDD, 1.35% VSS | R46 |
+| Die, utilization | at most 19,800 um2, 52% | 19,772 um2; 52.3% placed, 53.3% routed | same layout | R46 |
+| SLVT share | under 25% | 3.86% (2,227 of 57,683 routed logic cells) | same layout | R46 |
+| PC rate with forced refreshes | at least 500 per 1,000 cycles | **499 (miss)** | **496 (miss)** | R46 |
+| Lane rate with forced refreshes | at least 1,000 per 1,000 cycles | 1,000 | **993 (miss)** | R46 |
+| Latency | at most 12 cycles | 9 | 9 | R46 |
+| Power at TT | reported | 92.7 mW | 100.2 mW | R46 |
+| Leakage at SS (TT) | reported | 1.84 mW (1.58 mW) | same layout | R46 |
+| Spares, decap | all unused, 60 pF at TT | all unused, 60.0 pF (27,942 cells) | same layout | R46 |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | R46 |
+| Cells | about 50,000 | 51,298 synthesized, 58,705 placed with taps, trees and spares | same layout | R46 |
+| Outline and pins | those of release 1.2 | equal (`make views-pins-check`) | same layout | R46 |
+| Hand-off views | equal to the layout's, within 5 ps | within 3.0 ps in every mode and port group | within 3.0 ps | R46 |
 
 Against release 1.2 and 1.3 (runs R11, R16 and R35): setup +127.0 ps at
 7200 and +16.0 ps at 8000, hold +12.4 ps, insertion 276.0 ps and skew
@@ -98,7 +101,7 @@ bit). Their status at their close is kept in
 | 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20, again up to R40 |
 | 1.2.1 | d0c019f | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
 | 1.3 | 69e6ccd | the 8000 grade of the release 1.2 layout | R35, R39, R40 |
-| 1.4 | not released | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | first layout SIGNOFF PASS with --release in R44 (d36cb72); the repaired layout R45 (8dd0b7d) misses the rate goals with forced refreshes |
+| 1.4 | not released | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | first layout SIGNOFF PASS with --release in R44 (d36cb72); the repaired layouts R45 (8dd0b7d) and R46 (b160d85) miss the rate goals with forced refreshes |
 
 ## Closed and open
 
@@ -115,15 +118,18 @@ record of both grades renewed; the specification corrections of resets
 close together, the waiting-time bound, irq and the rules that were left
 to the reader (6292c56).
 
-After R45, commit 3654092 registers t_rfcpb with the refresh's
-transfer. A refresh that transferred in the first cycle of a clk_dfi reset
-was timed with the default t_rfcpb, because the register copy takes its
-defaults on that same edge; the resets run's new phase, which also catches
-mutant 102, shows it (a read 149 cycles after its bank's refresh with
-t_rfcpb 400). That RTL has passed the seed sweep on RTL (108 runs),
-synthesis with equivalence and placement with the floorplan check, but
-**no routed layout and no sign-off of it has run**: the figures above are
-those of R45, commit 8dd0b7d.
+Closed in R46 (commits 3654092 to b160d85): a refresh is timed with the
+t_rfcpb registered at its transfer. One that transferred in the first
+cycle of a clk_dfi reset was timed with the default t_rfcpb, because the
+register copy takes its defaults on that same edge; the resets run's new
+phase, which also catches mutant 102, shows it (a read 149 cycles after
+its bank's refresh with t_rfcpb 400). Its layout is signed off at both
+grades but for the rate goals, with every own check: the routed pulse
+tests at SS and FF at both grades (their limit is now two hours), the
+grade timing tables, the views checks (within 3.0 ps), and the full seed
+sweep, 1,224 of 1,224 runs on the RTL and the final netlist. The scan
+shift check's bad case matches its flop whatever the cell's suffix
+(191c513).
 
 Open:
 
@@ -133,13 +139,9 @@ Open:
   refresh holds the reads to its bank for t_rfcpb, and neither the port
   nor the lane has the surplus to make up a lost slot (Block
   Specification, section 17.2). No mend that fits the outline was found.
-- The layout and sign-off of the RTL after R45 (t_rfcpb at the transfer).
-- The routed pulse tests at SS and FF did not finish within their 60-minute
-  limit on R45 on a loaded machine (twice), so they are not judged. The
-  zero-delay pulse test on the RTL and both netlists passes.
-- The grade timing tables (enable-to-port paths) and the full seed sweep
-  with netlists were not run on R45; the release bars and a clean clone
-  neither.
+- The release bars (`--release`) and a rebuild from a clean clone were
+  not run on R46, since release 1.4 is not released while its rate goals
+  miss.
 - Mutants 10 and 16 (the clk_noc switch and pulse count, inside a test
   mode) and 107 (long_reset stuck at 1) survive as before. Planted faults
   that act only inside the block are caught by the probe of tests/probe,
