@@ -212,8 +212,7 @@ pulse-test-sdf-bad-gate-setup: $(ATSPEED_SINKS)
 
 pulse-test-sdf-bad-gate-raw: $(ATSPEED_SINKS)
 	mkdir -p $(ATSPEED_BAD)
-	awk -f $(CHECKS_CASES)/eco_pulse_bad/gate_on_test_mode.awk $(ATSPEED_NETLIST) $(ATSPEED_NETLIST) \
-	  > $(ATSPEED_BAD)/gate_raw.v
+	$(PYTHON) $(CHECKS_CASES)/eco_pulse_bad/gate_on_test_mode.py $(ATSPEED_NETLIST) $(ATSPEED_BAD)/gate_raw.v
 	$(SIM_ENV) $(EXPECT_MISS) $(ATSPEED_BAD)/gate_raw.txt \
 	  '(setup|hold) violation at .*u_clock_controller_(dfi|noc)\.u_pulse_gate\.u_icg' \
 	  $(PULSE_TEST) --netlist $(ATSPEED_BAD)/gate_raw.v \
