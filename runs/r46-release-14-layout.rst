@@ -109,6 +109,8 @@ Routed pulse test, 7200, SS and FF   pass; egress ports change 0.333 to 0.380
                                      ns (SS) and 0.165 to 0.191 ns (FF) after
                                      the gate; 76 and 70 minutes
 Routed pulse test, 8000, SS and FF   pass, 1,463 checks each
+Bad inputs of the routed pulse test  4 of 4 caught, gate_raw after its
+                                     netlist edit was mended (below)
 Zero-delay pulse tests and scan      pass at clk_dfi 1.000 ns; period check
 capture at the grade                 and its bad case pass
 Grade timing tables                  0 classes miss at the 8000 grade; the bad
@@ -126,7 +128,18 @@ Clock report                         12 trees, 0 failures
 ===================================  ==========================================
 
 The bad inputs of the routed pulse test (pulse-test-sdf-bad) ran after
-the sign-offs; their result is in section 4.
+the sign-offs. Three were caught at once: the slow PLL select (a
+dfi_switch high phase of 0.392 ns), the gate's enable setup (10 setup
+violations at the clk_dfi pulse gate) and the slow ig0_ready driver. The
+fourth, gate_raw, stopped before its simulation: its netlist edit moved
+the inverter that read each test_mode second stage's QN, and in this
+layout timing repair had put a buffer there (clk_dfi) and a pair of
+inverters that also feed a lockup latch (clk_noc), so it found one
+inverter, not two, and exited 1. The edit now follows buffer and inverter
+copies of the QN net, moves the logic inputs that read it onto test_mode
+and keeps the scan path's nets (tests/cases/eco_pulse_bad); on R46 it
+moves the two NAND inputs of the gates' test enables, and the case is
+caught (10 setup or hold violations at the pulse gates' clock gates).
 
 4 Not run on R46
 ================

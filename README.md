@@ -167,12 +167,13 @@ the planted faults that the testbench must catch, the probe of mutant 3,
 synthesis, the layout through placement with its checks, equivalence of
 the placed netlist with the RTL, the early sign-off of the placed layout,
 the floorplan and scan check and the netlist checks, each own check with
-its bad input (scripts/ci.sh). On a clean clone of commit 81ee21c with an
-empty HOME, `.ci/run` passed its 15 steps in 44 minutes 56 seconds on a
-machine shared with a release run (R44); it has not been timed again since
-the workload run grew to about 4 seconds. Alone, on the same files before
-the machine was replaced, it took 17 minutes 9 seconds (function checks
-477 s, the grade's bench 284 s, early sign-off 96 s, placement 54 s).
+its bad input (scripts/ci.sh). The function checks, the grade's and
+testbench's checks, and the layout with its checks run as three lines side
+by side. On a clean clone with an empty HOME, `.ci/run` passed its 15
+steps in 23 minutes 41 seconds with the lines side by side (with
+the scripts/ci.sh of 2b28650, beside one routed pulse test), against 49 minutes
+50 seconds one step after another (18218de). The function checks take
+1,421 s of it, most of that in compiling the testbench.
 
 `make signoff` builds the layout to GDS, runs the own checks
 (`make final-checks`, `make grade-checks`, `make bench-checks`) and then
