@@ -123,9 +123,11 @@ t_rfcpb registered at its transfer. One that transferred in the first
 cycle of a clk_dfi reset was timed with the default t_rfcpb, because the
 register copy takes its defaults on that same edge; the resets run's new
 phase, which also catches mutant 102, shows it (a read 149 cycles after
-its bank's refresh with t_rfcpb 400). Its layout is signed off at both
-grades but for the rate goals, with every own check: the routed pulse
-tests at SS and FF at both grades (their limit is now two hours), the
+its bank's refresh with t_rfcpb 400). Its layout passes every check of
+both sign-offs but the rate goals (SIGNOFF OPEN, not signed off), and
+every own check: the routed pulse
+tests at SS and FF at both grades (their limit is now two hours) with
+their four bad inputs (gate_raw's netlist edit mended, d66da9d), the
 grade timing tables, the views checks (within 3.0 ps), and the full seed
 sweep, 1,224 of 1,224 runs on the RTL and the final netlist. The scan
 shift check's bad case matches its flop whatever the cell's suffix
