@@ -815,7 +815,8 @@ the values that the run programmed (242 cycles at the 8000 grade's values,
      - Block 4.1, 7
    * - Lone requests (starvation)
      - Departure within the bound
-     - the section 6.5 formula at the programmed values
+     - starve_limit + max(t_rtw, t_wtr_l) + 32 at the programmed values,
+       tighter than the section 6.5 formula
      - Block 6.5
    * - Lone request after a full queue (fullqueue)
      - Departure

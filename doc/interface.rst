@@ -737,14 +737,16 @@ REFRESH      0x008    0x80900037    0x80A0003D
 With these values the waiting-time bounds of the Normanby-ARB Block
 Specification, section 6.5, are as follows.
 
-=================================================  ==============================  ==============================
-Case                                               7200                            8000
-=================================================  ==============================  ==============================
-One write among a read stream, or one read among   128 + 12 + 16 + 24 = 180        128 + 14 + 20 + 24 = 186
-writes above wm_high                               cycles (200.0 ns)               cycles (186 ns)
-One read to stack ID 1 among a stack ID 0 stream   2 x 8 + 4 + 32 = 52 cycles      2 x 8 + 5 + 32 = 53 cycles
-                                                   (57.8 ns)                       (53 ns)
-=================================================  ==============================  ==============================
+=================================================  ==================================  ==================================
+Case                                               7200                                8000
+=================================================  ==================================  ==================================
+One write among a read stream, or one read among   128 + 3 x 12 + 20 x 4 + 24          128 + 3 x 14 + 20 x 5 + 24
+writes above wm_high, QUEUE_DEPTH 16               = 268 cycles (297.8 ns)             = 294 cycles (294 ns)
+The same, QUEUE_DEPTH 32                           128 + 3 x 12 + 36 x 4 + 24          128 + 3 x 14 + 36 x 5 + 24
+                                                   = 332 cycles (368.9 ns)             = 374 cycles (374 ns)
+One read to stack ID 1 among a stack ID 0 stream   2 x 8 + 4 + 32 = 52 cycles          2 x 8 + 5 + 32 = 53 cycles
+                                                   (57.8 ns)                           (53 ns)
+=================================================  ==================================  ==================================
 
 8.3 Integration rules
 ---------------------

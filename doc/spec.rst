@@ -291,14 +291,24 @@ the request at ingress, with a free entry in its queue at that time.
 =================================================  ===============================================
 Case                                               Transfers within (clk_dfi cycles)
 =================================================  ===============================================
-One write among a read stream, or one read among   starve_limit + max(t_rtw, t_wtr_s, t_wtr_l)
-writes above wm_high                               + 4 x max(2, t_sid) + 24
+One write among a read stream, or one read among   starve_limit + 3 x max(t_rtw, t_wtr_s, t_wtr_l)
+writes above wm_high                               + (QUEUE_DEPTH + 4) x max(2, t_sid) + 24
 One read to stack ID 1 among a stack ID 0 stream   2 x sid_burst + t_sid + 32
 =================================================  ===============================================
 
 The 24 cycles cover the latency of section 4.1, the switch itself and
-forced refreshes. The four buffered requests ahead of the request are
-spaced by at most max(2, t_sid).
+forced refreshes. The request may wait for the requests buffered at its
+acceptance, at most four, and then for a batch of the other direction that
+a starvation switch captured before the request was picked (section 6.1),
+at most QUEUE_DEPTH requests, each leaving at most max(2, t_sid) after the
+one before. Without such a batch it waits at most starve_limit for its own
+switch and then for the four requests buffered at that switch. While every
+waiting request of that batch's direction is held by a refreshing bank,
+the wait is longer by the rest of that block. On the way the direction
+changes at most three times, each change taking at most max(t_rtw,
+t_wtr_s, t_wtr_l): into and out of an earlier request of the request's
+own direction that was still buffered at its acceptance, and into the
+request itself.
 
 ==================
 7 Refresh slotting
@@ -453,11 +463,10 @@ domain is excluded by an exception with its written reason.
 
 test_mode is asynchronous to the PLL clocks, so a pulse gate whose test
 enable came straight from the pin could see it change inside the setup
-window of the gate's latch and clip a pulse. The routed pulse test of the
-first layout found the clk_noc gate's setup 10 ps short at SS (runs R06 and
-R11). Each controller therefore passes test_mode through a two-stage
-synchronizer (u_test_mode_sync, an arb_sync) on its switched clock, and the
-test enable of its pulse gate (SE of the ICGx2) is the following.
+window of the gate's latch and clip a pulse. Each controller therefore
+passes test_mode through a two-stage synchronizer (u_test_mode_sync, an
+arb_sync) on its switched clock, and the test enable of its pulse gate (SE
+of the ICGx2) is the following.
 
 ::
 
@@ -1324,7 +1333,7 @@ rises the switch still passes PLL edges, and a shift at such an edge then
 loads the second stage with the value that it would capture, which keeps
 the pulse gate shut while the switch moves. Stitched by location alone,
 the second stage can take another flop's output there and open the gate
-to one PLL pulse, which the pulse test showed on a layout of this release.
+to one PLL pulse.
 The chains hold 1,299 or 1,300 flops each, 10,398 in all, and a full load
 takes 1,300 scan_clk cycles (run R46). Chain 7 holds 1,299 flops and five
 lockup latches. In release 1.2 the synchronizers were spares joined to

@@ -55,8 +55,9 @@ module normanby_arb_tb;
 
   // A request still waiting after this many cycles of full egress service
   // is starved. The largest bound of the Block Specification, section 6.5,
-  // is starve_limit + 95 cycles, and the lane ahead of a request holds at
-  // most 32 FIFO words and a few stage registers.
+  // is at most 3,504 cycles, with every register field at its largest value
+  // and QUEUE_DEPTH 32, and the lane ahead of a request holds at most 32
+  // FIFO words and a few stage registers.
   localparam int  SERVICE_BOUND = 4000;
 
   string   test_name;

@@ -33,33 +33,30 @@ east (`make routed-image`; [placed](doc/images/normanby_arb_placed.png) by
 
 ## Status
 
-Release 1.4 is a base-layer revision: the test_mode synchronizer of each
-pulse gate is in the RTL, and each fast domain has a port enable that
-holds igL_ready and egN_valid low from the gate's last edge after
-test_mode rises until the power-up reset that must follow every test
-mode. Its layout was built again in run R45 (commit 8dd0b7d) with three
-repairs: a clk_dfi reset alone now keeps the record of what was sent to
-the memory (spacing, refresh blocks and due counts), rst_dfi_n is bounded
-to one clk_noc period, and the workload run measures the rates with forced
-refreshes. The same layout needed a scan stitch rule for the test_mode
-synchronizers, which the pulse test found (runs/r45-release-14-repairs.rst).
-Run R46 laid out and signed off the RTL of commit 3654092, which times a
-refresh with the t_rfcpb registered at its transfer
-(runs/r46-release-14-layout.rst); its views are commit b160d85.
+Release 1.4 holds the test_mode synchronizer of each pulse gate in the
+RTL, and each fast domain has a port enable that holds igL_ready and
+egN_valid low from the gate's last edge after test_mode rises until the
+power-up reset that must follow every test mode. A clk_dfi reset alone
+keeps the record of what was sent to the memory (spacing timers, refresh
+blocks and due counts); only a reset that overlaps rst_noc_n clears it,
+and a refresh is timed with the t_rfcpb registered at its transfer. One
+layout serves both grades. The current layout is that of run R46, built
+from the RTL of commit 3654092, with its views at commit b160d85
+([runs/r46-release-14-layout.rst](runs/r46-release-14-layout.rst)).
 
 **Release 1.4 is not signed off and not released. Release 1.3 (commit
-69e6ccd) is the release for hand-off.** With forced refreshes the block
-gives 499 transfers per 1,000 cycles on the worst PC port against the
-target of 500 at 7200, and 496 and 993 per lane against 500 and 1,000 at
-8000, so the sign-off's rate goals miss. These misses stand in
-[signoff/pending](signoff/pending), and the sign-offs of R46 end SIGNOFF
-OPEN on them alone: 29 checks pass at each grade, the record check
-included, and every own check passes, the routed pulse tests at both
-grades and the full seed sweep among them. The RTL was frozen at commit
-a9dc099; the mends after it (aceb559, 3654092) name their failing tests.
+69e6ccd) is the release for hand-off.** The sign-offs of both grades end
+SIGNOFF OPEN on the rate goals with forced refreshes alone, which stand in
+[signoff/pending](signoff/pending): 29 checks pass at each grade. Every
+own check passes on the R46 layout: the floorplan, scan and netlist
+checks, the routed pulse tests at SS and FF at both grades with their bad
+inputs, the grade timing tables, the views checks and the full seed sweep
+(1,224 of 1,224 runs on the RTL and the final netlist). The RTL is frozen;
+each change after the freeze names its failing test in its commit.
 
-The figures below are those of R46 at both grades, one layout (commit b160d85). Run
-records are in [runs/](runs/README.rst).
+The figures below are those of R46 at both grades, one layout (commit
+b160d85), except where a cell names another run. Run records are in
+[runs/](runs/README.rst).
 
 | Target | Limit | 7200 | 8000 | Run |
 |---|---|---|---|---|
@@ -70,8 +67,8 @@ records are in [runs/](runs/README.rst).
 | IR drop | at most 3% per rail | 1.24% VDD, 1.23% VSS | 1.36% VDD, 1.35% VSS | R46 |
 | Die, utilization | at most 19,800 um2, 52% | 19,772 um2; 52.3% placed, 53.3% routed | same layout | R46 |
 | SLVT share | under 25% | 3.86% (2,227 of 57,683 routed logic cells) | same layout | R46 |
-| PC rate with forced refreshes | at least 500 per 1,000 cycles | **499 (miss)** | **496 (miss)** | R46 |
-| Lane rate with forced refreshes | at least 1,000 per 1,000 cycles | 1,000 | **993 (miss)** | R46 |
+| PC rate with forced refreshes | at least 500 per 1,000 cycles | **499, miss (495 to 499 over 12 seeds in R45)** | **496, miss (496 to 499 over 6 seeds in R45)** | R46, R45 |
+| Lane rate with forced refreshes | at least 1,000 per 1,000 cycles | **1,000, miss (993 to 1,000 over 12 seeds in R45)** | **993, miss (993 to 1,000 over 6 seeds in R45)** | R46, R45 |
 | Latency | at most 12 cycles | 9 | 9 | R46 |
 | Power at TT | reported | 92.7 mW | 100.2 mW | R46 |
 | Leakage at SS (TT) | reported | 1.84 mW (1.58 mW) | same layout | R46 |
@@ -80,12 +77,6 @@ records are in [runs/](runs/README.rst).
 | Cells | about 50,000 | 51,298 synthesized, 58,705 placed with taps, trees and spares | same layout | R46 |
 | Outline and pins | those of release 1.2 | equal (`make views-pins-check`) | same layout | R46 |
 | Hand-off views | equal to the layout's, within 5 ps | within 3.0 ps in every mode and port group | within 3.0 ps | R46 |
-
-Against release 1.2 and 1.3 (runs R11, R16 and R35): setup +127.0 ps at
-7200 and +16.0 ps at 8000, hold +12.4 ps, insertion 276.0 ps and skew
-31.4 ps, power 91.9 and 99.1 mW, leakage at SS 1.80 mW, SLVT 2.42%,
-routed utilization 53.4%, 52,238 synthesized cells, six spares used and
-60.0 pF of decap from 28,124 cells.
 
 Commit 69e6ccd builds releases 1.1 to 1.3, which the main line no longer
 builds: check it out and run `make signoff SIGNOFF_FLAGS=--release` in an
@@ -101,53 +92,31 @@ bit). Their status at their close is kept in
 | 1.2 | 64700df | metal-only change: test enable of the pulse gates synchronized | R17, R18, R20, again up to R40 |
 | 1.2.1 | d0c019f | releases 1.1 and 1.2 on the corrected testbench, with a seed sweep | R30 to R34 |
 | 1.3 | 69e6ccd | the 8000 grade of the release 1.2 layout | R35, R39, R40 |
-| 1.4 | not released | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | first layout SIGNOFF PASS with --release in R44 (d36cb72); the repaired layouts R45 (8dd0b7d) and R46 (b160d85) miss the rate goals with forced refreshes |
+| 1.4 | not released | base-layer revision: synchronizer in the RTL, quiet ports, one layout for both grades | not signed off: the layout of R46 (b160d85) misses the rate goals with forced refreshes |
 
-## Closed and open
+## Open
 
-Closed in R45 (commits dab7771 to 8dd0b7d): a clk_dfi reset alone keeps
-the spacing timers, the refresh blocks and the due counts, and only a
-reset that overlaps rst_noc_n clears them, with its directed test and
-the model's checks across such a reset; rst_dfi_n bounded to one clk_noc
-period at both grades, and capture's clk_dfi to scan_clk bound equal to
-the one in force; the workload run measuring the rates from empty queues
-with forced refreshes; each test_mode synchronizer's second stage stitched
-behind its first stage, with its check; the views of the new layout, and
-the own views check, which now passes at both grades (within 4.1 ps); the
-record of both grades renewed; the specification corrections of resets
-close together, the waiting-time bound, irq and the rules that were left
-to the reader (6292c56).
-
-Closed in R46 (commits 3654092 to b160d85): a refresh is timed with the
-t_rfcpb registered at its transfer. One that transferred in the first
-cycle of a clk_dfi reset was timed with the default t_rfcpb, because the
-register copy takes its defaults on that same edge; the resets run's new
-phase, which also catches mutant 102, shows it (a read 149 cycles after
-its bank's refresh with t_rfcpb 400). Its layout passes every check of
-both sign-offs but the rate goals (SIGNOFF OPEN, not signed off), and
-every own check: the routed pulse
-tests at SS and FF at both grades (their limit is now two hours) with
-their four bad inputs (gate_raw's netlist edit mended, d66da9d), the
-grade timing tables, the views checks (within 3.0 ps), and the full seed
-sweep, 1,224 of 1,224 runs on the RTL and the final netlist. The scan
-shift check's bad case matches its flop whatever the cell's suffix
-(191c513).
-
-Open:
-
-- The rates with forced refreshes: 499 per 1,000 cycles on the worst PC
-  at 7200, and 496 per PC and 993 per lane at 8000, against 500 and 1,000
-  (signoff/pending). A full-rate stream uses 16 banks per PC, a forced
-  refresh holds the reads to its bank for t_rfcpb, and neither the port
-  nor the lane has the surplus to make up a lost slot (Block
-  Specification, section 17.2). No mend that fits the outline was found.
+- The rates with forced refreshes miss both targets at both grades: 495
+  to 499 per 1,000 cycles on the worst PC and 993 to 1,000 on the worst
+  lane over the seeds of R45, against 500 and 1,000. The sign-off's own
+  runs give 499 and 1,000 at 7200 and 496 and 993 at 8000, and
+  signoff/pending lists the three of these that miss. A full-rate stream
+  uses 16 banks per PC, a forced refresh holds the reads to its bank for
+  t_rfcpb, and neither the port nor the lane has the surplus to make up a
+  lost slot (Block Specification, section 17.2). No mend within the
+  outline is known.
+- The bound of one request among a stream (Block Specification, section
+  6.5) is derived from the rules of sections 6.1 and 6.4, with up to
+  three turnarounds and a batch of up to QUEUE_DEPTH requests ahead. The
+  testbench checks a tighter bound in its own starvation cases only; no
+  test runs a captured batch at a large t_sid or the three turnarounds.
 - The release bars (`--release`) and a rebuild from a clean clone were
   not run on R46, since release 1.4 is not released while its rate goals
   miss.
 - Mutants 10 and 16 (the clk_noc switch and pulse count, inside a test
-  mode) and 107 (long_reset stuck at 1) survive as before. Planted faults
-  that act only inside the block are caught by the probe of tests/probe,
-  which the sign-off's bench may not hold.
+  mode) and 107 (long_reset stuck at 1) survive. Planted faults that act
+  only inside the block are caught by the probe of tests/probe, which the
+  sign-off's bench may not hold.
 - The port enable reads the first synchronizer stage over a path that no
   mode times, since test_mode is a case constant (Block Specification,
   section 10.6).
@@ -172,9 +141,7 @@ the floorplan and scan check and the netlist checks, each own check with
 its bad input (scripts/ci.sh). The function checks, the grade's and
 testbench's checks, and the layout with its checks run as three lines side
 by side. On a clean clone of commit 8d53e2c with an empty HOME, `.ci/run`
-passed its 15 steps in 21 minutes 1 second, alone on the machine, against
-49 minutes 50 seconds one step after another (18218de, beside routed pulse
-tests). The function checks take 1,260 s of it and the grade's bench
+passed its 15 steps in 21 minutes 1 second, alone on the machine. The function checks take 1,260 s of it and the grade's bench
 1,052 s, most of that in compiling the testbench.
 
 `make signoff` builds the layout to GDS, runs the own checks
