@@ -308,7 +308,8 @@ the wait is longer by the rest of that block. On the way the direction
 changes at most three times, each change taking at most max(t_rtw,
 t_wtr_s, t_wtr_l): into and out of an earlier request of the request's
 own direction that was still buffered at its acceptance, and into the
-request itself.
+request itself. The row allows for one such earlier request, and each
+further one adds two changes.
 
 ==================
 7 Refresh slotting
