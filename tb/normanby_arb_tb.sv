@@ -60,6 +60,9 @@ module normanby_arb_tb;
   // FIFO words and a few stage registers.
   localparam int  SERVICE_BOUND = 4000;
 
+  // Queue depth of the instance, which keeps its default parameters
+  localparam int  QUEUE_DEPTH = 16;
+
   string   test_name;
   int      seed;
   int      window;
@@ -246,6 +249,7 @@ module normanby_arb_tb;
     int       withdraw;
     int       hot;
     bit       alternate_write;
+    bit       rotate_sid;
   } lane_profile_t;
 
   lane_profile_t profile        [4];
@@ -471,7 +475,7 @@ module normanby_arb_tb;
       bank = hot_bank[port];
     end
     else begin
-      sid  = p.sid[pc_bit] >= 0 ? p.sid[pc_bit] : below(4);
+      sid  = p.rotate_sid ? lane_serial[lane] % 4 : p.sid[pc_bit] >= 0 ? p.sid[pc_bit] : below(4);
       bank = (between(p.group_low, p.group_high) << 2) | sid;
     end
     if (p.alternate_write) begin
@@ -1318,6 +1322,7 @@ module normanby_arb_tb;
     p.parity     = 0;
     p.withdraw   = 0;
     p.hot        = 0;
+    p.rotate_sid = 1'b0;
     p.alternate_write = 1'b0;
     return p;
   endfunction
@@ -3060,8 +3065,69 @@ module normanby_arb_tb;
     end
   endtask
 
+  // Bound of one request among a stream of the other direction, when a
+  // starvation switch may capture a full queue of that direction ahead of it
+  function automatic int batch_bound(arb_settings s);
+    int turnaround = s.t_rtw;
+    if (s.t_wtr_s > turnaround) turnaround = s.t_wtr_s;
+    if (s.t_wtr_l > turnaround) turnaround = s.t_wtr_l;
+    return s.starve_limit + 3 * turnaround + (QUEUE_DEPTH + 4) * (s.t_sid > 2 ? s.t_sid : 2) + 24;
+  endfunction
+
+  // Two lone requests on the chosen PC of every lane, among a stream of the
+  // other direction. The second is sent gap[lane] cycles after the first
+  // left, or after it was accepted. The stream keeps two entries of the
+  // queue free, one for each of the pair.
+  task automatic lone_pairs(int write, int pc_bit, bit rotate, int gap [4], bit after_departure, int bound, string name);
+    arb_request first  [4];
+    arb_request second [4];
+    arb_request batch  [$];
+    string      since  = after_departure ? "left" : "was accepted";
+    int         waited = 0;
+
+    stream(write ? 1000 : 0, -1, QUEUE_DEPTH - 2, pc_bit ? PC_ODD : PC_EVEN);
+    for (int lane = 0; lane < 4; lane++) profile[lane].rotate_sid = rotate;
+    wait_dfi(100);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      first[lane] = make_request(lane, pc_bit, write, bank_index(below(4), below(4), between(1, 3)), 1'b0);
+      watch(first[lane], name, bound);
+      send(lane, first[lane], 0);
+      batch.push_back(first[lane]);
+    end
+
+    // Second of each pair
+    while (batch.size() < 8 && waited < 2 * bound) begin
+      wait_dfi(1);
+      waited++;
+      for (int lane = 0; lane < 4; lane++) begin
+        bit due   = after_departure ? first[lane].departed : first[lane].accepted;
+        int start = after_departure ? first[lane].depart_cycle : first[lane].accept_cycle;
+        if (second[lane] == null && due && scoreboard.cycle >= start + gap[lane]) begin
+          second[lane] = make_request(lane, pc_bit, write, bank_index(below(4), below(4), between(1, 3)), 1'b0);
+          watch(second[lane], name, bound);
+          send(lane, second[lane], 0);
+          batch.push_back(second[lane]);
+        end
+      end
+    end
+    wait_departed(batch, bound + 400);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("%s: PC %0d first left %0d cycles after acceptance (bound %0d)", name, first[lane].port,
+               first[lane].depart_cycle - first[lane].accept_cycle, bound);
+      if (second[lane] != null)
+        $display("%s: PC %0d second accepted %0d cycles after the first %s, left %0d cycles after acceptance (bound %0d)",
+                 name, second[lane].port,
+                 second[lane].accept_cycle - (after_departure ? first[lane].depart_cycle : first[lane].accept_cycle),
+                 since, second[lane].depart_cycle - second[lane].accept_cycle, bound);
+    end
+    drain(2000);
+  endtask
+
   task automatic test_starvation();
     arb_settings s = base_settings();
+    arb_settings pair;
     int          bound;
 
     start_up();
@@ -3129,6 +3195,47 @@ module normanby_arb_tb;
 
     // A read of another stack ID at the first pick after its arrival
     stack_id_read_on_arrival(s);
+
+    // Lone writes behind a read batch captured at a long t_sid
+    pair = base_settings();
+    pair.ref_interval = 1023;
+    pair.t_rfcpb      = 20;
+    pair.starve_limit = 40;
+    pair.t_rtw        = 8;
+    pair.t_wtr_s      = 6;
+    pair.t_wtr_l      = 12;
+    pair.t_sid        = 40;
+    pair.wm_low       = 0;
+    pair.wm_high      = 31;
+    drain(2000);
+    write_settings(pair);
+    settle();
+    lone_pairs(1, 1, 1'b1, '{2, 8, 20, 40}, 1'b1, batch_bound(pair), "write behind a read batch");
+
+    // Lone writes while an earlier write waits or is buffered, with the
+    // turnarounds at their largest
+    pair.starve_limit = 6;
+    pair.t_rtw        = 63;
+    pair.t_wtr_s      = 63;
+    pair.t_wtr_l      = 63;
+    pair.t_sid        = 4;
+    write_settings(pair);
+    settle();
+    for (int pass = 0; pass < 4; pass++) begin
+      int gap [4];
+      for (int lane = 0; lane < 4; lane++) gap[lane] = 3 + 5 * (4 * pass + lane);
+      lone_pairs(1, pass % 2, 1'b0, gap, 1'b0, batch_bound(pair), "write while a write is buffered");
+    end
+
+    // The same for reads among writes above wm_high
+    pair.wm_low  = 1;
+    pair.wm_high = 5;
+    apb_write_word(ADDR_MODE, pair.word(ADDR_MODE));
+    settle();
+    lone_pairs(0, 0, 1'b0, '{3, 8, 13, 43}, 1'b0, batch_bound(pair), "read while a read is buffered");
+
+    write_settings(s);
+    settle();
     finish_run();
   endtask
 
