@@ -818,6 +818,10 @@ the values that the run programmed (242 cycles at the 8000 grade's values,
      - starve_limit + max(t_rtw, t_wtr_l) + 32 at the programmed values,
        tighter than the section 6.5 formula
      - Block 6.5
+   * - Lone pairs behind a captured batch or a buffered request (starvation)
+     - Departure of both requests of each pair
+     - the section 6.5 formula at the programmed values (900 and 299)
+     - Block 6.5
    * - Lone request after a full queue (fullqueue)
      - Departure
      - t_rfcpb + 24 + 12 at the programmed values

@@ -1403,8 +1403,9 @@ resets       each reset alone in mid-traffic, overlapping resets at random phase
              an access in the first cycle after each reset ends
 stalls       long and random egN_ready stalls with a loss scoreboard, and capture
              mode with no trigger, in which every output must hold
-starvation   the cases of section 6.5, and saturated mixed traffic after a long
-             egN_ready stall
+starvation   the cases of section 6.5, a lone write behind a read batch captured
+             at a long t_sid, a second lone write or read while the first is
+             buffered, and saturated mixed traffic after a long egN_ready stall
 refresh      ref_interval below t_rfcpb, refreshes in consecutive idle cycles
              followed by a read to the first bank, random egN_ready, every
              bank due with idle-cycle and forced refreshes, and forced

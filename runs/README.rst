@@ -124,6 +124,8 @@ R45    r45-release-14-repairs.rst  8dd0b7d   Repairs in one new layout: record a
 R46    r46-release-14-layout.rst   b160d85   Layout of the t_rfcpb mend (3654092): 29 checks
                                              pass at each grade, the record too; rate goals
                                              open (499, 496/993); every own check passes
+R47    r47-waiting-bound.rst       5febbc4   Bench cases of the section 6.5 bound: worst 358,
+                                             203 and 204 cycles against rows of 900, 299, 299
 =====  ==========================  ========  ==================================================
 
 drc-windows.rst records the DRC windows drawn on the layout of R06 and R07

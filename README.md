@@ -106,10 +106,11 @@ bit). Their status at their close is kept in
   lost slot (Block Specification, section 17.2). No mend within the
   outline is known.
 - The bound of one request among a stream (Block Specification, section
-  6.5) is derived from the rules of sections 6.1 and 6.4, with up to
-  three turnarounds and a batch of up to QUEUE_DEPTH requests ahead. The
-  testbench checks a tighter bound in its own starvation cases only; no
-  test runs a captured batch at a large t_sid or the three turnarounds.
+  6.5) is derived from the rules of sections 6.1 and 6.4. The starvation
+  run judges it behind a read batch captured at t_sid 40 and with an
+  earlier request still buffered, where the worst waits are 40% and 68%
+  of it (run R47), so the cases do not show how tight it is. They run at
+  QUEUE_DEPTH 16 only.
 - The release bars (`--release`) and a rebuild from a clean clone were
   not run on R46, since release 1.4 is not released while its rate goals
   miss.
