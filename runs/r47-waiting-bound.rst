@@ -64,11 +64,31 @@ the first of them:
 The starvation run grows from 15.3 to 19.8 us of simulated time. The
 twelve runs of the sign-off's bench list passed at 7200 in 29.3 s.
 
-3 Not checked
+3 Sign-off's bench checks
+=========================
+
+The bench, netlist simulation, coverage and mutant checks of the sign-off
+ran with the new testbench on the build of the R46 layout (``--only``, so
+SIGNOFF PARTIAL), at 7200 and then the bench and netlist checks at 8000.
+The starvation run gave the same worst waits on the RTL and on the
+synthesized and final netlists (358, 202 and 203 at 7200; 358, 203 and
+204 at 8000). Coverage and mutants equal R46's.
+
+::
+
+    7200  PASS  bench        18 of 18 items passed, 1358 s
+          PASS  coverage     3 of 3 items passed, 1438 s
+          PASS  mutants      2 of 2 items passed, 1656 s
+          PASS  gatesim      24 of 24 items passed, 2359 s
+          mutants 28 of 30 and 19 of 20, lines 99.7%, branches 97.8%
+    8000  PASS  bench        18 of 18 items passed, 1038 s
+          PASS  gatesim      24 of 24 items passed, 1184 s
+
+4 Not checked
 =============
 
 - The testbench takes the depth as a constant of 16, the default of the
-  instance. No run was made at QUEUE_DEPTH 32 or on a netlist.
+  instance. No run was made at QUEUE_DEPTH 32.
 - The row's refresh condition (the request's bank not blocked) rests on
   ref_interval 1023 and is not checked by the cases.
 - The row is loose for these cases (40% and 68% of it), so they do not
