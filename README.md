@@ -141,9 +141,10 @@ the placed netlist with the RTL, the early sign-off of the placed layout,
 the floorplan and scan check and the netlist checks, each own check with
 its bad input (scripts/ci.sh). The function checks, the grade's and
 testbench's checks, and the layout with its checks run as three lines side
-by side. On a clean clone of commit 8d53e2c with an empty HOME, `.ci/run`
-passed its 15 steps in 21 minutes 1 second, alone on the machine. The function checks take 1,260 s of it and the grade's bench
-1,052 s, most of that in compiling the testbench.
+by side. On a clean clone of commit e8d8e96 with an empty HOME, `.ci/run`
+passed its 15 steps in 17 minutes 54 seconds, alone on the machine. The
+function checks take 1,075 s of it and the grade's bench 875 s, most of
+that in compiling the testbench.
 
 `make signoff` builds the layout to GDS, runs the own checks
 (`make final-checks`, `make grade-checks`, `make bench-checks`) and then
